@@ -52,19 +52,24 @@ bench:
 early: $(PLACED_DEF)
 	signoff run $(SIGNOFF_CONFIG) --early $(PLACED_DEF) --out $(BUILD)/sta/signoff_early
 
-check-targets: $(PLACED_DEF)
-	CHECK_DEF=$(PLACED_DEF) CHECK_REPORT=$(BUILD)/sta/targets.txt $(LAYOUT_ENV) \
+CHECK_DEF ?= $(PLACED_DEF)
+check-targets: $(CHECK_DEF)
+	mkdir -p $(BUILD)/sta
+	CHECK_DEF=$(CHECK_DEF) CHECK_FEEDS=$(LAYOUT_DIR)/pdn_feeds.rpt CHECK_REPORT=$(BUILD)/sta/targets.txt $(LAYOUT_ENV) \
 	  openroad -exit -no_init -threads $(THREADS) scripts/check_targets.tcl > $(BUILD)/sta/targets.log 2>&1 \
 	  || { cat $(BUILD)/sta/targets.txt 2>/dev/null || tail -20 $(BUILD)/sta/targets.log; exit 1; }
 	cat $(BUILD)/sta/targets.txt
 
-# The target check must miss its targets on a small bad placement.
+# The target check must miss its targets on a small bad placement, and the
+# power sources on a feed report whose first point has moved.
 check-targets-case:
 	mkdir -p $(BUILD)/sta/targets_case
-	if CHECK_DEF=tests/cases/check_targets_bad.def CHECK_REPORT=$(BUILD)/sta/targets_case/targets.txt \
+	if CHECK_DEF=tests/cases/check_targets_bad.def CHECK_FEEDS=tests/cases/check_targets_bad_feeds.rpt \
+	  CHECK_REPORT=$(BUILD)/sta/targets_case/targets.txt \
 	  $(LAYOUT_ENV) openroad -exit -no_init scripts/check_targets.tcl > $(BUILD)/sta/targets_case/targets.log 2>&1; \
 	  then echo "check_targets passed a bad placement"; exit 1; fi
 	grep -c FAIL $(BUILD)/sta/targets_case/targets.txt
+	grep "FAIL power_sources" $(BUILD)/sta/targets_case/targets.txt
 
 ci:
 	$(MAKE) bench
@@ -75,5 +80,8 @@ ci:
 	$(MAKE) check-targets
 	$(MAKE) check-targets-case
 
+# The own checks run on the final netlist and DEF first, then the sign-off.
 signoff: $(SYNTH_NETLIST) $(FINAL_DEF) $(FINAL_GDS)
+	$(MAKE) netsim netsim-bad NETSIM_DEF=$(FINAL_DEF) NETSIM_DIR=$(BUILD)/netsim_final
+	$(MAKE) check-targets CHECK_DEF=$(FINAL_DEF)
 	signoff run $(SIGNOFF_CONFIG) --out $(BUILD)/signoff/$(TOP)

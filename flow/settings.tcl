@@ -34,6 +34,10 @@ set state_cell RM_IHPSG13_1P_512x64_c2_bm_bist
 # FLOORPLAN
 set target_utilization 0.53
 set core_site CoreSite
+# The clock trees, repair and hold buffers added 12.4% to the scan netlist's
+# cell area in the fourth whole sign-off run (658,568 to 740,056 um2), and
+# utilization counts the routed cells.
+set tree_repair_growth 0.124
 
 # PADS
 set bondpad_cell bondpad_70x70

@@ -512,6 +512,50 @@ foreach range $layer_settings {
 }
 result setting_layers $layer_ok "set_routing_layers -signal in the flow: $layer_settings"
 
+# FEED POINTS
+# The sign-off's power sources must be the grid stage's feed points, which
+# move with the die.
+set feed_rows {}
+if {[info exists ::env(CHECK_FEEDS)] && [file readable $::env(CHECK_FEEDS)]} {
+  set file [open $::env(CHECK_FEEDS)]
+  foreach line [split [read $file] "\n"] {
+    if {[regexp {^(VDD|VSS)\s+\S+\s+\S+\s+(\S+)\s+([0-9.]+)\s+([0-9.]+)} $line -> net layer x y]} {
+      lappend feed_rows [list $net $layer $x $y]
+    }
+  }
+  close $file
+}
+set config_rows {}
+set file [open signoff/humahuaca.toml]
+set source_net ""
+foreach line [split [read $file] "\n"] {
+  if {[regexp {^sources\.(\S+)\s*=} $line -> source_net]} {
+    continue
+  }
+  if {$source_net ne "" && [regexp {^\s*\["(\S+)",\s*([0-9.]+),\s*([0-9.]+)\]} $line -> layer x y]} {
+    lappend config_rows [list $source_net $layer $x $y]
+  } elseif {[regexp {^\]} $line]} {
+    set source_net ""
+  }
+}
+close $file
+set unmatched {}
+foreach row $feed_rows {
+  set found 0
+  foreach entry $config_rows {
+    if {[lindex $row 0] eq [lindex $entry 0] && [lindex $row 1] eq [lindex $entry 1]
+        && abs([lindex $row 2] - [lindex $entry 2]) < 0.01 && abs([lindex $row 3] - [lindex $entry 3]) < 0.01} {
+      set found 1
+    }
+  }
+  if {!$found} {
+    lappend unmatched $row
+  }
+}
+result power_sources [expr {[llength $feed_rows] == 2 * $supply_pad_count && [llength $config_rows] == [llength $feed_rows]
+                            && [llength $unmatched] == 0}] \
+  "[llength $feed_rows] feed points, [llength $config_rows] sources in the sign-off configuration; not there: [lrange $unmatched 0 1]"
+
 # REPORT
 # One line per target; a target that is missed or cannot be judged fails.
 set report [join $results "\n"]

@@ -205,18 +205,18 @@ workload = "test=workload"
 from_ns = "pass_start_ns"
 to_ns = "pass_end_ns"
 sources.VDD = [
-  ["TopMetal2", 2024.00, 1001.00],
-  ["TopMetal2", 2024.00, 1825.00],
-  ["TopMetal2", 952.39, 2024.00],
-  ["TopMetal2", 1541.00, 2024.00],
-  ["TopMetal2", 1030.39, 289.00],
+  ["TopMetal2", 2035.00, 1001.00],
+  ["TopMetal2", 2035.00, 1825.00],
+  ["TopMetal2", 955.89, 2035.00],
+  ["TopMetal2", 1549.89, 2035.00],
+  ["TopMetal2", 1036.00, 289.00],
 ]
 sources.VSS = [
-  ["TopMetal1", 2004.00, 1079.66],
-  ["TopMetal1", 2004.00, 1915.32],
-  ["TopMetal1", 1077.14, 2004.00],
-  ["TopMetal1", 1618.28, 2004.00],
-  ["TopMetal1", 1554.14, 309.00],
+  ["TopMetal1", 2015.00, 1079.66],
+  ["TopMetal1", 2015.00, 1915.32],
+  ["TopMetal1", 1078.28, 2015.00],
+  ["TopMetal1", 1675.14, 2015.00],
+  ["TopMetal1", 1558.28, 309.00],
 ]
 
 # COVERAGE
