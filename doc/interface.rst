@@ -253,6 +253,11 @@ the specification's TAP section. Its requests to the core cross to
        buffer have finished, then runs; the frame's packet is sent
    * - BIST start while a frame is filling the cube
      - the frame is abandoned and BIST starts
+   * - BIST start in the ``clk`` cycle in which the frame's last sample is
+       written to the cube
+     - the frame is complete, so BIST waits for its passes and packet as
+       above; a last sample one cycle later is refused and the frame is
+       abandoned
    * - ``MON_CTRL`` written while a window runs
      - the window restarts with the new length; ``MON_COUNT.valid`` falls
        at the restart and rises at the end of the new window
