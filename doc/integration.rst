@@ -267,27 +267,88 @@ blocks Metal1 to Metal5 and their vias over the whole area, and a further
 TopMetal2 cross it. The monitor is read only through ``MON_CTRL`` and
 ``MON_COUNT``, and nothing outside the chip connects to it.
 
-Views handed over
------------------
+Hand-off views
+--------------
+
+``make views`` writes the views for chip integration into ``build/views/``.
+Every view but the GDS is written by the router from the database of the
+routed layout after the ECO round, the same layout that the GDS is streamed
+from, so a new layout rebuilds them all. The chip is the cell
+``humahuaca`` in each view.
 
 .. list-table::
    :header-rows: 1
 
-   * - view
+   * - file
      - content
-   * - GDS
+     - corner or mode
+     - made by
+   * - ``humahuaca.gds``
      - the chip with seal ring, pad ring, bond pads and fill
-   * - LEF
-     - the die outline, bond pads and blockages, for the package and
-       board tools
-   * - Liberty
-     - a timing model at the pins for the slow, typical and fast corners
-   * - netlist
-     - the final Verilog netlist, with the scan chains stitched
-   * - SPEF
-     - extracted parasitics of the final layout, slow and fast
-   * - SDC
-     - the constraints of the modes ``func``, ``shift`` and ``mbist``
+     - none
+     - a copy of the merged and filled GDS
+   * - ``humahuaca.lef``
+     - one macro the size of the die, with a pin on each bond pad (a supply
+       pin has a port on each of its pads) and an obstruction over each
+       metal layer in use
+     - none
+     - the router's abstract writer, with occupied layers blocked whole
+   * - ``humahuaca.v``
+     - the netlist without supply connections and without the cells that
+       have no logic (bond pads, corners, pad fillers, fill and antenna
+       diodes), as the routed netlist
+     - none
+     - ``write_verilog -remove_cells``
+   * - ``humahuaca_pg.v``
+     - the netlist with every cell and its supply connections, for LVS
+     - none
+     - ``write_verilog -include_pwr_gnd``
+   * - ``humahuaca_func.sdc``, ``humahuaca_shift.sdc``,
+       ``humahuaca_mbist.sdc``
+     - the constraints of one mode, flat and with propagated clocks
+     - ``func``, ``shift``, ``mbist``
+     - the timer reads the mode's constraints with the clock tree built
+       and writes them back (``write_sdc``)
+   * - ``humahuaca.spef``
+     - parasitics of every signal net
+     - nominal
+     - extraction with the flow's rules
+   * - ``humahuaca_slow_1p08V_125C.lib``,
+       ``humahuaca_typ_1p20V_25C.lib``,
+       ``humahuaca_fast_1p32V_m40C.lib``
+     - a timing model of the chip at its pins: clock tree delays, setup
+       and hold checks of the inputs, clock-to-output arcs, pin
+       capacitance and the pads' limits
+     - ``func``, one file a corner
+     - ``write_timing_model``, in a session of the corner's own
 
-The Makefile builds every view from the checkout and the installed tools,
-and the repository's README says which target writes them and where.
+The constraints are written by the timer rather than copied. Each mode's
+file is then self-contained, with every name resolved for the flat
+netlist, and needs neither the shared constraint file nor the Tcl
+variable that selects the mode. The reason for each exception is given in
+the project's constraints, which stay the source.
+
+Each timing view is written in a session that has loaded only the libraries
+of its own corner (cells, pads, SRAMs and monitor). With several corners
+loaded, the fast view would take the slow corner's delays and hide hold
+faults at the board. The views model the functional mode, and their arcs
+start at the pad with no driver, since the driving cell of the constraints
+stands for the board.
+
+The setup, hold and pulse width checks and the minimum periods include the
+constraints' 5% derates, and the minimum periods the setup uncertainty too.
+The clock tree and clock-to-output delays are not derated. The timer leaves
+out exceptions that end at a pin, so the multicycle paths to ``tx_data``
+and ``tx_valid`` are not in the views. Their clock-to-output arcs give the
+delay from the ``clk`` edge at which ``tx_clk`` falls, the only edge at
+which those outputs change.
+
+The flow's extraction rules hold one nominal model, so one SPEF is handed
+over and every timing view is computed with it. The sign-off extracts its
+own parasitics for each corner.
+
+In the LEF, the obstruction on TopMetal2 covers the whole pad ring, bond
+pads included, and the pins lie on top of it. A package or placement tool
+takes the pins as the bond openings. The supply pins are written with
+direction INPUT and ``tdo`` with OUTPUT, although its pad can be
+tristated.
