@@ -135,7 +135,7 @@ add_pdn_stripe -grid core -layer TopMetal2 -width $top_width -pitch $tm2_pitch \
 # first free place inward from the rows' end.
 # PDN_EDGE_STRAPS=0 builds the first grid without them, for its drop map.
 set edge_straps_wanted [expr {![info exists ::env(PDN_EDGE_STRAPS)] || $::env(PDN_EDGE_STRAPS)}]
-set edge_reach 15.0                     ;# a regular strap this close serves the end
+set edge_reach 15.0                     ;# a regular strap this far inward serves the end
 set edge_spacing 5.0
 set cube_right -1e9
 set state_left 1e9
@@ -164,8 +164,10 @@ if {$edge_straps_wanted} {
 foreach {end inward} $edge_ends {
   foreach net {VSS VDD} {
     set near 0
+    # A strap over the halo beyond the end crosses no rail of these rows.
     foreach centre [dict get $centres $net] {
-      if {abs($centre - $end) < $edge_reach} {
+      set inside [expr {($centre - $end) * $inward}]
+      if {$inside >= 0 && $inside < $edge_reach} {
         set near 1
       }
     }
