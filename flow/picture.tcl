@@ -10,5 +10,13 @@ read_def $layout_dir/$stage.def
 
 # LAYOUT
 # The top straps would hide the cells, so they are left out of the picture.
+set width 800
+if {[info exists ::env(PICTURE_WIDTH)]} {
+  set width $::env(PICTURE_WIDTH)
+}
+set image $layout_dir/$stage.png
+if {[info exists ::env(PICTURE_FILE)]} {
+  set image $::env(PICTURE_FILE)
+}
 save_image -display_option {Layers/TopMetal1 false} -display_option {Layers/TopMetal2 false} \
-  -width 800 $layout_dir/$stage.png
+  -width $width $image
