@@ -80,6 +80,12 @@ $(BACKEND_DIR)/final.png: flow/picture.tcl $(BACKEND_DIR)/final.odb
 	PICTURE_STAGE=final QT_QPA_PLATFORM=offscreen $(BACKEND_ENV) $(PIN) openroad -no_splash -exit \
 	  flow/picture.tcl > $(BACKEND_DIR)/picture.log 2>&1 || { tail -20 $(BACKEND_DIR)/picture.log; exit 1; }
 
+# The README's picture is the layout after the ECO round, 400 pixels wide.
+doc/figures/layout.png: flow/picture.tcl $(BACKEND_DIR)/eco.odb
+	PICTURE_STAGE=eco PICTURE_WIDTH=400 PICTURE_FILE=$(abspath $@) QT_QPA_PLATFORM=offscreen $(BACKEND_ENV) \
+	  $(PIN) openroad -no_splash -exit flow/picture.tcl > $(BACKEND_DIR)/picture_readme.log 2>&1 \
+	  || { tail -20 $(BACKEND_DIR)/picture_readme.log; exit 1; }
+
 # GDS
 # The layout after the ECO round is the one handed off. The merge streams
 # its DEF with the kit's cell, SRAM, pad and bond pad layouts, and the seal
