@@ -78,3 +78,43 @@ standard-cell area.
      - 63 (fill)
      - 740,056
      - fourth_signoff
+   * - sixth whole sign-off (core for the routed area)
+     - d86dec1
+     - GDS, sealed and filled
+     - +0.121
+     - 0
+     - +0.053
+     - none
+     - 62 (fill)
+     - 744,465
+     - sixth_signoff
+   * - first grid, power and ir only
+     - d86dec1 with PDN_EDGE_STRAPS=0
+     - routed, no GDS
+     - not run
+     - not run
+     - not run
+     - none
+     - not run
+     - not run
+     - first_grid_signoff
+   * - four edge straps, slack only
+     - a97ba39
+     - routed, no GDS
+     - +0.239
+     - 0
+     - +0.090
+     - none
+     - not run
+     - not run
+     - sixth_signoff
+   * - seventh whole sign-off (RTL freeze)
+     - a97ba39 layout, 9f62c6b fill
+     - GDS, sealed and filled
+     - +0.037
+     - 0
+     - +0.090
+     - none
+     - 0
+     - 742,565
+     - seventh_signoff

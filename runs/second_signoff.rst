@@ -39,9 +39,8 @@ clocks, sdc, gatesim, power, ir, lvs and goals among them.
 
 The static drop at the workload's pass window is a fifth of the limit,
 because the virus draws 44.9 mW against the 150 mW for which the grid was
-sized. The sign-off maps are ``doc/figures/signoff_ir_vdd.png`` and
-``signoff_ir_vss.png``; the maps before and after the grid fixes, from the
-own estimate on the placed layout, stand beside them.
+sized. This run's sign-off maps were the first ``signoff_ir_vdd.png`` and
+``signoff_ir_vss.png``; those files now hold the maps of the seventh run.
 
 Still open after this run:
 

@@ -3,18 +3,18 @@ humahuaca,bench_frame_cycles,6216
 humahuaca,bench_lanes,4
 humahuaca,bench_pass_end_ns,508470
 humahuaca,bench_pass_start_ns,455414
-humahuaca,cell_area_um2,740056
-humahuaca,core_area_um2,2.56871e+06
-humahuaca,die_area_um2,5.35163e+06
-humahuaca,excepted_endpoints,1282
+humahuaca,cell_area_um2,742565
+humahuaca,core_area_um2,2.59928e+06
+humahuaca,die_area_um2,5.40423e+06
+humahuaca,excepted_endpoints,1198
 humahuaca,exceptions,18
 humahuaca,frame_fill_cycles,72
-humahuaca,hold_slack_ns,0.062246
+humahuaca,hold_slack_ns,0.090036
 humahuaca,max_delays_ns,8.68
 humahuaca,multicycles,5
 humahuaca,period_ns,8.68055
-humahuaca,power_mw,44.3801
-humahuaca,setup_slack_ns,0.255131
+humahuaca,power_mw,44.7514
+humahuaca,setup_slack_ns,0.037303
 humahuaca,synth_cells,31486
-humahuaca,timed_endpoints,58822
-humahuaca,wire_length_um,2.39293e+06
+humahuaca,timed_endpoints,58820
+humahuaca,wire_length_um,2.36801e+06
