@@ -41,8 +41,10 @@ help:
 	@echo "make synth          synthesis to $(SYNTH_NETLIST)"
 	@echo "make sim            one testbench run in the simulator (TEST=workload)"
 	@echo "make place          layout through global placement"
+	@echo "make backend        clock trees, routing, ECO round, GDS with seal ring and fill"
+	@echo "make views          the hand-off views in $(BUILD)/views"
 	@echo "make ci             the whole CI sequence"
-	@echo "make signoff        the full sign-off run"
+	@echo "make signoff        the netlist and target checks on the final layout, then the full sign-off"
 
 synth: $(SYNTH_NETLIST)
 

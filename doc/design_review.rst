@@ -162,5 +162,8 @@ and the flow's stages.
        against the 2,255 um that the pads need.
      - low
      - The die follows the core, sized by the floorplan script from the
-       netlist's cell area.
+       netlist's cell area with the growth that the clock trees and repair
+       add. The frozen netlist gives a 1,610.40 by 1,614.06 um core and a
+       2,324.70 um die.
      - the floorplan stage's report, checked by the target check in CI
+       (53.0% on the routed layout of the seventh whole sign-off run)

@@ -14,7 +14,7 @@ placement, and all its sizes are found from the floorplan by query.
 Structure
 ---------
 
-.. list-table:: Grid layers (core 1,602.72 um square at (353.28, 355.32))
+.. list-table:: Grid layers (core 1,610.40 by 1,614.06 um at (353.28, 355.32))
    :header-rows: 1
 
    * - layer
@@ -150,63 +150,63 @@ They are the sign-off's ``power.sources`` for this floorplan:
    * - VDD
      - ``u_pad_east_vdd_0``
      - TopMetal2
-     - 2024.00
+     - 2035.00
      - 1001.00
      - 65.00
    * - VDD
      - ``u_pad_east_vdd_1``
      - TopMetal2
-     - 2024.00
+     - 2035.00
      - 1825.00
      - 65.00
-   * - VDD
-     - ``u_pad_north_vdd_0``
-     - TopMetal2
-     - 952.39
-     - 2024.00
-     - 51.78
-   * - VDD
-     - ``u_pad_north_vdd_1``
-     - TopMetal2
-     - 1541.00
-     - 2024.00
-     - 65.00
-   * - VDD
-     - ``u_pad_south_vdd_0``
-     - TopMetal2
-     - 1030.39
-     - 289.00
-     - 64.22
    * - VSS
      - ``u_pad_east_vss_0``
      - TopMetal1
-     - 2004.00
+     - 2015.00
      - 1079.66
      - 31.32
    * - VSS
      - ``u_pad_east_vss_1``
      - TopMetal1
-     - 2004.00
+     - 2015.00
      - 1915.32
      - 40.00
+   * - VDD
+     - ``u_pad_north_vdd_0``
+     - TopMetal2
+     - 955.89
+     - 2035.00
+     - 44.78
+   * - VDD
+     - ``u_pad_north_vdd_1``
+     - TopMetal2
+     - 1549.89
+     - 2035.00
+     - 56.78
    * - VSS
      - ``u_pad_north_vss_0``
      - TopMetal1
-     - 1077.14
-     - 2004.00
-     - 37.72
+     - 1078.28
+     - 2015.00
+     - 40.00
    * - VSS
      - ``u_pad_north_vss_1``
      - TopMetal1
-     - 1618.28
-     - 2004.00
-     - 40.00
+     - 1675.14
+     - 2015.00
+     - 33.72
+   * - VDD
+     - ``u_pad_south_vdd_0``
+     - TopMetal2
+     - 1036.00
+     - 289.00
+     - 65.00
    * - VSS
      - ``u_pad_south_vss_0``
      - TopMetal1
-     - 1554.14
+     - 1558.28
      - 309.00
-     - 31.72
+     - 40.00
 
 The points move with the floorplan and must be taken again from the report
 when the core or the pads move.
@@ -229,12 +229,13 @@ Between the cube and state columns the rows end at both columns' halos and
 reach no ring. A rail there is fed only where a TopMetal1 strap of its net
 crosses it, and the registers that take the banks' outputs sit at exactly
 those ends. In the first grid the VSS rails at the state column's halo
-(x = 1151 um) were 98 um from their nearest VSS strap, and the worst VSS
-drop of the estimate, 23.4 mV at 150 mW, lay there. The grid stage now
-adds, at each end of those rows, a strap of each net whose regular strap
-lies more than 15 um off, in the first free place inward: VSS at x = 883.28
-and 1146.20 um and VDD at 1131.20 um. ``PDN_EDGE_STRAPS=0`` builds the first
-grid for comparison.
+(x = 1151 um on the first core of 1,602.72 um) were 98 um from their
+nearest VSS strap, and the worst VSS drop of the estimate, 23.4 mV at
+150 mW, lay there. The grid stage now adds, at each end of those rows, a
+strap of each net whose regular strap lies more than 15 um off, in the
+first free place inward. On the present core these are VSS at
+x = 883.28 um and VDD at 1153.28 um (the grid stage's log lists them).
+``PDN_EDGE_STRAPS=0`` builds the first grid for comparison.
 
 Drop estimate
 -------------
@@ -375,8 +376,59 @@ fixed-latency paths have not been routed in detail against the grid.
 Sign-off's own ``grid`` and ``macros`` checks passed on the placed layout
 with these feed points (11 and 15 items, ``signoff run --only grid`` and
 ``--only macros`` on a copy of the configuration that points its DEF at
-``place.def``). Its ``ir`` check needs the routed layout and the virus
-run, and has not been run.
+``place.def``).
+
+Sign-off drop
+-------------
+
+The sign-off's ``ir`` check runs on the routed layout with the power of
+each instance over the workload's pass window, at the typical corner, fed
+at the ten points above. The first grid was routed as a layout of its own
+(``PDN_EDGE_STRAPS=0``) and given the power and ir checks on the same
+floorplan as the handed-off layout:
+
+.. list-table:: Worst static drop at sign-off (limit 1.6%, 19.2 mV)
+   :header-rows: 1
+
+   * - grid
+     - run
+     - power
+     - VDD
+     - VSS
+   * - first grid
+     - sign-off drop of the first grid
+     - 44.25 mW
+     - 2.87 mV (0.24%)
+     - 3.96 mV (0.33%)
+   * - with the edge straps
+     - seventh whole sign-off
+     - 44.75 mW
+     - 2.59 mV (0.22%)
+     - 3.58 mV (0.30%)
+
+Both grids' worst points lie in the south of the middle strip, east of the
+monitor corner, where the lanes draw 2.8 times the core's mean power per
+area. The rows' ends beside the state column, where the estimate put the
+first grid's peak, read at most 2.93 mV on VSS at sign-off, so that peak
+came from the estimate's assumed activity. Static drop is linear in
+current, and at the 150 mW that the grid is sized for the first grid would
+reach 13.4 mV on VSS, under the limit.
+
+.. figure:: figures/signoff_ir_first_vss.png
+
+   VSS drop of the first grid at sign-off (sign-off drop of the first grid).
+
+.. figure:: figures/signoff_ir_vss.png
+
+   VSS drop with the edge straps at sign-off (seventh whole sign-off).
+
+.. figure:: figures/signoff_ir_first_vdd.png
+
+   VDD drop of the first grid at sign-off.
+
+.. figure:: figures/signoff_ir_vdd.png
+
+   VDD drop with the edge straps at sign-off (seventh whole sign-off).
 
 Not yet covered
 ---------------

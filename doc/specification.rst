@@ -624,12 +624,17 @@ Floorplan
 ---------
 
 The die is square and follows the core. The floorplan stage sizes the
-core from the synthesized netlist so that standard cells, with the area
-that scan flops add, take 53% of the area left free by the ten macros,
-their 20 um halos and the 250 um monitor corner. The trial netlist of
-31,516 cells gave a core of 1,602.72 um and a die of 2,313.36 um, against
-the 2,255 um of die that the pads alone need. The budgets document derives
-these sizes.
+core from the synthesized netlist so that the routed standard cells take
+53% of the area left free by the ten macros, their 20 um halos and the
+250 um monitor corner. The routed area is the netlist's cell area with the
+growth of the scan flops, and 12.4% more for the clock trees, repair and
+hold buffers, as measured in the fourth whole sign-off run. The halos count
+as they stand in the core, where stacked banks share them and the state
+column's outer halos fall outside. The core holds whole sites across and
+whole rows up and is square to within one row. The frozen netlist of
+31,445 standard cells gives a core of 1,610.40 by 1,614.06 um and a die of
+2,324.70 um, against the 2,255 um of die that the pads alone need. The
+budgets document derives the first estimate of these sizes.
 
 * The six cube banks stand in a column near the west edge, in R0 and MX
   pairs whose pin edges face a 60 um channel, 80 um in from the core edge
