@@ -56,6 +56,20 @@ Open items:
   `make check-targets`) stands in and finds no signal or clock wire above
   Metal5.
 
+Known weaknesses of the verification:
+
+- One control mutant survives (19 of 20 killed): bank 3's write enable in
+  the unwrapper stuck at 1 (`rtl/unwrap.sv`, the `write` term of
+  `g_bank[3]`). Cells are processed bin by bin with the four angles that
+  share a state address one cycle apart, so each extra write to bank 3 is
+  overwritten by that angle's own write three cycles later, and no read of
+  the word falls between the two. We found no input that shows it at the
+  ports, and the testbench has no check for it.
+- With the simulator's random start values (`+verilator+rand+reset+2`,
+  which the sign-off does not use) the cube's `write_read_exclusive`
+  assertion fired at 4 ns, before the power-up reset had taken effect. This
+  was seen once and not investigated further.
+
 The sign-off maps of the static drop before and after the grid fixes are
 in `doc/power_grid.rst` (section Sign-off drop).
 
