@@ -67,8 +67,11 @@ Known weaknesses of the verification:
   ports, and the testbench has no check for it.
 - With the simulator's random start values (`+verilator+rand+reset+2`,
   which the sign-off does not use) the cube's `write_read_exclusive`
-  assertion fired at 4 ns, before the power-up reset had taken effect. This
-  was seen once and not investigated further.
+  assertion fired at 4 ns, at the first `clk` edge. The testbench drives
+  `rst_n` low from time 0, and a flop in the RTL resets on an edge of its
+  reset, so with random start values the data path's reset can read high
+  until that first clock edge. We have not confirmed this by a run. The
+  kit's cell models, which the gate simulations use, reset on the level.
 
 The sign-off maps of the static drop before and after the grid fixes are
 in `doc/power_grid.rst` (section Sign-off drop).
