@@ -77,8 +77,9 @@ grid stage, and ``signoff run --only slack,clocks,electrical`` on it
      - not run
 
 The flow's own report reads -0.854 ns at ``spi_miso`` after the ECO round
-of the rebuilt grid, where the sign-off reads +0.240 ns. The flow times the
-port against the ideal ``clk`` edge, while the sign-off's port budget for
-``spi_miso`` counts from the register's clock. Not run on the sixth layout:
+of the rebuilt grid, where the sign-off reads +0.240 ns with the same
+output delay (0 ns against ``clk``, as its written constraints show). The
+cause of the difference has not been found, so the flow's repair spends
+buffers on a path that the sign-off passes. Not run on the sixth layout:
 nothing was left out. Not run on the rebuilt grid: every check but slack,
 clocks and electrical, until its GDS is made.
