@@ -60,10 +60,12 @@ Known weaknesses of the verification:
 
 - One control mutant survives (19 of 20 killed): bank 3's write enable in
   the unwrapper stuck at 1 (`rtl/unwrap.sv`, the `write` term of
-  `g_bank[3]`). Cells are processed bin by bin with the four angles that
-  share a state address one cycle apart, so each extra write to bank 3 is
-  overwritten by that angle's own write three cycles later, and no read of
-  the word falls between the two. We found no input that shows it at the
+  `g_bank[3]`). Cells are processed bin by bin, and the four angles of a
+  pass share one state address in the four banks and follow each other a
+  cycle apart. Each extra write to bank 3 therefore lands on the address
+  of the pass's last angle, after that angle has read its word, and is
+  overwritten by that angle's own write one to three cycles later, with no
+  read of the word between the two. We found no input that shows it at the
   ports, and the testbench has no check for it.
 - With the simulator's random start values (`+verilator+rand+reset+2`,
   which the sign-off does not use) the cube's `write_read_exclusive`
