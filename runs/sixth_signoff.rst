@@ -84,9 +84,10 @@ The flow's extraction puts 1.62 pF on every pad net, 0.58 pF at the pad
 cell's pin and 0.88 pF on the short wire to the bond pad, so the output
 pad drives 11.62 pF and takes 4.81 ns, and the ``clk`` input port carries
 1.86 pF and reaches its pad with a 1.46 ns slew. The clock then arrives at
-the register at 3.88 ns, against a mean of 2.48 ns at sign-off. The
-sign-off's extraction finds next to nothing on those nets (``tdo`` sees its
-10 pF board load and the pad pin's 0.25 pF). The flow is therefore
+the register at 3.88 ns, against a mean of 2.48 ns at sign-off. Both use
+the same extraction rules, but the sign-off's parasitics have no entry for
+the port nets (``tdo`` sees its 10 pF board load and the pad pin's
+0.25 pF). The flow is therefore
 pessimistic at the pads, and its repair spends buffers on a path that the
 sign-off passes. Mending the flow's view of the pad nets is left open. Not run on the sixth layout:
 nothing was left out. Not run on the rebuilt grid: every check but slack,
