@@ -47,16 +47,29 @@ $(BACKEND_DIR)/place.odb: $(BUILD)/layout/place.odb
 	mkdir -p $(BACKEND_DIR)
 	cp $< $@
 
-$(BACKEND_DIR)/cts.odb: flow/cts.tcl flow/settings.tcl $(BACKEND_DIR)/place.odb $(BACKEND_SDC)
+# STAGE INPUTS
+# As in the layout, each stage depends on a stamp of its script, the
+# settings, the constraints, laypnr's version and the tool options above.
+BACKEND_INPUTS_cts = flow/cts.tcl flow/settings.tcl $(BACKEND_SDC)
+BACKEND_INPUTS_route = flow/route.tcl flow/settings.tcl $(BACKEND_SDC)
+BACKEND_INPUTS_finish = flow/finish.tcl flow/settings.tcl $(BACKEND_SDC)
+BACKEND_INPUTS_eco = flow/eco.tcl flow/settings.tcl $(BACKEND_SDC) $(ECO_EDITS)
+BACKEND_INPUTS_gds = scripts/gds.py $(MONITOR_LEF)
+BACKEND_INPUTS_fill = scripts/sealring_fill.py $(MONITOR_LEF)
+
+$(BACKEND_DIR)/%.inputs: FORCE
+	$(call content_stamp,$(BACKEND_INPUTS_$*),{ laypnr --version; echo '$(BACKEND_TOOL_SETTINGS) $(BACKEND_TOOL_ARGS)'; })
+
+$(BACKEND_DIR)/cts.odb: $(BACKEND_DIR)/cts.inputs $(BACKEND_DIR)/place.odb
 	$(call backend_stage,cts)
 
-$(BACKEND_DIR)/route.odb: flow/route.tcl $(BACKEND_DIR)/cts.odb $(BACKEND_SDC)
+$(BACKEND_DIR)/route.odb: $(BACKEND_DIR)/route.inputs $(BACKEND_DIR)/cts.odb
 	$(call backend_stage,route)
 
-$(BACKEND_DIR)/final.odb: flow/finish.tcl $(BACKEND_DIR)/route.odb $(BACKEND_SDC)
+$(BACKEND_DIR)/final.odb: $(BACKEND_DIR)/finish.inputs $(BACKEND_DIR)/route.odb
 	$(call backend_stage,finish)
 
-$(BACKEND_DIR)/eco.odb: flow/eco.tcl $(BACKEND_DIR)/final.odb $(BACKEND_SDC) $(ECO_EDITS)
+$(BACKEND_DIR)/eco.odb: $(BACKEND_DIR)/eco.inputs $(BACKEND_DIR)/final.odb
 	$(call backend_stage,eco)
 
 # Each stage writes its DEF, netlist and SPEF beside its database, so rules
@@ -90,11 +103,11 @@ doc/figures/layout.png: flow/picture.tcl $(BACKEND_DIR)/eco.odb
 # The layout after the ECO round is the one handed off. The merge streams
 # its DEF with the kit's cell, SRAM, pad and bond pad layouts, and the seal
 # ring and the fill are then added to the top cell.
-$(BACKEND_DIR)/merged.gds: scripts/gds.py $(BACKEND_DIR)/eco.odb
+$(BACKEND_DIR)/merged.gds: $(BACKEND_DIR)/gds.inputs $(BACKEND_DIR)/eco.odb
 	$(BACKEND_ENV) $(PIN) $(PYTHON_EXE) scripts/gds.py $(BACKEND_DIR)/eco.def $@ \
 	  > $(BACKEND_DIR)/gds.log 2>&1 || { tail -20 $(BACKEND_DIR)/gds.log; exit 1; }
 
-$(BACKEND_DIR)/final.gds: scripts/sealring_fill.py $(BACKEND_DIR)/merged.gds
+$(BACKEND_DIR)/final.gds: $(BACKEND_DIR)/fill.inputs $(BACKEND_DIR)/merged.gds
 	$(BACKEND_ENV) $(PIN) $(PYTHON_EXE) scripts/sealring_fill.py $(BACKEND_DIR)/eco.def $(BACKEND_DIR)/merged.gds $@ \
 	  > $(BACKEND_DIR)/sealring_fill.log 2>&1 || { tail -20 $(BACKEND_DIR)/sealring_fill.log; exit 1; }
 	grep "^density" $(BACKEND_DIR)/sealring_fill.log

@@ -27,29 +27,46 @@ $(LAYOUT_ENV) $(PIN) laypnr -threads $(LAYOUT_THREADS) -no_splash -exit flow/$(1
 endef
 
 LAYOUT_SETTINGS := flow/settings.tcl
+LAYOUT_CONSTRAINTS := $(LAYOUT_SDC) constraints/humahuaca.sdc
 
-$(LAYOUT_DIR)/floorplan.odb: flow/floorplan.tcl $(LAYOUT_SETTINGS) $(LAYOUT_NETLIST) $(MONITOR_LEF)
+# STAGE INPUTS
+# Each stage depends on a stamp of its own script, the settings, the files it
+# reads and laypnr's version, which is rewritten only when their content
+# changes. The database of the stage before is a plain prerequisite.
+LAYOUT_INPUTS_floorplan := flow/floorplan.tcl $(LAYOUT_SETTINGS) $(MONITOR_LEF)
+LAYOUT_INPUTS_pads := flow/pads.tcl $(LAYOUT_SETTINGS)
+LAYOUT_INPUTS_macros := flow/macros.tcl $(LAYOUT_SETTINGS)
+LAYOUT_INPUTS_scan_swap := flow/scan_swap.tcl $(LAYOUT_SETTINGS)
+LAYOUT_INPUTS_pdn := flow/pdn.tcl $(LAYOUT_SETTINGS)
+LAYOUT_INPUTS_global_place := flow/global_place.tcl $(LAYOUT_SETTINGS) $(LAYOUT_CONSTRAINTS) $(MONITOR_LIB)
+LAYOUT_INPUTS_scan_stitch := flow/scan_stitch.tcl $(LAYOUT_SETTINGS)
+LAYOUT_INPUTS_place := flow/place.tcl $(LAYOUT_SETTINGS) $(LAYOUT_CONSTRAINTS)
+
+$(LAYOUT_DIR)/%.inputs: FORCE
+	$(call content_stamp,$(LAYOUT_INPUTS_$*),laypnr --version)
+
+$(LAYOUT_DIR)/floorplan.odb: $(LAYOUT_DIR)/floorplan.inputs $(LAYOUT_NETLIST)
 	$(call layout_stage,floorplan)
 
-$(LAYOUT_DIR)/pads.odb: flow/pads.tcl $(LAYOUT_DIR)/floorplan.odb
+$(LAYOUT_DIR)/pads.odb: $(LAYOUT_DIR)/pads.inputs $(LAYOUT_DIR)/floorplan.odb
 	$(call layout_stage,pads)
 
-$(LAYOUT_DIR)/macros.odb: flow/macros.tcl $(LAYOUT_DIR)/pads.odb
+$(LAYOUT_DIR)/macros.odb: $(LAYOUT_DIR)/macros.inputs $(LAYOUT_DIR)/pads.odb
 	$(call layout_stage,macros)
 
-$(LAYOUT_DIR)/scan_swap.odb: flow/scan_swap.tcl $(LAYOUT_DIR)/macros.odb
+$(LAYOUT_DIR)/scan_swap.odb: $(LAYOUT_DIR)/scan_swap.inputs $(LAYOUT_DIR)/macros.odb
 	$(call layout_stage,scan_swap)
 
-$(LAYOUT_DIR)/pdn.odb: flow/pdn.tcl $(LAYOUT_DIR)/scan_swap.odb
+$(LAYOUT_DIR)/pdn.odb: $(LAYOUT_DIR)/pdn.inputs $(LAYOUT_DIR)/scan_swap.odb
 	$(call layout_stage,pdn)
 
-$(LAYOUT_DIR)/global_place.odb: flow/global_place.tcl $(LAYOUT_DIR)/pdn.odb $(LAYOUT_SDC) $(MONITOR_LIB)
+$(LAYOUT_DIR)/global_place.odb: $(LAYOUT_DIR)/global_place.inputs $(LAYOUT_DIR)/pdn.odb
 	$(call layout_stage,global_place)
 
-$(LAYOUT_DIR)/scan_stitch.odb: flow/scan_stitch.tcl $(LAYOUT_DIR)/global_place.odb
+$(LAYOUT_DIR)/scan_stitch.odb: $(LAYOUT_DIR)/scan_stitch.inputs $(LAYOUT_DIR)/global_place.odb
 	$(call layout_stage,scan_stitch)
 
-$(LAYOUT_DIR)/place.odb: flow/place.tcl $(LAYOUT_DIR)/scan_stitch.odb
+$(LAYOUT_DIR)/place.odb: $(LAYOUT_DIR)/place.inputs $(LAYOUT_DIR)/scan_stitch.odb
 	$(call layout_stage,place)
 
 $(PLACED_DEF) $(LAYOUT_DIR)/place_density.csv $(LAYOUT_DIR)/chains.txt: $(LAYOUT_DIR)/place.odb

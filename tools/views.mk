@@ -18,11 +18,16 @@ endef
 VIEWS_PLAIN := $(addprefix $(VIEWS_DIR)/$(TOP),.lef .v _pg.v .spef _func.sdc _shift.sdc _mbist.sdc)
 VIEWS_TIMING := $(foreach corner,$(VIEWS_CORNERS),$(VIEWS_DIR)/$(TOP)_$(corner).lib)
 
-$(VIEWS_PLAIN) &: flow/views.tcl flow/settings.tcl $(BACKEND_DIR)/eco.odb $(VIEWS_SDC)
+# Both kinds of session depend on a stamp of the script, the settings, the
+# constraints and the monitor's views, rewritten when their content changes.
+$(VIEWS_DIR)/inputs.sha256: FORCE
+	$(call content_stamp,flow/views.tcl flow/settings.tcl $(VIEWS_SDC) $(wildcard views/process_monitor*.lib),laypnr --version)
+
+$(VIEWS_PLAIN) &: $(VIEWS_DIR)/inputs.sha256 $(BACKEND_DIR)/eco.odb
 	$(call views_session,,abstract)
 
-$(VIEWS_DIR)/$(TOP)_%.lib: flow/views.tcl flow/settings.tcl $(BACKEND_DIR)/eco.odb \
-  $(VIEWS_DIR)/$(TOP)_func.sdc $(VIEWS_DIR)/$(TOP).spef $(wildcard views/process_monitor*.lib)
+$(VIEWS_DIR)/$(TOP)_%.lib: $(VIEWS_DIR)/inputs.sha256 $(BACKEND_DIR)/eco.odb \
+  $(VIEWS_DIR)/$(TOP)_func.sdc $(VIEWS_DIR)/$(TOP).spef
 	$(call views_session,$*,$*)
 
 $(VIEWS_DIR)/$(TOP).gds: $(FINAL_GDS)
