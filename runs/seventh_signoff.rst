@@ -68,6 +68,18 @@ command):
    PASS utilization   53.0% of 1400198 um2 free (target 53%, within 5 points)
    PASS power_sources 10 feed points, 10 sources in the sign-off configuration
 
+A clean clone of commit 49e9469 then ran ``.ci/run`` with an empty HOME
+(4 minutes), ``make backend`` (5 minutes), ``make views`` and
+``make signoff`` (12 minutes). Its ECO DEF and netlist were identical to
+the ones above, and its sign-off read:
+
+.. code-block:: text
+
+   SIGNOFF OPEN humahuaca (not signed off): 27 passed; open: routing, electrical
+   figures: setup_slack_ns=0.037303 hold_slack_ns=0.090036 power_mw=44.751
+   (record passed against runs/signoff.csv; SCAN, BIST and XCHECK passed,
+   and each failed on its bad input)
+
 Not run on this layout: the kit's extra DRC rules (``decks.extra_rules`` is
 false, as the configuration explains), and the stricter antenna deck that
 the closing notes describe for hardened blocks, since the chip has none

@@ -13,9 +13,9 @@ chains and a JTAG TAP that starts a March C- memory BIST.
 
 <img src="doc/figures/layout.png" width="400" alt="routed layout">
 
-The design is **not signed off**. The seventh whole sign-off run, on the
-layout of the RTL freeze, passes 26 checks, and two items stay open in
-`signoff/pending` (below). Where a figure below is the sign-off's, it is
+The design is **not signed off**. `make signoff` on a clean clone, with
+the layout of the RTL freeze, ends in SIGNOFF OPEN: 27 checks pass and two
+items stay open in `signoff/pending` (below). Where a figure below is the sign-off's, it is
 from that run (`runs/seventh_signoff.rst`).
 
 ## Targets and results
