@@ -118,3 +118,13 @@ standard-cell area.
      - 0
      - 742,565
      - seventh_signoff
+   * - port nets left out of the flow's SPEF (trial)
+     - 19e267d with a local change
+     - routed, no GDS
+     - +0.042
+     - 0
+     - +0.090
+     - none
+     - not run
+     - not run
+     - seventh_signoff

@@ -80,6 +80,18 @@ the ones above, and its sign-off read:
    (record passed against runs/signoff.csv; SCAN, BIST and XCHECK passed,
    and each failed on its bad input)
 
+A trial then read the flow's SPEF back without the port nets, as the
+sign-off's parasitics have them, in the route, finish and ECO stages (own
+build, not committed). The flow's func slack after the ECO round went from
+-0.854 ns (at ``spi_miso``) to +0.122 ns and the round touched 13 nets
+instead of 349. The sign-off's slack check on that layout read +0.239 ns
+in func as before, but the shift mode's ``scan_en`` paths to the receive
+port's falling-edge flops fell from +0.395 to +0.109 ns, and the flow still
+read -0.21 ns there. In both layouts ``scan_en`` reaches those flops
+through about 40 repair buffers in series, which the clock tree stage's
+repair strung on it. The trial was not adopted, and the layout above stays
+the hand-off.
+
 Not run on this layout: the kit's extra DRC rules (``decks.extra_rules`` is
 false, as the configuration explains), and the stricter antenna deck that
 the closing notes describe for hardened blocks, since the chip has none
