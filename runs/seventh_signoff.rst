@@ -92,7 +92,10 @@ through about 40 repair buffers in series, which the clock tree stage's
 repair strung on it. The trial was not adopted, and the layout above stays
 the hand-off.
 
+The kit's antenna deck in a stricter form, with no credit for a diode
+that only a higher metal joins (as the sign-off's closing notes give it),
+ran on the final GDS in KLayout in 9 minutes and found no marker. It is a
+single run for information and not part of ``make signoff``.
+
 Not run on this layout: the kit's extra DRC rules (``decks.extra_rules`` is
-false, as the configuration explains), and the stricter antenna deck that
-the closing notes describe for hardened blocks, since the chip has none
-and the SRAMs' views carry their antenna areas.
+false, as the configuration explains).
