@@ -68,6 +68,17 @@ command):
    PASS utilization   53.0% of 1400198 um2 free (target 53%, within 5 points)
    PASS power_sources 10 feed points, 10 sources in the sign-off configuration
 
+The own clock report (``scripts/clock_report.tcl`` on the ECO database,
+slow corner, extracted wires) reads:
+
+.. code-block:: text
+
+   clock clk      registers  6080  insertion mean 1.951  min 1.808  max 2.130  skew 0.322  port bound 0.300
+   clock rx_clk   registers   375  insertion mean 1.201  min 1.116  max 1.700  skew 0.584  port bound 0.521
+   clock tck      registers    72  insertion mean 0.943  min 0.915  max 1.422  skew 0.507  port bound 1.000
+   sram clock pins: offsets from the clk mean -0.080 (state banks 2, 3) to +0.170 ns (cube banks 0, 1)
+   port register faults 0
+
 A clean clone of commit 49e9469 then ran ``.ci/run`` with an empty HOME
 (4 minutes), ``make backend`` (5 minutes), ``make views`` and
 ``make signoff`` (12 minutes). Its ECO DEF and netlist were identical to
