@@ -40,7 +40,7 @@ LAYOUT_INPUTS_scan_swap := flow/scan_swap.tcl $(LAYOUT_SETTINGS)
 LAYOUT_INPUTS_pdn := flow/pdn.tcl $(LAYOUT_SETTINGS)
 LAYOUT_INPUTS_global_place := flow/global_place.tcl $(LAYOUT_SETTINGS) $(LAYOUT_CONSTRAINTS) $(MONITOR_LIB)
 LAYOUT_INPUTS_scan_stitch := flow/scan_stitch.tcl $(LAYOUT_SETTINGS)
-LAYOUT_INPUTS_place := flow/place.tcl flow/trees.tcl $(LAYOUT_SETTINGS) $(LAYOUT_CONSTRAINTS)
+LAYOUT_INPUTS_place := flow/place.tcl flow/trees.tcl flow/spares.tcl $(LAYOUT_SETTINGS) $(LAYOUT_CONSTRAINTS)
 
 $(LAYOUT_DIR)/%.inputs: FORCE
 	$(call content_stamp,$(LAYOUT_INPUTS_$*),laypnr --version)
