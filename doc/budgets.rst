@@ -599,6 +599,87 @@ The estimate leaves out:
 The margin between 0.5% estimated and 1.6% allowed is what those items may
 take. The virus IR map from sign-off replaces this estimate.
 
+Spare cells
+-----------
+
+Metal fixes after tapeout need gates that are already in the base layers.
+A typical fix inverts or gates a signal, selects between two, adds a term to
+a sum of products, adds a parity bit, buffers a long net or holds a value
+for one cycle. Each spare group therefore holds the cells below, 18 cells
+and 221 um2.
+
+.. list-table:: One spare group
+   :header-rows: 1
+
+   * - cell
+     - count
+     - use
+   * - sg13g2_inv_2
+     - 2
+     - inversion, polarity fixes
+   * - sg13g2_nand2_2, sg13g2_nor2_2
+     - 2 each
+     - gating, qualifying an enable
+   * - sg13g2_nand3_1
+     - 1
+     - three-input gating
+   * - sg13g2_a21oi_1, sg13g2_o21ai_1
+     - 1 each
+     - a term added to or taken from a sum of products
+   * - sg13g2_mux2_1
+     - 1
+     - selecting between two sources
+   * - sg13g2_xor2_1
+     - 1
+     - parity and sign fixes
+   * - sg13g2_buf_4
+     - 1
+     - a long or heavily loaded net
+   * - sg13g2_dfrbp_1
+     - 1
+     - one resettable register bit, or a pipeline stage
+   * - sg13g2_tielo
+     - 4
+     - ties the group's 28 inputs, seven each, under the kit's fanout
+       limit of 8
+   * - sg13g2_tiehi
+     - 1
+     - a constant 1 for a fix
+
+Every input of a spare gate or flop is tied low. The flop has its clock,
+data and reset low, so it is held in reset with Q at 0, which is known in
+the four-state check and from any random start. Outputs stay open. A fix
+takes a load off a tie cell where it needs a constant.
+
+A spare must not add a long wire to the path that it mends. We place the
+groups so that every point of the standard-cell rows lies within 200 um of
+a group, which is at most about 280 um of Manhattan wire. At the mean
+0.15 fF/um of the routed release 1.0 layout (360.6 pF over 2,413 mm of
+signal wire at the typical corner) that wire adds about 42 fF, and a
+sg13g2_nand2_2 drives 47 fF in 0.17 ns at the slow corner with a 0.1 ns
+input slew. A fix on a path with that much slack can use any group.
+
+The groups are found by query on the placed rows. Points every 20 um along
+every fifth row are the candidates, and rows stop at the macro halos and
+the monitor corner, so no group can stand in a keep-out. A grid of 280 um
+is laid over the core, each node moves to the nearest row point within
+140 um, and the row point farthest from every group then gets a group of
+its own until all points lie within 200 um. On the release 1.1 netlist this
+gives 34 groups, 612 cells. That is 1.5% of the 39,500 placed logic cells
+of release 1.0 and 1.9% of the 31,486 synthesized cells, within the usual 1
+to 2%.
+
+The groups are inserted after timing-driven global placement, so after the
+scan stitch, and before placement's repairs. The cells and their tie nets
+are dont_touch, so that no repair resizes, buffers or removes them. The
+tree builder stops on a dont_touch register, so the spare flops are free
+while the clock trees are built and marked again afterwards. They hang on
+no clock and join neither a chain nor a tree. The target check counts spare
+cells as standard cells in the utilization, and takes a spare flop out of
+the scan coverage only when its clock pin is on a tie cell. The table of
+spares by cell, region and unit is generated from the final DEF (Spare cell
+table in the integration notes).
+
 Open items
 ----------
 

@@ -59,6 +59,17 @@ foreach inst [$block getInsts] {
 }
 puts "loads of macro outputs held in place $macro_loads"
 
+# SPARE FLOPS
+# The tree builder stops on a dont_touch register, even one that hangs on no
+# clock, so the spare flops are free while the trees are built.
+set spare_flops {}
+foreach inst [$block getInsts] {
+  if {[string match spare_* [$inst getName]] && [$inst findITerm CLK] ne "NULL"} {
+    $inst setDoNotTouch 0
+    lappend spare_flops $inst
+  }
+}
+
 # RECEIVE CLOCK TREE
 # The receive registers stand beside the west pads and get a short tree of
 # their own behind the test clock mux. It is built first and then left out of
@@ -79,6 +90,9 @@ clock_tree_synthesis -clk_nets $rx_net -sink_clustering_size 8 {*}[tool_args clo
 # its fanout limit.
 set_cts_config -skip_nets $rx_net
 clock_tree_synthesis -sink_clustering_size 8 {*}[tool_args clock_tree_synthesis]
+foreach inst $spare_flops {
+  $inst setDoNotTouch 1
+}
 
 # STATE BANK READS
 # A state bank's read takes 6.8 ns of the 8.68 ns cycle at the slow corner,

@@ -19,6 +19,8 @@ source [file join [file dirname [info script]] trees.tcl]
 # where they stand, this time for timing.
 global_placement -skip_initial_place -density $place_density {*}$place_timing_driven
 
+source [file join [file dirname [info script]] spares.tcl]
+
 # REPAIR AND LEGALIZATION
 estimate_parasitics -placement
 repair_design

@@ -125,11 +125,22 @@ foreach inst [$block getInsts] {
 
 # UTILIZATION
 # Cells over the core area left free by the macros, their halos and the
-# monitor corner.
+# monitor corner. Spare cells count as standard cells and decap cells as
+# fill.
 set cell_area 0.0
+set spare_count 0
 foreach inst $cells {
   set master [$inst getMaster]
   set cell_area [expr {$cell_area + [um [$master getWidth]] * [um [$master getHeight]]}]
+  if {[string match spare_* [$inst getName]]} {
+    incr spare_count
+  }
+}
+set decap_count 0
+foreach inst [$block getInsts] {
+  if {[string match sg13g2_decap* [[$inst getMaster] getName]]} {
+    incr decap_count
+  }
 }
 set taken {}
 foreach inst $macros {
@@ -148,9 +159,10 @@ set stage_target [expr {$stage eq "final" ? $target_utilization : $placed_utiliz
 if {$free_area > 0 && [llength $cells] > 0} {
   set utilization [expr {$cell_area / $free_area}]
   result utilization [expr {abs($utilization - $stage_target) <= $utilization_tolerance}] \
-    [format "%.1f%% of %.0f um2 free (%s target %.1f%%, within %.0f point); %d cells, %.0f um2" \
+    [format "%.1f%% of %.0f um2 free (%s target %.1f%%, within %.0f point); %d cells, %.0f um2, %s" \
       [expr {100 * $utilization}] $free_area $stage [expr {100 * $stage_target}] \
-      [expr {100 * $utilization_tolerance}] [llength $cells] $cell_area]
+      [expr {100 * $utilization_tolerance}] [llength $cells] $cell_area \
+      "$spare_count spare cells counted as cells, $decap_count decap cells as fill"]
 } else {
   result utilization 0 "no placed cells or no free core area"
 }
@@ -424,13 +436,31 @@ foreach mux $muxes {
   }
 }
 
+# A spare flop stays out of the chains, with its clock on a tie cell.
+proc tied_clock {inst} {
+  set net [[$inst findITerm CLK] getNet]
+  if {$net eq "NULL"} {
+    return 0
+  }
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal] && [string match sg13g2_tie* [[[$iterm getInst] getMaster] getName]]} {
+      return 1
+    }
+  }
+  return 0
+}
+
 set scan_flops 0
 set plain_flops {}
+set spare_flops 0
 set unchained {}
 foreach inst $cells {
   set name [$inst getName]
   set master [$inst getMaster]
-  if {[is_scan_flop $inst]} {
+  if {[string match spare_* $name] && [$master findMTerm CLK] ne "NULL" && ![is_scan_flop $inst]
+      && ![dict exists $chained $name] && [tied_clock $inst]} {
+    incr spare_flops
+  } elseif {[is_scan_flop $inst]} {
     incr scan_flops
     if {[string match $scan_exclude $name]} {
       lappend chain_faults "$name is in the TAP, which is not scanned"
@@ -454,7 +484,7 @@ result scan_chains [expr {[llength $lengths] == $scan_chain_count && $spread >= 
                           && [llength $chain_faults] == 0}] \
   "[llength $lengths] chains of $lengths flops (target $scan_chain_count, within one); [lrange $chain_faults 0 3]"
 result scan_coverage [expr {$scan_flops > 0 && [llength $unchained] == 0 && [llength $plain_flops] == 0}] \
-  "$scan_flops scan flops; [llength $unchained] not in a chain [lrange $unchained 0 2]; [llength $plain_flops] plain flops outside the TAP [lrange $plain_flops 0 2]"
+  "$scan_flops scan flops; [llength $unchained] not in a chain [lrange $unchained 0 2]; [llength $plain_flops] plain flops outside the TAP [lrange $plain_flops 0 2]; $spare_flops spare flops on tied clocks"
 result setting_chains [expr {$scan_chains == $scan_chain_count}] "flow setting $scan_chains chains"
 
 # ROUTING LAYERS
