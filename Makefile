@@ -35,7 +35,7 @@ include tools/synth.mk
 include $(filter-out tools/synth.mk,$(sort $(wildcard tools/*.mk)))
 
 # MAIN TARGETS
-.PHONY: help synth sim ci signoff bench early check-targets check-targets-case pinout
+.PHONY: help synth sim ci signoff bench early check-targets check-targets-case pinout spares spares-case decap decap-case
 
 help:
 	@echo "make synth          synthesis to $(SYNTH_NETLIST)"
@@ -44,6 +44,8 @@ help:
 	@echo "make backend        clock trees, routing, ECO round, GDS with seal ring and fill"
 	@echo "make views          the hand-off views in $(BUILD)/views"
 	@echo "make pinout         the bond pad table doc/pinout.rst from the final DEF"
+	@echo "make spares         the spare cell table doc/spares.rst and its checks on the final DEF"
+	@echo "make decap          the decap report and map of the final DEF"
 	@echo "make ci             the whole CI sequence"
 	@echo "make signoff        the netlist and target checks on the final layout, then the full sign-off"
 
@@ -82,6 +84,56 @@ BONDPAD_LEF = $(FLOW_HOME)/platforms/ihp-sg13g2/lef/bondpad_70x70.lef
 pinout: $(BACKEND_DIR)/eco.odb
 	python3 scripts/pinout.py --def $(FINAL_DEF) --lef $(BONDPAD_LEF) --settings flow/settings.tcl --out doc/pinout.rst
 
+# SPARE CELLS
+# The table of the integration notes is read off the final DEF, and the same
+# script checks the groups' mix, keep-outs, ties and reach.
+KIT_REF = $(PDK_ROOT)/ihp-sg13g2/libs.ref
+SRAM_LEFS = $(KIT_REF)/sg13g2_sram/lef/RM_IHPSG13_1P_256x32_c2_bm_bist.lef \
+  $(KIT_REF)/sg13g2_sram/lef/RM_IHPSG13_1P_512x64_c2_bm_bist.lef
+SPARE_REACH = $(shell awk '$$2 == "spare_reach" {print $$3}' flow/spares.tcl)
+SPARE_TABLE = python3 scripts/spare_table.py $(addprefix --lef ,$(KIT_REF)/sg13g2_stdcell/lef/sg13g2_stdcell.lef \
+  $(SRAM_LEFS) $(MONITOR_LEF)) --settings flow/settings.tcl --distance $(SPARE_REACH)
+
+spares: $(FINAL_DEF)
+	$(SPARE_TABLE) --def $(FINAL_DEF) --out doc/spares.rst
+
+# The check must fail on a copy of the final DEF in which group 00 stands in
+# the halo of a cube bank and a tie net of group 01 also reaches the
+# monitor's enable pin.
+SPARES_CASE = $(BUILD)/sta/spares_case
+spares-case: $(FINAL_DEF)
+	mkdir -p $(SPARES_CASE)
+	bank=$$(awk '$$3 == "RM_IHPSG13_1P_256x32_c2_bm_bist" {print $$7 - 10000, $$8; exit}' $(FINAL_DEF)); \
+	sed -E -e "/^ *- spare_00_/ s/\( -?[0-9]+ -?[0-9]+ \)/( $$bank )/" \
+	  -e "s/^( *- spare_01_tie_0 )/\1( u_core.u_process_monitor enable ) /" $(FINAL_DEF) > $(SPARES_CASE)/bad.def
+	if $(SPARE_TABLE) --def $(SPARES_CASE)/bad.def --out $(SPARES_CASE)/spares.rst > $(SPARES_CASE)/spares.log; \
+	  then echo "the spare check passed a bad DEF"; exit 1; fi
+	grep "FAIL keepout" $(SPARES_CASE)/spares.log
+	grep "FAIL isolated" $(SPARES_CASE)/spares.log
+
+# DECOUPLING
+# The decap of the final DEF against the routing stage's target, by region,
+# with its map. The placed layout holds no decap, so the case must fail.
+DECAP_DIR := $(BUILD)/decap
+DECAP_TARGET_PF = $(shell awk '$$2 == "decap_target_pf" {print $$3}' flow/route.tcl)
+DECAP_SPEF := $(BACKEND_DIR)/eco_typ_1p20V_25C.spef
+DECAP_ARGS = --spef $(DECAP_SPEF) --lef $(KIT_REF)/sg13g2_stdcell/lef/sg13g2_tech.lef \
+  $(KIT_REF)/sg13g2_stdcell/lef/sg13g2_stdcell.lef $(KIT_REF)/sg13g2_io/lef/sg13g2_io.lef $(SRAM_LEFS) \
+  $(BONDPAD_LEF) $(MONITOR_LEF) --target-pf $(DECAP_TARGET_PF) --tolerance 0.05
+
+decap: $(FINAL_DEF) $(DECAP_SPEF)
+	mkdir -p $(DECAP_DIR)
+	python3 scripts/decap_report.py --def $(FINAL_DEF) $(DECAP_ARGS) --report $(DECAP_DIR)/decap.txt \
+	  --png $(DECAP_DIR)/decap.png --cells $(DECAP_DIR)/cells.csv --work $(DECAP_DIR)/spice
+	cp $(DECAP_DIR)/decap.png doc/figures/decap_map.png
+
+decap-case: $(PLACED_DEF) $(DECAP_SPEF)
+	mkdir -p $(DECAP_DIR)/case
+	if python3 scripts/decap_report.py --def $(PLACED_DEF) $(DECAP_ARGS) --report $(DECAP_DIR)/case/decap.txt \
+	  --png $(DECAP_DIR)/case/decap.png --cells $(DECAP_DIR)/case/cells.csv --work $(DECAP_DIR)/case/spice; \
+	  then echo "the decap report passed a layout without decap cells"; exit 1; fi
+	grep "^result FAIL decap 0.00 pF" $(DECAP_DIR)/case/decap.txt
+
 ci:
 	$(MAKE) bench
 	$(MAKE) synth
@@ -97,4 +149,5 @@ SIGNOFF_FLAGS ?=
 signoff: $(SYNTH_NETLIST) $(FINAL_DEF) $(FINAL_GDS)
 	$(MAKE) netsim netsim-bad NETSIM_DEF=$(FINAL_DEF) NETSIM_DIR=$(BUILD)/netsim_final
 	$(MAKE) check-targets CHECK_DEF=$(FINAL_DEF) CHECK_STAGE=final
+	$(MAKE) spares spares-case decap decap-case
 	signoff run $(SIGNOFF_CONFIG) $(SIGNOFF_FLAGS) --out $(BUILD)/signoff/$(TOP)

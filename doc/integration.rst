@@ -73,7 +73,10 @@ filler cells. The pads are timed with IOVDD at 3.0 V at the slow corner
 and 3.6 V at the fast one (budget notes, corner table), so the inputs and
 outputs are 3.3 V CMOS levels. The kit's pad files state no supply
 sequence. We hold ``rst_n`` and ``trst_n`` low until both supplies are in
-range.
+range. The board must hold VDD at 1.2 V at the pins. The die's decap
+keeps the first droop after a ``clk`` edge, static drop included, within
+10% of VDD, so the cells never see less than the slow corner's 1.08 V
+(power grid notes, section Decoupling).
 
 Power and static drop
 ~~~~~~~~~~~~~~~~~~~~~
@@ -104,7 +107,24 @@ out glitch power, since the activity comes from a simulation without cell
 delays, and the process monitor's power is only what its Liberty view
 states. The pads' own current is not included, and IOVDD and IOVSS were
 not analysed. No dynamic drop, peak current or current density was
-computed for this release.
+simulated. From release 1.1 the core holds 1,025 pF of decap cells in the
+base layers, derived from the figures above (power grid notes, section
+Decoupling), in addition to about 490 pF that the logic cells and wires
+give at rest.
+
+Spare cells
+~~~~~~~~~~~
+
+From release 1.1 the base layers hold 34 groups of spare cells for metal
+fixes, so that a logic fix after tapeout needs new metal and via masks
+only. The mix and reach are derived in the budget notes (section Spare
+cells). Every spare input is tied low by a tie cell of its group, outputs
+are open, and the spare flop is held in reset. A fix takes the nearest
+group's cells, moves their inputs off the tie nets and routes them on
+Metal2 to Metal5. The spares are in no scan chain, so a spare flop used in
+a fix is not scanned. The table below is generated from the final DEF.
+
+.. include:: spares.rst
 
 Clocks
 ------

@@ -430,6 +430,86 @@ reach 13.4 mV on VSS, under the limit.
 
    VDD drop with the edge straps at sign-off (seventh whole sign-off).
 
+Decoupling
+----------
+
+The grid above is sized for static drop. Each rising edge of ``clk`` also
+starts the clock trees, the registers and the SRAMs at once, and that
+charge is drawn faster than the bond wires can deliver it, so it comes from
+the capacitance between VDD and VSS on the die. Release 1.0 had no decap
+cells. We size the kit's decap cells from the release 1.0 sign-off figures
+(test ``workload``, pass window, typical corner).
+
+.. list-table:: Decap derivation
+   :header-rows: 1
+
+   * - quantity
+     - value
+     - from
+   * - virus power
+     - 45.37 mW
+     - sign-off power
+   * - switched capacitance per cycle
+     - 273.5 pF
+     - P / (V\ :sup:`2` f) at 1.2 V and 115.2 MHz
+   * - charge per cycle
+     - 328.2 pC
+     - P / (V f)
+   * - charge at each edge
+     - 232.8 pC
+     - the clock (8.79 mW), register (19.88 mW) and SRAM (3.51 mW) shares
+   * - charge that the supply delivers meanwhile
+     - 60.3 pC
+     - the core's mean current, 34.83 mA (41.79 mW without the pads'
+       own), over the mean clock arrival of 1.73 ns
+   * - charge from the die
+     - 172.4 pC
+     - the difference
+   * - allowed droop
+     - 113.6 mV
+     - 10% of VDD less the static drop of both rails (6.4 mV)
+   * - capacitance needed
+     - 1,518 pF
+     - charge over droop
+   * - logic cells at rest
+     - 406.0 pF
+     - each master's supply capacitance in the kit's models, inputs low,
+       times its count
+   * - signal wires
+     - 360.6 pF
+     - sign-off extraction at the typical corner
+   * - less the switched capacitance
+     - -273.5 pF
+     - it is the load, not the reservoir
+   * - decap to add
+     - 1,025 pF
+     - 1,518 - 493.1
+
+We hold the first droop after an edge, static drop included, to 10% of
+VDD. The cells are timed at the slow corner's 1.08 V, 10% below nominal, so
+a supply that the board holds at 1.2 V at the pins (Supplies in the
+integration notes) never drops below the voltage that timing was signed off
+at. The combinational share of the power (9.61 mW) is drawn over the rest
+of the cycle and is left to the supply path. The grid's own capacitance,
+the wells' junctions and the SRAMs' internal capacitance are left out,
+which makes the figure conservative. The capacitances come from an AC
+analysis at 1 MHz of each cell's subcircuit with the kit's typical models:
+35.46 fF for ``sg13g2_decap_8`` (12.70 um2) and 17.92 fF for
+``sg13g2_decap_4`` (7.26 um2), 2.79 and 2.47 fF/um2. The 1,025 pF take
+367,000 um2 as ``sg13g2_decap_8``, 57% of the 644,431 um2 of fill in
+release 1.0.
+
+The routing stage places them before detailed routing, so the router keeps
+its Metal1 clear of them (placed at the fill stage after routing, they
+broke rule M1.b). Every gap first takes decap cells. The virus power of
+each 40 um bin is then computed with the virus activity (data path
+registers 0.5, configuration, test and monitor registers 0.02), and decap
+cells are removed from the bins of least power until 1,025 pF are left. The
+decap therefore stays where the lanes, the corrector and the CORDIC draw,
+in the south of the core between the cube and the state banks. Plain fill
+takes the gaps that are left. ``make decap`` reports the decap of the final
+DEF by region and draws the map below (``scripts/decap_report.py``).
+
 Not yet covered
 ---------------
 

@@ -100,8 +100,13 @@ foreach net [$block getNets] {
 
 # EDITS
 # Named edits come from the file that the make include names, then the
-# repairs take what is left.
-remove_fillers
+# repairs take what is left. Only the plain fill is taken out first, since
+# the decap cells are of the same LEF class.
+foreach inst [$block getInsts] {
+  if {[string match sg13g2_fill_* [[$inst getMaster] getName]]} {
+    odb::dbInst_destroy $inst
+  }
+}
 global_route -start_incremental
 if {[info exists ::env(ECO_EDITS)] && $::env(ECO_EDITS) ne ""} {
   source $::env(ECO_EDITS)

@@ -34,7 +34,7 @@ if {[info exists ::env(LAYOUT_TOOL_SETTINGS)]} {
 set block [ord::get_db_block]
 
 # FILLER CELLS
-# Plain fill only: the kit's decap cells break rule M1.b.
+# Plain fill takes the gaps that the decap cells left.
 filler_placement {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
 global_connect
 check_placement

@@ -106,6 +106,104 @@ detailed_placement
 check_placement
 global_route -end_incremental
 
+# DECOUPLING CELLS
+# The kit's decap cells go in before detailed routing, so that the router
+# keeps its Metal1 clear of theirs (placed after routing, at the fill stage,
+# they broke rule M1.b). Every gap takes them first, and they are then taken
+# out again from the bins that draw the least virus power until the target
+# is left, so they stay where the lanes and the corrector draw, mid-core.
+# Their capacitance is the kit's model at the typical corner, and the target
+# is derived in the power grid notes (Decoupling). The gaps that they leave
+# get plain fill in the next stage.
+set decap_target_pf 1025.0
+set decap_cells {sg13g2_decap_8 0.03546 sg13g2_decap_4 0.01792}
+set decap_bin 40.0
+
+# Virus activity: the data path switches in half the cycles, while the
+# configuration, test and monitor registers hold still during the passes.
+set data_units {g_lane u_corrector u_cordic u_unwrap u_select u_tracker u_sequencer
+  u_cube u_ingest u_rx_port u_tx_port}
+set data_pins {}
+set quiet_pins {}
+foreach register [all_registers -cells] {
+  set unit ""
+  regexp {^u_core\.(g_lane|u_[a-z_]+)} [get_full_name $register] -> unit
+  set pins [get_pins -of_objects $register -filter "direction == output"]
+  if {$unit in $data_units} {
+    lappend data_pins {*}$pins
+  } else {
+    lappend quiet_pins {*}$pins
+  }
+}
+set_power_activity -input -activity 0.02
+set_power_activity -pins $quiet_pins -activity 0.02
+set_power_activity -pins $data_pins -activity 0.5
+
+filler_placement [concat [dict keys $decap_cells] sg13g2_fill_2 sg13g2_fill_1]
+foreach inst [$block getInsts] {
+  if {[string match sg13g2_fill_* [[$inst getMaster] getName]]} {
+    odb::dbInst_destroy $inst
+  }
+}
+
+proc bin_of {inst} {
+  set box [$inst getBBox]
+  list [expr {([$box xMin] + [$box xMax]) / 2 / $::decap_step}] [expr {([$box yMin] + [$box yMax]) / 2 / $::decap_step}]
+}
+set decap_step [expr {round($decap_bin * $dbu)}]
+set inst_of {}
+foreach inst [$block getInsts] {
+  dict set inst_of [string map {\\ {}} [$inst getName]] $inst
+}
+set bin_power {}
+foreach cell [get_cells *] {
+  set inst [dict get $inst_of [string map {\\ {}} [get_full_name $cell]]]
+  if {![string match CORE* [[$inst getMaster] getType]]} {
+    continue
+  }
+  set watts [lindex [sta::instance_power $cell [sta::cmd_scene]] 3]
+  if {$watts == $watts && $watts < 1.0} {
+    dict set bin_power [bin_of $inst] [expr {[dict exists $bin_power [bin_of $inst]] ? \
+      [dict get $bin_power [bin_of $inst]] + $watts : $watts}]
+  }
+}
+set bin_decaps {}
+set decap_pf 0.0
+foreach inst [$block getInsts] {
+  set master [[$inst getMaster] getName]
+  if {[dict exists $decap_cells $master]} {
+    dict lappend bin_decaps [bin_of $inst] $inst
+    set decap_pf [expr {$decap_pf + [dict get $decap_cells $master]}]
+  }
+}
+set decap_full_pf $decap_pf
+set order [lsort -real -index 1 [lmap key [dict keys $bin_decaps] {
+  list $key [expr {[dict exists $bin_power $key] ? [dict get $bin_power $key] : 0.0}]
+}]]
+foreach item $order {
+  foreach inst [dict get $bin_decaps [lindex $item 0]] {
+    if {$decap_pf - [dict get $decap_cells [[$inst getMaster] getName]] < $decap_target_pf} {
+      break
+    }
+    set decap_pf [expr {$decap_pf - [dict get $decap_cells [[$inst getMaster] getName]]}]
+    odb::dbInst_destroy $inst
+  }
+  if {$decap_pf - 0.03546 < $decap_target_pf} {
+    break
+  }
+}
+global_connect
+check_placement
+
+set decap_count 0
+foreach inst [$block getInsts] {
+  if {[dict exists $decap_cells [[$inst getMaster] getName]]} {
+    incr decap_count
+  }
+}
+puts $report [format "decap_cells %d capacitance_pf %.1f target_pf %.1f every_gap_pf %.1f" $decap_count \
+  $decap_pf $decap_target_pf $decap_full_pf]
+
 # DETAILED ROUTE
 # The seed is fixed, so that a run repeats.
 detailed_route -output_drc $layout_dir/route_drc.rpt -or_seed 1 -verbose 1
