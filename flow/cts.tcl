@@ -100,7 +100,11 @@ foreach inst $spare_flops {
 # before the bank itself, while the paths that leave those registers kept
 # 0.4 ns or more. Each leaf net's share of these registers is moved behind
 # a buffer of its own, so the read gains the buffer's delay from the paths
-# that follow it.
+# that follow it. A leaf can also take a register on the far side of a bank,
+# and one small buffer driving both sides broke the clock slew limit, so the
+# registers of a leaf are split into groups within 100 um of the group's
+# first register, each behind its own buffer.
+set read_reach [expr {round(100.0 * $dbu)}]
 proc read_loads {net depth} {
   set loads {}
   foreach load [$net getITerms] {
@@ -118,6 +122,7 @@ proc read_loads {net depth} {
 }
 set read_registers 0
 set read_nets {}
+set read_first {}
 foreach inst [$block getInsts] {
   if {[[$inst getMaster] getName] ne $state_cell} {
     continue
@@ -129,12 +134,24 @@ foreach inst [$block getInsts] {
     foreach register [read_loads [$iterm getNet] 2] {
       set clock_net [[$register findITerm CLK] getNet]
       set name [string map {[ \\[ ] \\]} [$register getName]]
-      dict lappend read_nets [$clock_net getName] [get_pins $name/CLK]
+      lassign [$register getLocation] x y
+      set group 0
+      while {[dict exists $read_first [$clock_net getName] $group]} {
+        lassign [dict get $read_first [$clock_net getName] $group] first_x first_y
+        if {abs($x - $first_x) + abs($y - $first_y) <= $read_reach} {
+          break
+        }
+        incr group
+      }
+      if {![dict exists $read_first [$clock_net getName] $group]} {
+        dict set read_first [$clock_net getName] $group [list $x $y]
+      }
+      dict lappend read_nets "[$clock_net getName] $group" [get_pins $name/CLK]
       incr read_registers
     }
   }
 }
-dict for {net pins} $read_nets {
+dict for {group pins} $read_nets {
   insert_buffer -buffer_cell sg13g2_buf_2 -load_pins $pins -buffer_name state_read_skew \
     -net_name state_read_clock
 }
