@@ -321,16 +321,32 @@ if {$step eq "timing"} {
   set sta_recovery_removal_checks_enabled 1
   set sta_gated_clock_checks_enabled 1
 
-  # Drivers without parasitics: those of the ports' own nets alone, which
-  # the SPEF leaves out as the sign-off's does.
+  # Drivers without parasitics: those of the ports' own nets, which the SPEF
+  # leaves out as the sign-off's does, and outputs on no net (the spare
+  # cells') alone.
   with_output_to_variable annotation {report_parasitic_annotation -report_unannotated}
   if {![regexp {Found (\d+) unannotated drivers} $annotation -> unannotated]
       || ![regexp {Found (\d+) partially unannotated drivers} $annotation -> partial]} {
     error "no count in report_parasitic_annotation"
   }
   set port_count [llength [get_ports -quiet *]]
-  result parasitics [expr {$unannotated == $port_count && $partial == 0}] \
-    "$unannotated drivers without parasitics, $partial partly, $port_count ports"
+  set open_outputs 0
+  set others {}
+  foreach line [split $annotation "\n"] {
+    if {![regexp {^ (\S+)$} $line -> name] || [llength [get_ports -quiet $name]] > 0} {
+      continue
+    }
+    set pin [get_pins -quiet $name]
+    if {[llength $pin] == 1 && [$pin net] eq "NULL"} {
+      incr open_outputs
+    } elseif {[llength $pin] == 1 && [llength [get_ports -quiet -of_objects [$pin net]]] > 0} {
+      continue
+    } else {
+      lappend others $name
+    }
+  }
+  result parasitics [expr {$unannotated == $port_count + $open_outputs && [llength $others] == 0 && $partial == 0}] \
+    "$unannotated drivers without parasitics, $partial partly, $port_count ports, $open_outputs outputs on no net; others: [lrange $others 0 4]"
 
   set setup [format %.4f [sta::time_sta_ui [sta::worst_slack_cmd max]]]
   set hold [format %.4f [sta::time_sta_ui [sta::worst_slack_cmd min]]]
