@@ -234,3 +234,23 @@ and the flow's stages.
        settled. The bench's two reset runs start from random values.
      - ``resets`` and ``reset_min`` with random starts; ``make
        bench-random`` and its bad case (``runs/random_start.rst``)
+   * - C8
+     - Release 1.0 had no spare cells, so any logic fix after tapeout
+       would need every mask again.
+     - medium
+     - 34 groups of 18 spare cells (NAND, NOR, inverters, AND-OR and
+       OR-AND gates, a mux, an XOR, a buffer, a resettable flop and tie
+       cells) are inserted after global placement, tied, dont_touch and
+       outside the chains and trees, with every row point within 200 um of
+       a group (budget notes, Spare cells).
+     - ``make spares`` and ``spares-case`` on the final DEF; release 1.1
+       sign-off (``runs/release_1_1.rst``)
+   * - C9
+     - Release 1.0 had no decap cells, so each ``clk`` edge of the virus
+       drew its charge from the grid and the pads alone.
+     - medium
+     - 1,025 pF of the kit's decap cells, derived for a first droop of 10%
+       of VDD, placed before detailed routing and weighted by the virus
+       power per 40 um bin (power grid notes, Decoupling).
+     - ``make decap`` and ``decap-case`` on the final DEF; DRC and LVS of
+       the release 1.1 sign-off (``runs/release_1_1.rst``)

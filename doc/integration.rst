@@ -93,14 +93,14 @@ one table:
      - value
      - run
    * - core power over the pass window
-     - 45.37 mW (37.8 mA at 1.2 V)
-     - eighth whole sign-off
+     - 45.34 mW (37.8 mA at 1.2 V)
+     - release 1.1
    * - worst static drop on VDD
-     - 2.65 mV (0.22%)
-     - eighth whole sign-off
+     - 3.49 mV (0.29%)
+     - release 1.1
    * - worst static drop on VSS
-     - 3.78 mV (0.31%)
-     - eighth whole sign-off
+     - 3.94 mV (0.33%)
+     - release 1.1
 
 The limit is the specification's (section Power grid). The figures leave
 out glitch power, since the activity comes from a simulation without cell
@@ -527,6 +527,14 @@ Known weaknesses of the verification and of what the sign-off covers:
   accepts as the kit delivers them.
 * The scan test has no patterns, and the process monitor has no layout
   (sections Scan test and Process monitor corner).
+* The chip's Liberty view reads the worst port hold at ``tdi`` 8.8 ps
+  below the sign-off at the fast corner (0.1556 against 0.1644 ns), so the
+  views check's step for the worst port hold fails in release 1.1. Every
+  port lies within 10 ps of the sign-off, and the view errs on the safe
+  side. The cause was not found.
+* The decap is sized by a charge model (power grid notes, section
+  Decoupling). No droop was simulated, and no spare was used in a trial
+  metal fix.
 
 Hand-off views
 --------------

@@ -510,6 +510,64 @@ in the south of the core between the cube and the state banks. Plain fill
 takes the gaps that are left. ``make decap`` reports the decap of the final
 DEF by region and draws the map below (``scripts/decap_report.py``).
 
+.. list-table:: Decap placed in the release 1.1 layout
+   :header-rows: 1
+
+   * - cell
+     - count
+     - area (um2)
+     - capacitance (pF)
+   * - sg13g2_decap_8
+     - 25,945
+     - 329,522
+     - 920.10
+   * - sg13g2_decap_4
+     - 5,858
+     - 42,515
+     - 104.95
+   * - total
+     - 31,803
+     - 372,037
+     - 1,025.05 (derived 1,025)
+
+.. list-table:: Decap by region of the core (free area is fill and decap)
+   :header-rows: 1
+
+   * - region
+     - decap (pF)
+     - share of the free area
+   * - south of state (lanes, corrector, CORDIC, select)
+     - 516.9
+     - 71%
+   * - middle strip
+     - 301.0
+     - 51%
+   * - monitor corner
+     - 133.7
+     - 67%
+   * - receive strip
+     - 39.4
+     - 39%
+   * - north of cubes
+     - 35.9
+     - 27%
+   * - cube and state columns (channels)
+     - 11.0
+     - 60%
+   * - core
+     - 1,025.1
+     - 59%
+
+.. figure:: figures/decap_map.png
+
+   Decap capacitance per 40 um bin of row area in the release 1.1 layout
+   (``make decap``); the grey boxes are the SRAMs and the monitor.
+
+The kit's DRC deck found no marker on this layout in the release 1.1
+sign-off, rule M1.b included, and LVS was clean. The logic cells at rest
+read 411.0 pF and the signal wires 367.5 pF on the release 1.1 layout,
+close to the 406.0 and 360.6 pF of release 1.0 that the derivation used.
+
 Not yet covered
 ---------------
 

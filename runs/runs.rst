@@ -188,3 +188,23 @@ standard-cell area.
      - 0
      - 735,384
      - release_1_0
+   * - first layout with spares and decap (clean clone)
+     - db934ae
+     - GDS, sealed and filled; sign-off FAIL on clock slew
+     - +0.302
+     - 0
+     - +0.075
+     - none
+     - 0
+     - 745,100
+     - release_1_1
+   * - release 1.1 (clean clone)
+     - 212d94d, 80c85ad
+     - GDS, sealed and filled; views
+     - +0.307
+     - 0
+     - +0.071
+     - none
+     - 0
+     - 745,773
+     - release_1_1

@@ -3,19 +3,19 @@ humahuaca,bench_frame_cycles,6216
 humahuaca,bench_lanes,4
 humahuaca,bench_pass_end_ns,508470
 humahuaca,bench_pass_start_ns,455414
-humahuaca,cell_area_um2,735384
+humahuaca,cell_area_um2,745773
 humahuaca,core_area_um2,2.59928e+06
 humahuaca,die_area_um2,5.40423e+06
 humahuaca,die_squareness_um,0
 humahuaca,excepted_endpoints,1202
 humahuaca,exceptions,18
 humahuaca,frame_fill_cycles,72
-humahuaca,hold_slack_ns,0.084272
+humahuaca,hold_slack_ns,0.070949
 humahuaca,max_delays_ns,8.68
 humahuaca,multicycles,5
 humahuaca,period_ns,8.68055
-humahuaca,power_mw,45.3662
-humahuaca,setup_slack_ns,0.120264
+humahuaca,power_mw,45.3437
+humahuaca,setup_slack_ns,0.30719
 humahuaca,synth_cells,31486
 humahuaca,timed_endpoints,58822
-humahuaca,wire_length_um,2.41327e+06
+humahuaca,wire_length_um,2.43674e+06

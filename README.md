@@ -13,53 +13,71 @@ chains and a JTAG TAP that starts a March C- memory BIST.
 
 <img src="doc/figures/layout.png" width="400" alt="routed layout">
 
-This is **release 1.0** (commit 1c9d729). It is **not signed off**:
-`make signoff` on a clean clone of the release commit ends in SIGNOFF OPEN:
-27 checks pass, the record check among them, and two rows stay open in
-`signoff/pending`, one of them a fault of the sign-off command (listed with
-`tool:`). The run is recorded in
-`runs/release_1_0.rst`, and every figure below is from it unless the table
-says otherwise. The hand-off views are built by `make views` (below), and
-chip integration, package, board and test teams start from
-`doc/integration.rst`.
+This is **release 1.1** (commit 80c85ad, whose layout is that of 212d94d).
+It adds spare cells and decap cells to the base layers of release 1.0
+(commit 1c9d729), whose RTL and synthesized netlist it keeps. It is **not
+signed off**: `make signoff` on a clean clone of the release commit ends in
+SIGNOFF OPEN, with 26 checks passing and the same two rows open in
+`signoff/pending` as in 1.0, one of them a fault of the sign-off command
+(listed with `tool:`). The run is recorded in `runs/release_1_1.rst`, and
+every figure below is from it unless the table says otherwise. The
+hand-off views are built by `make views` (below), and chip integration,
+package, board and test teams start from `doc/integration.rst`.
+
+Changed from release 1.0:
+
+- 34 groups of 18 spare cells (612 cells: NAND, NOR, inverters, AND-OR and
+  OR-AND gates, a mux, an XOR, a buffer, a resettable flop and tie cells),
+  inserted after global placement with every input tied, dont_touch and
+  outside the scan chains and clock trees, so that every point of the
+  rows lies within 200 um of a group (`doc/budgets.rst`, Spare cells; table
+  in `doc/spares.rst`).
+- 1,025 pF of the kit's decap cells, derived for a first droop of 10% of
+  VDD at the virus power, placed before detailed routing and weighted by
+  the virus power per 40 um bin (`doc/power_grid.rst`, Decoupling).
+- The state-read skew buffers of the clock tree stage are split by
+  distance, which the layout with spares needed to meet the clock slew
+  limit.
+- `make spares`, `make decap` and their bad cases run in `make signoff`.
 
 ## Targets and results
 
 All figures are from the release run: the layout that `make` built from
-commit 1c9d729 in an empty build folder, and `make signoff` on it,
-which ran the own netlist and target checks and then the sign-off at the
-slow, typical and fast corners in the modes func, shift and mbist.
+commit 80c85ad in an empty build folder, and `make signoff` on it, which
+ran the own netlist, target, spare and decap checks and then the sign-off
+at the slow, typical and fast corners in the modes func, shift and mbist.
 
 | target | specification | measured | source | status |
 |---|---|---|---|---|
-| core clock, all modes | 8.6806 ns at 1.08 V, 125 C, 5% OCV, 0.3 ns setup uncertainty | setup slack +0.120 ns in func and mbist (`spi_miso`), +1.330 ns in shift (recovery of `fall_valid`), slow corner | sign-off slack | met |
-| hold | every corner, 50 ps uncertainty | +0.084 ns worst (fast, SRAM data input) | sign-off slack | met |
+| core clock, all modes | 8.6806 ns at 1.08 V, 125 C, 5% OCV, 0.3 ns setup uncertainty | setup slack +0.307 ns in func and mbist (state bank read register), +1.274 ns in shift (recovery of `fall_valid`), slow corner | sign-off slack | met |
+| hold | every corner, 50 ps uncertainty | +0.071 ns worst (fast, shift) | sign-off slack | met |
 | receive port | 5.5 ns max, 1.0 ns min per edge against rx_clk | met in every mode and corner | sign-off slack | met |
 | output port | 14 ns against the forwarded tx_clk, 10 pF | met in every mode and corner | sign-off slack, electrical | met |
 | board loads of `spi_miso` and `tdo` | 10 pF each (specification, Board loads) | `spi_miso` met; `tdo`'s tristate pad sees 10.25 pF, beyond its 10 pF table | sign-off electrical | open |
 | JTAG | inputs 20 ns, TDO 25 ns | met | sign-off slack | met |
 | throughput | frame fill at most 160 cycles, 3 to 5 lanes | 4 lanes, frame 6,216 cycles, fill 72 | sign-off goals | met |
 | cells | about 32,000 planned, 64,000 ceiling | 31,486 synthesized | sign-off size | met |
-| utilization | 53% of the free core area within one point routed, 50.5% placed | 52.5% routed (735,384 um2), 50.0% placed (700,230 um2) | own target check (`make signoff`, `make ci`) | met |
+| utilization | 53% of the free core area within one point routed, 50.5% placed; spares count as cells, decap as fill | 53.3% routed (745,773 um2), 50.5% placed | own target check (`make signoff`, `make ci`) | met |
+| spare cells | 1 to 2% of the cells, every unit near a group | 612 cells in 34 groups (1.5% of 40,637 placed cells); every named cell of every unit within 198 um of a group (reach 200 um) | own spare check (`make spares`) | met |
+| decap | 1,025 pF derived (power grid notes, Decoupling) | 1,025.05 pF in 31,803 cells, 372,037 um2, 59% of the free area, most in the south between the banks | own decap check (`make decap`) | met |
 | die | 5.35 to 5.46 mm2, square within 0.01 um | 2,324.70 um square, 5,404,230 um2 | sign-off goals | met |
 | pads | 59, by side | 59 on their sides | own target check | met |
-| scan | eight chains within one flop | 8 chains of 806 and 807 flops, flushed on the final netlist | own target check, netlist shift | met |
-| static IR drop | 1.6% per rail at the virus power (2% at 1.25 times) | 0.22% VDD, 0.31% VSS at 45.37 mW over the pass window | sign-off ir, power | met |
+| scan | eight chains within one flop | 8 chains of 806 and 807 flops, flushed on the final netlist; the 34 spare flops are outside the chains on tied clocks | own target check, netlist shift | met |
+| static IR drop | 1.6% per rail at the virus power (2% at 1.25 times) | 0.29% VDD, 0.33% VSS at 45.34 mW over the pass window | sign-off ir, power | met |
 | layers | signals on Metal1 to Metal5 | every routed wire on Metal2 to Metal5; the ports are bond pads on TopMetal2 | sign-off routing; own `signal_layers` | open (tool) |
-| DRC | the kit's deck with fill, no waiver | no marker | sign-off drc | met |
-| antenna | the kit's rules | no violation; the stricter deck found no marker (eighth run, same layout) | sign-off antenna | met |
+| DRC | the kit's deck with fill, no waiver | no marker, decap included (M1.b clean) | sign-off drc | met |
+| antenna | the kit's rules | no violation (the stricter deck was not run on 1.1) | sign-off antenna | met |
 | LVS | clean | clean | sign-off lvs | met |
 | bench, coverage, mutants | all runs pass; 90% lines and branches | 12 runs pass, the two reset runs from random start values; 100% lines and branches; 30 of 30 and 19 of 20 mutants caught | sign-off bench, coverage, mutants | met |
-| equivalence, gate simulation | netlists equal to the RTL | equiv, rtl and gatesim pass | sign-off | met |
+| equivalence, gate simulation | netlists equal to the RTL | equiv, rtl and gatesim pass with the spares in | sign-off | met |
 | BIST and scan on the netlist | pass in simulation | pass on the final netlist, each check failing on its bad input | own netlist checks (`make signoff`) | met |
-| flow against sign-off | within 50 ps | every mode and corner within 7 ps | `runs/eco_correlation.rst` (eighth run, c6cdaa7, same layout) | met |
-| hand-off views | read back by a consumer's tool | LEF and netlists by the router, SPEF and timing views by the timer within 4 ps of the sign-off | release `make views-check` (`runs/views_readback.rst`) | met |
+| flow against sign-off | within 50 ps | every mode and corner within 4 ps | `runs/release_1_1.rst` | met |
+| hand-off views | read back by a consumer's tool | LEF, netlists and SPEF pass; the Liberty view's worst port hold at the fast corner reads 8.8 ps under the sign-off's at `tdi`, over the step's 5 ps | `make views-check` (`runs/release_1_1.rst`) | open (own check) |
 
-Closed since the seventh run: the scan enable and reset distribution
-(buffer trees, `runs/enable_reset_trees.rst`), the flow's agreement with
-the sign-off (`runs/eco_correlation.rst`), the board loads of `spi_miso`
-and `tdo` in the specification and constraints, the one-point utilization
-check, and the resets from a random start (`runs/random_start.rst`).
+Release 1.0 stays commit 1c9d729 (`runs/release_1_0.rst`).
+
+Closed in release 1.1: spare cells and decap cells in the base layers
+(design review rows C8 and C9).
 
 Open rows of the sign-off (`signoff/pending`):
 
@@ -73,6 +91,13 @@ Open rows of the sign-off (`signoff/pending`):
   Metal5.
 
 Known weaknesses of the verification:
+
+- The views check's `hold_ports` step fails at the fast corner: the chip's
+  Liberty view reads the worst port hold at `tdi` 8.8 ps below the
+  sign-off (0.1556 against 0.1644 ns), over the step's 5 ps, while every
+  port is within the per-port 10 ps. The cause was not found.
+- The decap is sized by a charge model (power grid notes), not by a
+  simulated droop, and no spare was used in a trial metal fix.
 
 - One control mutant survives (19 of 20 caught): bank 3's write select in
   the unwrapper stuck at 1 (`rtl/unwrap.sv`, the `write` term of
@@ -94,12 +119,12 @@ The RTL is frozen at commit 4f1ec4d. Since then one assertion was added to
 `rtl/unwrap.sv` (commit 40684cb), which synthesis does not read, and the
 netlist is unchanged. A later change to the RTL's logic is an ECO, made as a
 patch that make applies to a copy, with its own sign-off configuration. The
-areas of the frozen design, from the release run and the target check on its
+areas of release 1.1, from the release run and the target check on its
 final DEF:
 
 | item | area (um2) |
 |---|---|
-| standard cells after the clock trees, repair and the ECO round (filler excluded) | 735,384 |
+| standard cells after the clock trees, repair and the ECO round, spares included (fill and decap excluded) | 745,773 |
 | ten SRAM macros | 897,341 |
 | their 20 um halos inside the core | 234,382 |
 | process monitor corner with its 10 um margin | 67,361 |
@@ -108,7 +133,7 @@ final DEF:
 | die, 2,324.70 um square | 5,404,230 |
 
 The floorplan sizes the core so that the routed cells take 53% of the free
-area. The routed layout reaches 52.5%.
+area. The routed layout reaches 53.3% with the spares.
 
 The specification, interface, design review, budgets, power grid and
 integration notes are in `doc/`.
@@ -129,6 +154,8 @@ and scan target check (with its bad-input case).
 | `make views` | the hand-off views (GDS, LEF, Liberty for three corners, netlists, SPEF, SDC by mode) in `build/views` |
 | `make views-check` | reads every view back against the layout and the sign-off's slack (`make views-check-case` shows it failing) |
 | `make pinout` | the bond pad table of the integration notes from the final DEF |
+| `make spares` | the spare cell table `doc/spares.rst` and its checks on the final DEF (`make spares-case` shows them failing) |
+| `make decap` | the decap of the final DEF against its target, by region, with its map (`make decap-case` shows it failing) |
 | `make bench-random` | the reset runs over eight seeds from random start values in both simulators (`make bench-random-bad` shows them failing) |
 | `make netsim` | scan shift, netlist BIST and four-state checks (`make netsim-bad` shows each failing on a bad input) |
 | `make equivalence` | the placed netlist against the RTL |
