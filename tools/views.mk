@@ -7,13 +7,25 @@
 # same rules and cut resistances, gave 3 to 5% more wire capacitance and
 # 46 ps less setup slack at the slow corner.
 
-VIEWS_DIR := $(BUILD)/views
+# LAYOUT OF THE VIEWS
+# Release 1.1's layout after the ECO round by default. Another layout is
+# named by its database, DEF, netlist, SPEF pattern and GDS, with its own
+# output folder and the sign-off run of the same DEF.
+VIEWS_DIR ?= $(BUILD)/views
+VIEWS_LAYOUT_ODB ?= $(BACKEND_DIR)/eco.odb
+VIEWS_LAYOUT_DEF ?= $(FINAL_DEF)
+VIEWS_LAYOUT_NETLIST ?= $(FINAL_NETLIST)
+VIEWS_LAYOUT_SPEF ?= $(BACKEND_DIR)/eco_%.spef
+VIEWS_LAYOUT_GDS ?= $(FINAL_GDS)
+SIGNOFF_DIR ?= $(BUILD)/signoff/$(TOP)
+
 VIEWS_CORNERS := slow_1p08V_125C typ_1p20V_25C fast_1p32V_m40C
 VIEWS_SDC := constraints/func.sdc constraints/shift.sdc constraints/mbist.sdc constraints/humahuaca.sdc
 
 define views_session
 @mkdir -p $(VIEWS_DIR)
-$(BACKEND_ENV) VIEWS_DIR=$(abspath $(VIEWS_DIR)) VIEWS_STEP=$(1) VIEWS_CORNER=$(2) $(PIN) laypnr -threads $(THREADS) \
+$(BACKEND_ENV) VIEWS_DIR=$(abspath $(VIEWS_DIR)) VIEWS_LAYOUT_ODB=$(abspath $(VIEWS_LAYOUT_ODB)) \
+  VIEWS_STEP=$(1) VIEWS_CORNER=$(2) $(PIN) laypnr -threads $(THREADS) \
   -no_splash -exit flow/views.tcl > $(VIEWS_DIR)/$(1)$(2:%=_%).log 2>&1 || { tail -30 $(VIEWS_DIR)/$(1)$(2:%=_%).log; exit 1; }
 @if grep -E "$(UNMATCHED)" $(VIEWS_DIR)/$(1)$(2:%=_%).log; then echo "$(1)$(2:%= %): constraints match nothing"; exit 1; fi
 endef
@@ -28,18 +40,18 @@ VIEWS_IR_MAPS := $(foreach net,vdd vss,$(VIEWS_DIR)/$(TOP)_ir_drop_$(net)_first_
 $(VIEWS_DIR)/inputs.sha256: FORCE
 	$(call content_stamp,flow/views.tcl flow/settings.tcl $(VIEWS_SDC) $(wildcard views/process_monitor*),laypnr --version)
 
-$(VIEWS_PLAIN) &: $(VIEWS_DIR)/inputs.sha256 $(BACKEND_DIR)/eco.odb
+$(VIEWS_PLAIN) &: $(VIEWS_DIR)/inputs.sha256 $(VIEWS_LAYOUT_ODB)
 	$(call views_session,abstract,)
 
-$(VIEWS_DIR)/$(TOP)_%.spef: $(BACKEND_DIR)/eco_%.spef
+$(VIEWS_DIR)/$(TOP)_%.spef: $(VIEWS_LAYOUT_SPEF)
 	mkdir -p $(VIEWS_DIR)
 	cp $< $@
 
-$(VIEWS_DIR)/$(TOP)_%.lib: $(VIEWS_DIR)/inputs.sha256 $(BACKEND_DIR)/eco.odb \
+$(VIEWS_DIR)/$(TOP)_%.lib: $(VIEWS_DIR)/inputs.sha256 $(VIEWS_LAYOUT_ODB) \
   $(VIEWS_DIR)/$(TOP)_func.sdc $(VIEWS_DIR)/$(TOP)_%.spef
 	$(call views_session,timing,$*)
 
-$(VIEWS_DIR)/$(TOP).gds: $(FINAL_GDS)
+$(VIEWS_DIR)/$(TOP).gds: $(VIEWS_LAYOUT_GDS)
 	mkdir -p $(VIEWS_DIR)
 	cp $< $@
 
@@ -62,16 +74,17 @@ views: $(VIEWS_ALL)
 
 # READ-BACK
 # openroad reads each view as a consumer would: the abstract against the
-# layout, both netlists against the abstract and the layout's cells, and at
-# each corner the timing of func from the netlist, the SPEF and the flat
-# constraints against the sign-off's, then the chip's own timing view alone
-# at a board top against the sign-off's slack at the ports.
+# layout, both netlists against the abstract and the layout's cells, the
+# simulation netlist against the layout's own netlist, and at each corner the
+# timing of func from the netlist, the SPEF and the flat constraints against
+# the sign-off's, then the chip's own timing view alone at a board top
+# against the worst path through each port in that flat timing.
 # Every step runs, and a missing report or a FAIL line fails the target.
-# VIEWS_CHECK_LEF puts another abstract in place of the chip's, and a third
-# argument of views_check another timing view in place of the corner's.
+# VIEWS_CHECK_LEF puts another abstract in place of the chip's, a third
+# argument of views_check another timing view in place of the corner's, and
+# a fourth another sign-off folder.
 VIEWS_CHECK_DIR = $(VIEWS_DIR)/check
 VIEWS_CHECK_LEF ?=
-SIGNOFF_DIR ?= $(BUILD)/signoff/$(TOP)
 
 define views_newline
 
@@ -81,7 +94,8 @@ endef
 define views_check
 $(BACKEND_ENV) VIEWS_DIR=$(abspath $(VIEWS_DIR)) VIEWS_CHECK_DIR=$(abspath $(VIEWS_CHECK_DIR)) VIEWS_CHECK_STEP=$(1) \
   VIEWS_CORNER=$(2) VIEWS_CHECK_LEF=$(if $(VIEWS_CHECK_LEF),$(abspath $(VIEWS_CHECK_LEF))) \
-  VIEWS_CHECK_LIB=$(if $(3),$(abspath $(3))) SIGNOFF_DIR=$(abspath $(SIGNOFF_DIR)) \
+  VIEWS_CHECK_LIB=$(if $(3),$(abspath $(3))) SIGNOFF_DIR=$(abspath $(or $(4),$(SIGNOFF_DIR))) \
+  VIEWS_LAYOUT_DEF=$(abspath $(VIEWS_LAYOUT_DEF)) VIEWS_LAYOUT_NETLIST=$(abspath $(VIEWS_LAYOUT_NETLIST)) \
   $(PIN) openroad -no_splash -no_init -threads $(THREADS) -exit scripts/views_check.tcl \
   > $(VIEWS_CHECK_DIR)/$(1)$(2:%=_%).log 2>&1 || tail -3 $(VIEWS_CHECK_DIR)/$(1)$(2:%=_%).log
 endef
@@ -89,7 +103,7 @@ endef
 VIEWS_CHECK_REPORTS = $(addprefix $(VIEWS_CHECK_DIR)/,layout.txt netlist.txt netlist_pg.txt \
   $(VIEWS_CORNERS:%=timing_%.txt) $(VIEWS_CORNERS:%=liberty_%.txt))
 
-views-check: $(VIEWS_ALL)
+views-check: $(VIEWS_ALL) $(VIEWS_LAYOUT_DEF) $(VIEWS_LAYOUT_NETLIST)
 	rm -rf $(VIEWS_CHECK_DIR)
 	mkdir -p $(VIEWS_CHECK_DIR)
 	$(call views_check,layout,)
@@ -121,22 +135,40 @@ awk 'function scaled(text, out) { \
 endef
 
 # The read-back must fail on an abstract that lacks the pin tdo, both
-# against the layout and against the netlist, and on a slow timing view whose
-# late clock-to-output delays of spi_miso are 10% longer. A step that stops
-# without its report fails the case too.
+# against the layout and against the netlist, on the netlist of the layout
+# before the ECO round, on a sign-off table whose first hold row from tdi
+# reads 10 ps more, and on a slow timing view whose late clock-to-output
+# delays of spi_miso are 10% longer. A step that stops without its report
+# fails the case too.
+VIEWS_CASE_NETLIST := $(BACKEND_DIR)/final.v
+VIEWS_CASE_SIGNOFF = $(VIEWS_CHECK_DIR)/signoff
+VIEWS_CASE_TIMING = $(VIEWS_CASE_SIGNOFF)/timing/func/$(VIEWS_CASE_CORNER)
+
 views-check-case: VIEWS_CHECK_DIR = $(VIEWS_DIR)/check_case
 views-check-case: VIEWS_CHECK_LEF = tests/cases/views_check_missing_pin.lef
-views-check-case: $(VIEWS_ALL)
+views-check-case: override VIEWS_LAYOUT_NETLIST = $(VIEWS_CASE_NETLIST)
+views-check-case: $(VIEWS_ALL) $(VIEWS_LAYOUT_DEF) $(VIEWS_CASE_NETLIST)
 	rm -rf $(VIEWS_CHECK_DIR)
 	mkdir -p $(VIEWS_CHECK_DIR)
 	$(call views_check,layout,)
 	$(call views_check,netlist,)
+	mkdir -p $(VIEWS_CASE_TIMING)
+	ln -s $(abspath $(SIGNOFF_DIR))/layout $(VIEWS_CASE_SIGNOFF)/layout
+	ln -s $(abspath $(SIGNOFF_DIR))/timing/func/$(VIEWS_CASE_CORNER)/setup.rpt $(VIEWS_CASE_TIMING)/setup.rpt
+	ln -s $(abspath $(SIGNOFF_DIR))/timing/func/$(VIEWS_CASE_CORNER)/hold.rpt $(VIEWS_CASE_TIMING)/hold.rpt
+	awk 'BEGIN { FS = OFS = "\t" } \
+	     !done && $$1 == "slack" && $$2 == "min" && $$7 == "tdi" { $$5 = sprintf("%.6f", $$5 + 0.010); done = 1 } \
+	     { print }' $(SIGNOFF_DIR)/timing/func/$(VIEWS_CASE_CORNER)/sta.tsv > $(VIEWS_CASE_TIMING)/sta.tsv
+	$(call views_check,timing,$(VIEWS_CASE_CORNER),,$(VIEWS_CASE_SIGNOFF))
 	$(call views_slower_arc,$(VIEWS_DIR)/$(TOP)_$(VIEWS_CASE_CORNER).lib,$(VIEWS_CHECK_DIR)/$(TOP)_$(VIEWS_CASE_CORNER)_slower.lib)
 	if cmp -s $(VIEWS_DIR)/$(TOP)_$(VIEWS_CASE_CORNER).lib $(VIEWS_CHECK_DIR)/$(TOP)_$(VIEWS_CASE_CORNER)_slower.lib; then \
 	  echo "views-check-case: the slower view equals the view"; exit 1; fi
 	$(call views_check,liberty,$(VIEWS_CASE_CORNER),$(VIEWS_CHECK_DIR)/$(TOP)_$(VIEWS_CASE_CORNER)_slower.lib)
-	grep -h "^FAIL" $(VIEWS_CHECK_DIR)/layout.txt $(VIEWS_CHECK_DIR)/netlist.txt $(VIEWS_CHECK_DIR)/liberty_$(VIEWS_CASE_CORNER).txt
+	grep -h "^FAIL" $(VIEWS_CHECK_DIR)/layout.txt $(VIEWS_CHECK_DIR)/netlist.txt \
+	  $(VIEWS_CHECK_DIR)/timing_$(VIEWS_CASE_CORNER).txt $(VIEWS_CHECK_DIR)/liberty_$(VIEWS_CASE_CORNER).txt
 	grep -q "^FAIL signal_pins .*not in the abstract: tdo;" $(VIEWS_CHECK_DIR)/layout.txt
 	grep -q "^FAIL ports .*not in the abstract: tdo" $(VIEWS_CHECK_DIR)/netlist.txt
+	grep -q "^FAIL layout_netlist .*differ: [1-9]" $(VIEWS_CHECK_DIR)/netlist.txt
+	grep -q "^FAIL signoff_port_paths .*off: [^;]* min;" $(VIEWS_CHECK_DIR)/timing_$(VIEWS_CASE_CORNER).txt
 	grep -q "^FAIL setup_ports .* at spi_miso" $(VIEWS_CHECK_DIR)/liberty_$(VIEWS_CASE_CORNER).txt
 	grep -q "^FAIL port_slacks .*off: spi_miso setup;" $(VIEWS_CHECK_DIR)/liberty_$(VIEWS_CASE_CORNER).txt
