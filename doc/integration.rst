@@ -677,11 +677,68 @@ supply pins are written with direction INPUT and ``tdo`` with OUTPUT,
 although its pad can be tristated.
 
 ``make views-check`` reads the LEF with the kit's LEFs against the layout
-and both netlists in the router (``read_verilog``, ``link_design``). At
-each corner it times func in the timer from ``humahuaca.v``, the corner's
-SPEF and ``humahuaca_func.sdc`` against the sign-off's worst setup and hold
-slack, within 5 ps. It then times the corner's timing view alone, as the
-one cell of a board top with the constraints at its pins, against the
-sign-off's slack at each port. The worst port agrees within 5 ps and every
+and both netlists in the router (``read_verilog``, ``link_design``). Every
+cell of ``humahuaca.v`` that has logic must also appear in the layout's own
+netlist with the same master and connections. At each corner the check
+times func in the timer from ``humahuaca.v``, the corner's SPEF and
+``humahuaca_func.sdc`` against the sign-off's worst setup and hold slack,
+within 5 ps. In the same session, every row of the sign-off's path table
+that starts or ends at a port must equal the worst path between the row's
+two ends, within 5 ps.
+
+The check then times the corner's timing view alone, as the one cell of a
+board top with the constraints at its pins, against the worst path through
+each port in that flat session. The worst port agrees within 5 ps and every
 port within 10 ps, except the ports of the relations in the table above,
-which the view does not hold.
+which the view does not hold. The reference is the flat session and not
+the sign-off's table, because the table holds only the worst path to each
+endpoint in each path group. A port's path to a register that a worse path
+from another register also reaches is missing from it. In the views check
+of release 1.1's layout at the fast corner, the worst hold through ``tdi``
+runs to ``u_core.u_tap.dr_shift[31]`` at 0.1554 ns, and the view reads
+0.1556 ns. The table's row for that register starts at its own output
+(0.1442 ns), so its worst row from ``tdi`` reads 0.1644 ns, at
+``ir_shift[3]``.
+
+Views of another layout
+~~~~~~~~~~~~~~~~~~~~~~~
+
+The views rules take their layout from make variables, whose defaults are
+release 1.1's layout after the ECO round. Revision 2, or any other layout
+of the chip, is built by naming its files on make's command line, with an
+output folder of its own, for example
+``make views views-check VIEWS_DIR=build/rev2/views VIEWS_LAYOUT_ODB=...``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - variable
+     - default
+     - use
+   * - ``VIEWS_DIR``
+     - ``build/views``
+     - output folder of the views and of the check
+   * - ``VIEWS_LAYOUT_ODB``
+     - ``build/backend/eco.odb``
+     - database from which the abstract, the netlists, the constraints and
+       the timing views are written
+   * - ``VIEWS_LAYOUT_DEF``
+     - ``build/backend/eco.def``
+     - DEF read back against the abstract and compared with the sign-off's
+       copy
+   * - ``VIEWS_LAYOUT_NETLIST``
+     - ``build/backend/eco.v``
+     - the layout's netlist, against which ``humahuaca.v`` is compared
+   * - ``VIEWS_LAYOUT_SPEF``
+     - ``build/backend/eco_%.spef``
+     - one SPEF per corner, where ``%`` stands for the corner name
+   * - ``VIEWS_LAYOUT_GDS``
+     - ``build/backend/final.gds``
+     - GDS copied as ``humahuaca.gds``
+   * - ``SIGNOFF_DIR``
+     - ``build/signoff/humahuaca``
+     - the sign-off run of the same DEF, which the check compares against
+
+The drop maps are copied from the documents' figures whatever the layout.
+``make views-check-case`` keeps its bad inputs on release 1.1's back end,
+among them the netlist of the layout before the ECO round.

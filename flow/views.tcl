@@ -21,7 +21,7 @@ if {$step eq "timing"} {
 foreach lib $libs {
   read_liberty $lib
 }
-read_db $layout_dir/eco.odb
+read_db $::env(VIEWS_LAYOUT_ODB)
 
 if {$step eq "abstract"} {
   # CONSTRAINTS

@@ -3,6 +3,7 @@ source [file join [file dirname [info script]] .. flow settings.tcl]
 set views_dir $::env(VIEWS_DIR)
 set check_dir $::env(VIEWS_CHECK_DIR)
 set step $::env(VIEWS_CHECK_STEP)
+set layout_def $::env(VIEWS_LAYOUT_DEF)
 set chip_lef $views_dir/$top.lef
 if {[info exists ::env(VIEWS_CHECK_LEF)] && $::env(VIEWS_CHECK_LEF) ne ""} {
   set chip_lef $::env(VIEWS_CHECK_LEF)
@@ -113,18 +114,83 @@ proc report_worst {file} {
 
 # The sign-off's run must be of the layout that the views are written from.
 proc signoff_layout_same {} {
-  global layout_dir
+  global layout_def
   set signoff_def $::env(SIGNOFF_DIR)/layout/final.def
-  if {![file exists $signoff_def] || [file size $signoff_def] != [file size $layout_dir/eco.def]} {
+  if {![file exists $signoff_def] || [file size $signoff_def] != [file size $layout_def]} {
     return 0
   }
   set handle [open $signoff_def]
   set signoff_text [read $handle]
   close $handle
-  set handle [open $layout_dir/eco.def]
+  set handle [open $layout_def]
   set same [expr {$signoff_text eq [read $handle]}]
   close $handle
   return $same
+}
+
+# Worst path through each port, by delay, as {slack pin}, the pin being the
+# path's other end. Only paths that start or end at the port itself count,
+# as in the sign-off's table.
+proc port_worst {} {
+  set worst {}
+  foreach port [get_ports *] {
+    set name [get_full_name $port]
+    set output [expr {[get_property $port direction] eq "output"}]
+    foreach delay {max min} {
+      if {$output} {
+        set paths [find_timing_paths -to $port -path_delay $delay -group_path_count 1]
+      } else {
+        set paths [find_timing_paths -from $port -path_delay $delay -group_path_count 1]
+      }
+      foreach path $paths {
+        set start [get_full_name [get_property $path startpoint]]
+        set end [get_full_name [get_property $path endpoint]]
+        if {($output ? $end : $start) ne $name} {
+          continue
+        }
+        set slack [get_property $path slack]
+        if {![dict exists $worst $delay $name] || $slack < [lindex [dict get $worst $delay $name] 0]} {
+          dict set worst $delay $name [list $slack [expr {$output ? $start : $end}]]
+        }
+      }
+    }
+  }
+  return $worst
+}
+
+# Cells of a flat netlist as the router writes it: instance to master and
+# sorted connections, without the masters that have no logic and without
+# antenna diodes, which the layout's netlist leaves out.
+proc netlist_cells {file} {
+  set cells {}
+  set handle [open $file]
+  set statement ""
+  while {[gets $handle line] >= 0} {
+    if {$statement eq "" && ![regexp {^\s+[A-Za-z_]\w*\s+(\\\S+|[A-Za-z_][\w$]*)\s*\(} $line]} {
+      continue
+    }
+    append statement $line
+    if {![regexp {\);\s*$} $line]} {
+      continue
+    }
+    if {![regexp {^\s*(\S+)\s+(\\\S+|\S+)\s*\((.*)\);\s*$} $statement -> master name body]} {
+      error "$file: unparsed statement: [string range $statement 0 80]"
+    }
+    set statement ""
+    set found [[ord::get_db] findMaster $master]
+    if {$found ne "NULL" && ([physical $found] || [$found getType] eq "CORE_ANTENNACELL")} {
+      continue
+    }
+    set pins [lmap {-> pin net} [regexp -all -inline {\.(\w+)\(([^()]*)\)} $body] {
+      list $pin [string trim $net]
+    }]
+    dict set cells $name [list $master [lsort -index 0 $pins]]
+  }
+  close $handle
+  if {$statement ne ""} {
+    error "$file: unfinished statement: [string range $statement 0 80]"
+  }
+  return $cells
 }
 
 if {$step eq "layout"} {
@@ -132,7 +198,7 @@ if {$step eq "layout"} {
   # The layout that the views are written from, with the chip's abstract
   # beside it as a macro of its own.
   read_views_lefs
-  read_def $layout_dir/eco.def
+  read_def $layout_def
   set block [ord::get_db_block]
   set chip [chip_master]
 
@@ -283,6 +349,27 @@ if {$step in {netlist netlist_pg}} {
   set text [expr {$step eq "netlist" ? "$total cells, $left_out cells without logic left out" : "$total cells"}]
   result cells [expr {[llength $differ] == 0}] "$text; netlist/layout differ: [lrange $differ 0 9]"
 
+  if {$step eq "netlist"} {
+    # Cells and connections against the layout's own netlist
+    set layout_netlist $::env(VIEWS_LAYOUT_NETLIST)
+    set view_cells [netlist_cells $netlist]
+    set layout_cells [netlist_cells $layout_netlist]
+    set differ {}
+    dict for {name cell} $view_cells {
+      if {![dict exists $layout_cells $name] || [dict get $layout_cells $name] ne $cell} {
+        lappend differ $name
+      }
+    }
+    dict for {name cell} $layout_cells {
+      if {![dict exists $view_cells $name]} {
+        lappend differ $name
+      }
+    }
+    result layout_netlist [expr {[dict size $view_cells] > 0 && [llength $differ] == 0}] \
+      "[dict size $view_cells] cells with logic, [dict size $layout_cells] in [file tail $layout_netlist],\
+       antenna diodes aside; master or connections differ: [llength $differ] [lrange $differ 0 4]"
+  }
+
   if {$step eq "netlist_pg"} {
     # Supply pins left open
     set open_pins {}
@@ -361,6 +448,118 @@ if {$step eq "timing"} {
     "worst $setup ns, sign-off $signoff_setup ns"
   result hold_slack [expr {abs($hold - $signoff_hold) <= $slack_tolerance}] \
     "worst $hold ns, sign-off $signoff_hold ns"
+
+  # PATHS AT THE PORTS
+  # The sign-off's table holds the worst path to each endpoint in each path
+  # group. Where a register's own path to an endpoint is worse than a port's,
+  # the port's path is missing there (tdi to dr_shift[31] at the fast
+  # corner), so the worst path through a port is taken from this session,
+  # and every row of the table at a port must equal this session's worst
+  # path between the row's two ends.
+  set port_names [lsort [lmap port [get_ports *] {get_full_name $port}]]
+  set flat_ports [port_worst]
+  set handle [open $check_dir/flat_ports_$corner.tsv w]
+  puts $handle "port\tcheck\tslack\tother_end"
+  foreach delay {max min} {
+    set check [expr {$delay eq "max" ? "setup" : "hold"}]
+    foreach name $port_names {
+      if {[dict exists $flat_ports $delay $name]} {
+        lassign [dict get $flat_ports $delay $name] slack other
+        puts $handle [format "%s\t%s\t%.4f\t%s" $name $check $slack $other]
+      }
+    }
+  }
+  close $handle
+
+  # Cells without logic, which the netlist leaves out, from the layout's DEF
+  set no_logic {}
+  set handle [open $layout_def]
+  set inside 0
+  while {[gets $handle line] >= 0} {
+    if {[string match "COMPONENTS *" $line]} {
+      set inside 1
+    } elseif {[string match "END COMPONENTS*" $line]} {
+      break
+    } elseif {$inside && [regexp {^\s*-\s+(\S+)\s+(\S+)} $line -> name master]} {
+      set found [[ord::get_db] findMaster $master]
+      if {$found ne "NULL" && [physical $found]} {
+        dict set no_logic [string map {\\ {}} $name] 1
+      }
+    }
+  }
+  close $handle
+
+  set rows 0
+  set left_out 0
+  set off {}
+  set largest {0 {}}
+  set signoff_port {}
+  set handle [open $reference_dir/timing/func/$corner/sta.tsv]
+  while {[gets $handle line] >= 0} {
+    if {![string match "slack\t*" $line]} {
+      continue
+    }
+    set fields [split $line "\t"]
+    if {[llength $fields] != 7} {
+      error "sta.tsv: slack row of [llength $fields] fields: $line"
+    }
+    lassign $fields -> delay -> -> signoff_value endpoint startpoint
+    set port [expr {$startpoint in $port_names ? $startpoint : ($endpoint in $port_names ? $endpoint : "")}]
+    if {$port eq ""} {
+      continue
+    }
+    if {![dict exists $signoff_port $delay $port] || $signoff_value < [dict get $signoff_port $delay $port]} {
+      dict set signoff_port $delay $port $signoff_value
+    }
+    set ends {}
+    foreach name [list $startpoint $endpoint] {
+      set object [get_ports -quiet $name]
+      if {[llength $object] == 0} {
+        set object [get_pins -quiet [string map {[ \\[ ] \\]} $name]]
+      }
+      lappend ends $object
+    }
+    lassign $ends start end
+    if {[llength $end] == 0 && [dict exists $no_logic [string range $endpoint 0 [string last / $endpoint]-1]]} {
+      incr left_out
+      continue
+    }
+    if {[llength $start] != 1 || [llength $end] != 1} {
+      error "sta.tsv: no single pin at $startpoint or $endpoint"
+    }
+    set from [expr {$startpoint eq $port ? "-from" : "-through"}]
+    set value {}
+    foreach path [find_timing_paths $from $start -to $end -path_delay $delay -group_path_count 1] {
+      set slack [get_property $path slack]
+      if {$value eq "" || $slack < $value} {
+        set value $slack
+      }
+    }
+    incr rows
+    set difference [expr {$value eq "" ? 1e3 : abs($value - $signoff_value)}]
+    if {$difference > $slack_tolerance} {
+      lappend off "$endpoint $delay"
+    }
+    if {$difference > [lindex $largest 0]} {
+      set largest [list $difference $endpoint]
+    }
+  }
+  close $handle
+  set hidden {}
+  foreach delay {max min} {
+    dict for {name pair} [dict get $flat_ports $delay] {
+      lassign $pair value other
+      if {[dict exists $signoff_port $delay $name] && $value < [dict get $signoff_port $delay $name] - $slack_tolerance} {
+        lappend hidden [format "%s %s %.4f ns at %s (table %.4f ns)" $name \
+          [expr {$delay eq "max" ? "setup" : "hold"}] $value $other [dict get $signoff_port $delay $name]]
+      }
+    }
+  }
+  result signoff_port_paths [expr {$rows > 0 && [llength $off] == 0}] \
+    [format "%d rows of the sign-off's table at a port, each within %.0f ps of the worst path between its ends here,\
+       largest %.1f ps (%s), %d more end at a cell without logic; off: %s; worse through the port than in the table: %s" \
+       $rows [expr {$slack_tolerance * 1000}] [expr {[lindex $largest 0] * 1000}] [lindex $largest 1] $left_out \
+       [join [lrange $off 0 4] {, }] [join $hidden {; }]]
 
   # CHIP TIMING VIEW
   read_liberty $views_dir/${top}_$corner.lib
@@ -486,47 +685,25 @@ if {$step eq "liberty"} {
   report_checks -path_delay max -group_path_count 1 -digits 4 > $check_dir/liberty_setup_$corner.rpt
   report_checks -path_delay min -group_path_count 1 -digits 4 > $check_dir/liberty_hold_$corner.rpt
 
-  # Worst slack through each port, from the view and from the sign-off's
-  # paths, which start or end at a port.
+  # Worst path through each port, from the view and from the timing step's
+  # flat session of the corner, which holds every exception.
   set view_slack {}
-  foreach port [get_ports *] {
-    set name [get_full_name $port]
-    foreach delay {max min} {
-      if {[get_property $port direction] eq "output"} {
-        set paths [find_timing_paths -to $port -path_delay $delay -group_path_count 1]
-      } else {
-        set paths [find_timing_paths -from $port -path_delay $delay -group_path_count 1]
-      }
-      foreach path $paths {
-        set slack [get_property $path slack]
-        if {![dict exists $view_slack $delay $name] || $slack < [dict get $view_slack $delay $name]} {
-          dict set view_slack $delay $name $slack
-        }
-      }
+  dict for {delay ports} [port_worst] {
+    dict for {name pair} $ports {
+      dict set view_slack $delay $name [lindex $pair 0]
     }
   }
   result signoff_layout [signoff_layout_same] "the sign-off's layout is the DEF of the views"
-  set signoff_slack {}
-  set handle [open $::env(SIGNOFF_DIR)/timing/func/$corner/sta.tsv]
+  set flat_slack {}
+  set handle [open $check_dir/flat_ports_$corner.tsv]
+  gets $handle
   while {[gets $handle line] >= 0} {
-    if {![string match "slack\t*" $line]} {
-      continue
-    }
-    set fields [split $line "\t"]
-    if {[llength $fields] != 7} {
-      error "sta.tsv: slack row of [llength $fields] fields: $line"
-    }
-    lassign $fields -> delay -> -> slack endpoint startpoint
-    foreach name [list $endpoint $startpoint] {
-      if {$name in $port_names
-          && (![dict exists $signoff_slack $delay $name] || $slack < [dict get $signoff_slack $delay $name])} {
-        dict set signoff_slack $delay $name $slack
-      }
-    }
+    lassign [split $line "\t"] name check slack
+    dict set flat_slack [expr {$check eq "setup" ? "max" : "min"}] $name $slack
   }
   close $handle
-  if {[dict size $signoff_slack] == 0} {
-    error "sta.tsv holds no slack at a port"
+  if {[dict size $flat_slack] == 0} {
+    error "flat_ports_$corner.tsv holds no port"
   }
 
   # Compared ports
@@ -534,9 +711,9 @@ if {$step eq "liberty"} {
   # the view's checks at the inputs read up to 9 ps below the flat timing.
   set port_tolerance 0.010
   set handle [open $check_dir/liberty_ports_$corner.tsv w]
-  puts $handle "port\tcheck\tview\tsignoff\tdifference"
+  puts $handle "port\tcheck\tview\tflat\tdifference"
   set compared {}
-  set no_signoff {}
+  set no_flat {}
   set lost {}
   set off {}
   set largest {0 {}}
@@ -544,12 +721,12 @@ if {$step eq "liberty"} {
     set check [expr {$delay eq "max" ? "setup" : "hold"}]
     foreach name $port_names {
       set in_view [dict exists $view_slack $delay $name]
-      set in_signoff [dict exists $signoff_slack $delay $name]
-      if {[dict exists $unheld_ports $name] || (!$in_view && !$in_signoff)} {
+      set in_flat [dict exists $flat_slack $delay $name]
+      if {[dict exists $unheld_ports $name] || (!$in_view && !$in_flat)} {
         continue
       }
-      if {!$in_signoff} {
-        lappend no_signoff "$name $check"
+      if {!$in_flat} {
+        lappend no_flat "$name $check"
         continue
       }
       if {!$in_view} {
@@ -557,10 +734,10 @@ if {$step eq "liberty"} {
         continue
       }
       set view_value [dict get $view_slack $delay $name]
-      set signoff_value [dict get $signoff_slack $delay $name]
-      set difference [expr {$view_value - $signoff_value}]
-      puts $handle [format "%s\t%s\t%.4f\t%.4f\t%+.4f" $name $check $view_value $signoff_value $difference]
-      dict set compared $delay $name [list $view_value $signoff_value]
+      set flat_value [dict get $flat_slack $delay $name]
+      set difference [expr {$view_value - $flat_value}]
+      puts $handle [format "%s\t%s\t%.4f\t%.4f\t%+.4f" $name $check $view_value $flat_value $difference]
+      dict set compared $delay $name [list $view_value $flat_value]
       if {abs($difference) > $port_tolerance} {
         lappend off "$name $check"
       }
@@ -578,32 +755,32 @@ if {$step eq "liberty"} {
       continue
     }
     set view_worst {}
-    set signoff_worst {}
+    set flat_worst {}
     dict for {name pair} [dict get $compared $delay] {
-      lassign $pair view_value signoff_value
+      lassign $pair view_value flat_value
       if {$view_worst eq "" || $view_value < [lindex $view_worst 1]} {
         set view_worst [list $name $view_value]
       }
-      if {$signoff_worst eq "" || $signoff_value < [lindex $signoff_worst 1]} {
-        set signoff_worst [list $name $signoff_value]
+      if {$flat_worst eq "" || $flat_value < [lindex $flat_worst 1]} {
+        set flat_worst [list $name $flat_value]
       }
     }
     lassign $view_worst view_port view_value
-    lassign $signoff_worst signoff_port signoff_value
-    set signoff_there [lindex [dict get $compared $delay $view_port] 1]
-    set text [format "worst %s over the port paths of %d ports: view %.4f ns at %s, sign-off %.4f ns there" \
-      $check [dict size [dict get $compared $delay]] $view_value $view_port $signoff_there]
-    if {$signoff_port ne $view_port} {
-      append text [format ", sign-off's worst of these %.4f ns at %s" $signoff_value $signoff_port]
+    lassign $flat_worst flat_port flat_value
+    set flat_there [lindex [dict get $compared $delay $view_port] 1]
+    set text [format "worst %s over the port paths of %d ports: view %.4f ns at %s, flat %.4f ns there" \
+      $check [dict size [dict get $compared $delay]] $view_value $view_port $flat_there]
+    if {$flat_port ne $view_port} {
+      append text [format ", flat timing's worst of these %.4f ns at %s" $flat_value $flat_port]
     }
-    result ${check}_ports [expr {$view_port eq $signoff_port && abs($view_value - $signoff_there) <= $slack_tolerance}] $text
+    result ${check}_ports [expr {$view_port eq $flat_port && abs($view_value - $flat_there) <= $slack_tolerance}] $text
   }
   set count [expr {[llength [dict keys [dict get $compared max]]] + [llength [dict keys [dict get $compared min]]]}]
   result port_slacks [expr {[llength $off] == 0 && [llength $lost] == 0}] \
-    [format "%d setup and hold figures at the ports within %.0f ps of the sign-off's, largest %.1f ps (%s);\
-       off: %s; no path in the view: %s; no sign-off path through the port: %s" \
+    [format "%d setup and hold figures at the ports within %.0f ps of the flat timing's, largest %.1f ps (%s);\
+       off: %s; no path in the view: %s; no flat path through the port: %s" \
        $count [expr {$port_tolerance * 1000}] [expr {[lindex $largest 0] * 1000}] [lindex $largest 1] \
-       [join $off {, }] [join $lost {, }] [join $no_signoff {, }]]
+       [join $off {, }] [join $lost {, }] [join $no_flat {, }]]
 
   # Relations that the view can't hold
   set groups {}
@@ -615,32 +792,32 @@ if {$step eq "liberty"} {
     foreach delay {max min} {
       set check [expr {$delay eq "max" ? "setup" : "hold"}]
       set view_worst {}
-      set signoff_worst {}
+      set flat_worst {}
       foreach name $names {
         if {[dict exists $view_slack $delay $name]
             && ($view_worst eq "" || [dict get $view_slack $delay $name] < [lindex $view_worst 1])} {
           set view_worst [list $name [dict get $view_slack $delay $name]]
         }
-        if {[dict exists $signoff_slack $delay $name]
-            && ($signoff_worst eq "" || [dict get $signoff_slack $delay $name] < [lindex $signoff_worst 1])} {
-          set signoff_worst [list $name [dict get $signoff_slack $delay $name]]
+        if {[dict exists $flat_slack $delay $name]
+            && ($flat_worst eq "" || [dict get $flat_slack $delay $name] < [lindex $flat_worst 1])} {
+          set flat_worst [list $name [dict get $flat_slack $delay $name]]
         }
       }
-      if {$view_worst eq "" && $signoff_worst eq ""} {
+      if {$view_worst eq "" && $flat_worst eq ""} {
         continue
       }
       if {$view_worst eq ""} {
-        lappend figures [format "%s: no path in the view, sign-off %.4f ns at %s" $check {*}[lreverse $signoff_worst]]
+        lappend figures [format "%s: no path in the view, flat %.4f ns at %s" $check {*}[lreverse $flat_worst]]
         continue
       }
       lassign $view_worst name view_value
-      if {![dict exists $signoff_slack $delay $name]} {
-        lappend figures [format "%s: view %.4f ns at %s, no sign-off path" $check $view_value $name]
+      if {![dict exists $flat_slack $delay $name]} {
+        lappend figures [format "%s: view %.4f ns at %s, no flat path" $check $view_value $name]
         continue
       }
-      set signoff_value [dict get $signoff_slack $delay $name]
-      lappend figures [format "%s: view %.4f ns at %s, sign-off %.4f ns, %+.4f ns" \
-        $check $view_value $name $signoff_value [expr {$view_value - $signoff_value}]]
+      set flat_value [dict get $flat_slack $delay $name]
+      lappend figures [format "%s: view %.4f ns at %s, flat %.4f ns, %+.4f ns" \
+        $check $view_value $name $flat_value [expr {$view_value - $flat_value}]]
     }
     lappend results [format "%-4s %-20s %s" SKIP not_held \
       "[join [lsort -dictionary $names] { }]: left out with the $command that names the chip's inside; [join $figures {; }]"]
