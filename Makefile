@@ -9,6 +9,9 @@ BUILD := build
 THREADS ?= 4
 SYNTH_THREADS ?= 8
 SIGNOFF_CONFIG := signoff/$(TOP).toml
+REV2_DIR := $(BUILD)/rev2
+REV2_SRC := $(REV2_DIR)/src
+REV2_DIGEST_OK := $(REV2_DIR)/digest.ok
 design_list = $(shell python3 -c 'import json; d = json.load(open("design.json")); print(" ".join($(1)))')
 RTL_FILES := $(call design_list,d["files"])
 BENCH_FILES := $(call design_list,d["bench"]["files"])
@@ -133,6 +136,21 @@ decap-case: $(PLACED_DEF) $(DECAP_SPEF)
 	  --png $(DECAP_DIR)/case/decap.png --cells $(DECAP_DIR)/case/cells.csv --work $(DECAP_DIR)/case/spice; \
 	  then echo "the decap report passed a layout without decap cells"; exit 1; fi
 	grep "^result FAIL decap 0.00 pF" $(DECAP_DIR)/case/decap.txt
+
+# REVISION 2
+# The revision's RTL, model and testbench are patches on release 1.1, applied
+# to a copy under $(BUILD)/rev2/src, so that make still rebuilds release 1.1.
+REV2_PATCHES := eco/rev2/rtl.patch $(wildcard eco/rev2/bench.patch)
+REV2_INPUTS := eco/rev2/copy_sources.py $(REV2_PATCHES) design.json $(RTL_FILES) $(wildcard tb/*)
+
+$(REV2_DIR)/copy.inputs: FORCE
+	$(call content_stamp,$(REV2_INPUTS),patch --version | head -1)
+
+$(REV2_SRC)/design.json $(REV2_SRC)/sources.sha256 &: $(REV2_DIR)/copy.inputs
+	python3 eco/rev2/copy_sources.py --out $(REV2_SRC) $(addprefix --patch ,$(REV2_PATCHES))
+
+.PHONY: rev2-sources
+rev2-sources: $(REV2_SRC)/design.json
 
 ci:
 	$(MAKE) bench

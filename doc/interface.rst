@@ -5,7 +5,9 @@ This is what the host, the transceiver and a tester see at the pins of
 humahuaca. The arithmetic behind the packet contents, the register fields
 and the TAP's data registers are defined in the specification, sections
 Data path, Register map and TAP. Where two requests can meet on one
-register or resource, the outcome is given below.
+register or resource, the outcome is given below. Everything here is
+revision 2 (release 1.2), and the specification's section Revision 1 lists
+what release 1.1 shows instead.
 
 Ports
 -----
@@ -179,6 +181,12 @@ that delivered the frame's last sample. A packet is sent for every
 accepted frame that completes its passes. Frames abandoned by a header
 error, by BIST or by a reset send none.
 
+Bits [6:4] of byte 2 carry n, the number of reference results that formed
+the motion term from this frame. n is 0 in a restart frame and in a frame
+whose reference cells all slipped, were weak or are disabled. Release 1.1
+sends 0 there, so the host reads ``REVISION`` (16'h0002) before it uses
+these bits.
+
 SPI transactions
 ----------------
 
@@ -223,7 +231,8 @@ SPI transactions
    * - two ``SEL`` entries naming one cell
      - the cell is sent twice
    * - two ``REF`` entries naming one cell
-     - the cell counts twice in the motion term
+     - the cell counts twice in the motion term and in n of packet byte 2,
+       or not at all when it slipped, is weak or restarts
 
 Two cells of one pass never share a state bank (consecutive angles fall in
 different banks at three and four lanes), so the state banks see no

@@ -10,6 +10,10 @@ range-angle cells from frame to frame, and sends the displacement of up to
 pad ring, ten SRAM macros and a black-box process monitor. The core clock
 ``clk`` runs at 115.2 MHz.
 
+This specification describes revision 2 (release 1.2), which changes the
+function of release 1.1 in three places through its metal layers alone.
+The section Revision 1 lists where release 1.1 behaves otherwise.
+
 Every arithmetic rule below is bit exact. The reference model and the RTL
 implement the same integer operations, and the testbench compares every
 output byte. ``>>>`` is an arithmetic shift right (floor division by a
@@ -293,9 +297,18 @@ Tracker
 ~~~~~~~
 
 Up to four reference cells are configured (``REF0`` to ``REF3``). For each
-enabled reference cell the tracker takes the cell's u from this frame, if
-the cell is not a restart and not weak. With n such cells and their sum
-Su (18-bit signed):
+enabled entry the tracker takes the u of the named cell from this frame
+as a reference result, if the cell is not a restart, not weak and did not
+slip in this frame (slip = 0 in its new state word). A slip means that the
+neighbor rule overruled the cell's own step by a whole turn. When that
+call is wrong, the cell's u is off by a whole turn scaled by R[g] and
+saturates, and M would turn every channel of the next frame by it. The
+neighbor rule itself is unchanged, so a slipped cell still gives its final
+step as the lower estimate of the next bin.
+
+An entry that names the same cell as another entry gives a result of its
+own, so that cell counts once for every entry that names it. With n
+results and their sum Su (18-bit signed):
 
 ``M = n == 0 ? 0 : (Su x K[n]) >>> 16`` with K = 21845, 10923, 7282, 5461
 for n = 1 to 4, M as a 16-bit signed number.
@@ -304,6 +317,15 @@ M is the phase advance per slot (a frame period holds three slots), and
 the corrector uses it from the first sample of the next accepted frame. A
 restart frame gives M as above from its own cells, which are all
 restarts, so M is 0 after it. Reset of the data path sets M to 0.
+
+n (0 to 4) is also sent in the packet. It starts from the frame's first
+cell result, whether that result is used or not, and adds the results of
+the frame's later cells. A frame with no reference result therefore gives
+n = 0, as does a restart frame, whose cells are all restarts. n holds from
+the frame's last cell until the next frame's first cell result, which
+comes after the packet has left, because the next slot-0 header is
+accepted only once the passes, the state pipeline and the select buffer
+have finished. A reset of the data path sets n to 0.
 
 Packet and output port
 ~~~~~~~~~~~~~~~~~~~~~~
@@ -322,7 +344,8 @@ in entry order, and the output port sends one packet:
    * - 1
      - frame number from the slot-0 header
    * - 2
-     - {4'b0, restart, g[2:0]} (g is 0 in a restart frame)
+     - {1'b0, n[2:0], restart, g[2:0]}: n reference results in M (see
+       Tracker), g is 0 in a restart frame
    * - 3
      - N, the number of enabled ``SEL`` entries (0 to 32)
    * - 4 + 4i to 7 + 4i
@@ -447,6 +470,10 @@ Register map
      - ``MOTION``
      - RO
      - the active motion term M
+   * - 0x0A
+     - ``REVISION``
+     - RO
+     - 16'h0002
    * - 0x10 to 0x1B
      - ``CAL0`` to ``CAL11``
      - RW, shadow
@@ -460,11 +487,13 @@ Register map
      - RW, shadow
      - as ``SEL``
 
-Other addresses read 0 and ignore writes. ``FRAMES``, ``OVERRUNS`` and
-``HEADER_ERRORS`` are cleared by ``rst_n``, by ``dp_reset`` and when BIST
-ends, since each of these resets the data path. ``RX_DROPS`` and
-``RX_ERRORS`` are cleared by ``rst_n``, ``dp_reset`` and ``rx_reset``. A
-pending commit stays pending through ``dp_reset``. Reset values of RW registers are 0.
+Other addresses read 0 and ignore writes. ``REVISION`` is a constant, so
+it reads 16'h0002 from the first cycle after any reset, and a write to it
+is ignored. ``FRAMES``, ``OVERRUNS`` and ``HEADER_ERRORS`` are cleared by
+``rst_n``, by ``dp_reset`` and when BIST ends, since each of these resets
+the data path. ``RX_DROPS`` and ``RX_ERRORS`` are cleared by ``rst_n``,
+``dp_reset`` and ``rx_reset``. A pending commit stays pending through
+``dp_reset``. Reset values of RW registers are 0.
 
 TAP
 ---
@@ -484,7 +513,7 @@ Shift-IR and Shift-DR; its pad is a tristate output.
      - data register
    * - 4'b0001
      - ``IDCODE`` (after reset)
-     - 32 bits, 32'h14855001 (version 1, part 16'h4855, manufacturer code
+     - 32 bits, 32'h24855001 (version 2, part 16'h4855, manufacturer code
        0, bit 0 = 1)
    * - 4'b0100
      - ``BIST_CTRL``
@@ -539,6 +568,22 @@ with an enable input and a divided output below 10 MHz. The output is
 synchronized into ``clk`` by two flops and its rising edges are counted
 over the window that ``MON_CTRL`` sets. The monitor is enabled while a
 window is set.
+
+Revision 1
+----------
+
+Release 1.1 has the same base layers, pins and timing as revision 2. Its
+function differs only in these points:
+
+* The tracker takes the u of every reference cell that is not a restart
+  and not weak, whether or not it slipped in this frame.
+* Packet byte 2 is {4'b0, restart, g[2:0]}.
+* There is no ``REVISION`` register, so address 0x0A reads 0 like every
+  other unused address.
+* ``IDCODE`` is 32'h14855001 (version 1).
+
+Host software reads ``REVISION`` (or ``IDCODE``) to tell the two apart
+before it uses bits [6:4] of byte 2.
 
 Clocks, resets and modes
 ------------------------
