@@ -149,8 +149,22 @@ $(REV2_DIR)/copy.inputs: FORCE
 $(REV2_SRC)/design.json $(REV2_SRC)/sources.sha256 &: $(REV2_DIR)/copy.inputs
 	python3 eco/rev2/copy_sources.py --out $(REV2_SRC) $(addprefix --patch ,$(REV2_PATCHES))
 
-.PHONY: rev2-sources
+.PHONY: rev2-sources bench-rev2 signoff-rev2
 rev2-sources: $(REV2_SRC)/design.json
+
+REV2_SIGNOFF_CONFIG := signoff/$(TOP)_rev2.toml
+bench-rev2: $(REV2_SRC)/design.json
+	signoff run $(REV2_SIGNOFF_CONFIG) --only lock,design,bench --out $(BUILD)/sta/signoff_bench_rev2
+
+# The revision's own checks: the digests of the rebuilt release 1.1 and the
+# source stamp, each with its bad case, the mask list, the netlist checks on
+# the revision's layout and its spare table; then its sign-off.
+signoff-rev2: $(REV2_DIGEST_OK) $(REV2_NETLIST) $(REV2_ECO_DIR)/cones_final.txt $(REV2_BACKEND)/eco.def \
+  $(REV2_BACKEND)/final.gds
+	$(MAKE) rev2-digest-case rev2-stamp-case rev2-masks
+	$(MAKE) netsim-rev2 netsim-rev2-bad
+	$(MAKE) spares-rev2 spares-rev2-case
+	signoff run $(REV2_SIGNOFF_CONFIG) $(SIGNOFF_FLAGS) --out $(BUILD)/signoff/$(TOP)_rev2
 
 ci:
 	$(MAKE) bench
@@ -160,6 +174,7 @@ ci:
 	$(MAKE) early
 	$(MAKE) check-targets
 	$(MAKE) check-targets-case
+	$(MAKE) bench-rev2
 
 # The own checks run on the final netlist and DEF first, then the sign-off.
 # SIGNOFF_FLAGS=--record writes the run's figures to runs/signoff.csv.
@@ -169,3 +184,4 @@ signoff: $(SYNTH_NETLIST) $(FINAL_DEF) $(FINAL_GDS)
 	$(MAKE) check-targets CHECK_DEF=$(FINAL_DEF) CHECK_STAGE=final
 	$(MAKE) spares spares-case decap decap-case
 	signoff run $(SIGNOFF_CONFIG) $(SIGNOFF_FLAGS) --out $(BUILD)/signoff/$(TOP)
+	$(MAKE) signoff-rev2
