@@ -38,7 +38,8 @@ include tools/synth.mk
 include $(filter-out tools/synth.mk,$(sort $(wildcard tools/*.mk)))
 
 # MAIN TARGETS
-.PHONY: help synth sim ci signoff bench early check-targets check-targets-case pinout spares spares-case decap decap-case
+.PHONY: help synth sim ci signoff bench early check-targets check-targets-case pinout spares spares-case decap decap-case \
+  spares-rev2 spares-rev2-case
 
 help:
 	@echo "make synth          synthesis to $(SYNTH_NETLIST)"
@@ -97,8 +98,26 @@ SPARE_REACH = $(shell awk '$$2 == "spare_reach" {print $$3}' flow/spares.tcl)
 SPARE_TABLE = python3 scripts/spare_table.py $(addprefix --lef ,$(KIT_REF)/sg13g2_stdcell/lef/sg13g2_stdcell.lef \
   $(SRAM_LEFS) $(MONITOR_LEF)) --settings flow/settings.tcl --distance $(SPARE_REACH)
 
+# Release 1.1's table goes to the build folder; the integration notes carry
+# revision 2's, with the spares used and those left.
 spares: $(FINAL_DEF)
-	$(SPARE_TABLE) --def $(FINAL_DEF) --out doc/spares.rst
+	mkdir -p $(BUILD)/sta
+	$(SPARE_TABLE) --def $(FINAL_DEF) --out $(BUILD)/sta/spares_1_1.rst
+
+REV2_SPARE_MAP = $(REV2_DIR)/eco/map.txt
+spares-rev2: $(REV2_DIR)/backend/eco.def $(REV2_SPARE_MAP)
+	$(SPARE_TABLE) --def $(REV2_DIR)/backend/eco.def --used $(REV2_SPARE_MAP) --patch eco/rev2/patch.txt \
+	  --out doc/spares.rst
+
+# The revision's check must fail on a map that names an unused spare in
+# place of the o21ai of group 31.
+spares-rev2-case: $(REV2_DIR)/backend/eco.def $(REV2_SPARE_MAP)
+	mkdir -p $(REV2_DIR)/spares_case
+	sed 's/spare_31_o21ai_0/spare_31_a21oi_0/' $(REV2_SPARE_MAP) > $(REV2_DIR)/spares_case/map.txt
+	if $(SPARE_TABLE) --def $(REV2_DIR)/backend/eco.def --used $(REV2_DIR)/spares_case/map.txt \
+	  --patch eco/rev2/patch.txt --out $(REV2_DIR)/spares_case/spares.rst > $(REV2_DIR)/spares_case/spares.log; \
+	  then echo "the spare check passed a map that names an unused spare"; exit 1; fi
+	grep "FAIL map" $(REV2_DIR)/spares_case/spares.log
 
 # The check must fail on a copy of the final DEF in which group 00 stands in
 # the halo of a cube bank and a tie net of group 01 also reaches the

@@ -13,6 +13,9 @@ SPARE_NAME = re.compile(r"spare_(\d{2,})_([a-z0-9]+)_(\d+)$")
 TIE_LOW = "sg13g2_tielo"
 TIE_HIGH = "sg13g2_tiehi"
 SWAPPED = {"W", "E", "FW", "FE"}
+MAP_GATE = re.compile(r"gate (\S+) (\S+) at (-?[0-9.]+) (-?[0-9.]+) farthest pin [0-9.]+ um")
+MAP_COUNT = re.compile(r"spares used (\d+);")
+PATCH_SECTION = re.compile(r"# ([A-Z][A-Z0-9 ]*[A-Z0-9])")
 
 
 class ParseError(Exception):
@@ -86,6 +89,55 @@ def read_lefs(paths):
         if master["size"] is None or master["class"] is None:
             raise ParseError(f"LEF macro {name} has no SIZE or CLASS")
     return masters, sites
+
+
+# ECO MAP AND PATCH
+def read_map(path):
+    gates = []
+    count = None
+    with open(path) as report:
+        for number, line in enumerate(report, 1):
+            words = line.split()
+            if words[:1] == ["gate"]:
+                match = MAP_GATE.fullmatch(line.strip())
+                if not match:
+                    raise ParseError(f"{path}:{number}: unparsed gate line")
+                gates.append({"name": match.group(1), "instance": match.group(2),
+                              "place": (float(match.group(3)), float(match.group(4)))})
+            elif words[:2] == ["spares", "used"]:
+                match = MAP_COUNT.match(line.strip())
+                if not match:
+                    raise ParseError(f"{path}:{number}: unparsed count of spares")
+                count = int(match.group(1))
+    if not gates:
+        raise ParseError(f"{path}: no gate lines")
+    if count is None:
+        raise ParseError(f"{path}: no count of spares used")
+    return gates, count
+
+
+def read_patch(path):
+    gates = {}
+    section = None
+    with open(path) as patch:
+        for number, line in enumerate(patch, 1):
+            match = PATCH_SECTION.fullmatch(line.strip())
+            if match:
+                section = match.group(1)
+                continue
+            words = line.split()
+            if words[:1] != ["gate"]:
+                continue
+            if len(words) < 4 or not words[3].isdigit():
+                raise ParseError(f"{path}:{number}: unparsed gate line")
+            if section is None:
+                raise ParseError(f"{path}:{number}: gate {words[1]} stands before the first section")
+            if words[1] in gates:
+                raise ParseError(f"{path}:{number}: gate {words[1]} twice")
+            gates[words[1]] = {"section": section, "kind": words[2], "group": int(words[3])}
+    if not gates:
+        raise ParseError(f"{path}: no gate lines")
+    return gates
 
 
 # DEF
@@ -259,13 +311,21 @@ def main():
     parser.add_argument("--max-fanout", type=int, default=8,
                         help="fanout limit of a tie net, the kit's default_max_fanout")
     parser.add_argument("--out", required=True, help="RST tables to write")
+    parser.add_argument("--used", help="spare map of a metal-only ECO, whose gate lines name the spares used")
+    parser.add_argument("--patch", help="patch spec of that ECO, whose capitalised comments name the changes")
     arguments = parser.parse_args()
+    if arguments.patch and not arguments.used:
+        parser.error("--patch needs --used")
 
     try:
         settings = read_settings(arguments.settings)
         masters, sites = read_lefs(arguments.lef)
         units, rows, components, nets = read_def(arguments.design)
         core = row_extent(rows, sites, units)
+        if arguments.used:
+            map_gates, map_count = read_map(arguments.used)
+        if arguments.patch:
+            patch_gates = read_patch(arguments.patch)
     except (OSError, ParseError, ValueError, IndexError) as error:
         print(f"FAIL parse {error}")
         sys.exit(1)
@@ -385,10 +445,33 @@ def main():
             raise ParseError(f"{instance} has no pin {pin}")
         return master["pins"][pin]["direction"]
 
+    tie_group = {}
+    for net, connections in spare_nets.items():
+        for instance, _ in connections:
+            if instance in spares and spares[instance][0] == TIE_LOW:
+                tie_group[net] = group_of.get(instance)
+
+    # USED SPARES
+    # A spare counts as used when its output is on a net or an input is on a
+    # net other than a tie net. A tie cell counts as used when its net
+    # reaches a cell other than a spare.
+    used = set()
+    if arguments.used:
+        for name, (master_name, _) in spares.items():
+            for pin, info in masters[master_name]["pins"].items():
+                net = pins_on_nets.get((name, pin))
+                if net is None or info["use"] in ("POWER", "GROUND"):
+                    continue
+                if master_name == TIE_LOW:
+                    if any(instance not in spares for instance, _ in nets[net]):
+                        used.add(name)
+                elif info["direction"] == "OUTPUT" or net not in tie_group:
+                    used.add(name)
+
     tie_nets = 0
     try:
         for name, (master_name, _) in sorted(spares.items()):
-            if master_name == TIE_LOW:
+            if master_name == TIE_LOW or name in used:
                 continue
             for pin, info in sorted(masters[master_name]["pins"].items()):
                 if info["use"] in ("POWER", "GROUND"):
@@ -417,11 +500,24 @@ def main():
                     faults.append(f"tie net {net} fans out to {len(connections) - 1} pins")
     except ParseError as error:
         faults.append(str(error))
-    report("tied", faults, f"every spare input on a tie net of its own group, {tie_nets} tie nets of at most "
-           f"{arguments.max_fanout} loads, no spare output on a net")
+    if arguments.used:
+        report("tied", faults, f"every unused spare input on a tie net of its own group, {tie_nets} tie nets "
+               f"of at most {arguments.max_fanout} loads, no unused spare output on a net")
+    else:
+        report("tied", faults, f"every spare input on a tie net of its own group, {tie_nets} tie nets of at most "
+               f"{arguments.max_fanout} loads, no spare output on a net")
+
+    if arguments.used:
+        check_used(spares, used, group_of, masters, components, nets, pins_on_nets, tie_group,
+                   map_gates, map_count, patch_gates if arguments.patch else None, units, report)
 
     # ISOLATION
+    # Once spares are used, only the nets that reach an unused spare are held
+    # to spare pins.
     faults = []
+    if arguments.used:
+        spare_nets = {net: connections for net, connections in spare_nets.items()
+                      if any(instance in spares and instance not in used for instance, _ in connections)}
     for net, connections in sorted(spare_nets.items()):
         strangers = [f"{instance}/{pin}" for instance, pin in connections if instance not in spares]
         if strangers:
@@ -429,7 +525,14 @@ def main():
     report("isolated", faults, f"{len(spare_nets)} spare nets reach spare pins only")
 
     # DISTANCE
-    points = list(centres.values())
+    # The reach of the spares left is measured from the groups that still
+    # hold a gate or flop.
+    if arguments.used:
+        left_groups = {group_of[name] for name, (master, _) in spares.items()
+                       if name not in used and name in group_of and master not in (TIE_LOW, TIE_HIGH)}
+        points = [centre for number, centre in centres.items() if number in left_groups]
+    else:
+        points = list(centres.values())
     reach = arguments.distance * units
     units_far = {}
     farthest_cell = None
@@ -449,8 +552,33 @@ def main():
     if not units_far:
         faults.append("no named cells of any unit")
     worst = max(units_far.values(), key=lambda entry: entry[2]) if units_far else [0, None, 0.0]
-    report("distance", faults, f"{len(units_far)} units, farthest named cell {worst[1]} at "
-           f"{worst[2] / units:.1f} um (limit {arguments.distance:g} um)")
+    if arguments.used:
+        report("distance", faults, f"{len(units_far)} units, farthest named cell {worst[1]} at "
+               f"{worst[2] / units:.1f} um from the {len(points)} groups with gates left "
+               f"(limit {arguments.distance:g} um)")
+    else:
+        report("distance", faults, f"{len(units_far)} units, farthest named cell {worst[1]} at "
+               f"{worst[2] / units:.1f} um (limit {arguments.distance:g} um)")
+
+    # REACH BY CELL
+    # A cell type used up in some groups can leave named cells beyond the
+    # reach. That is a figure of the spares left, not a fault.
+    reach_left = {}
+    if arguments.used:
+        named = [(name, centre_of(box)) for name, (_, box) in cells.items() if unit_of(name) is not None]
+        for master_name in sorted({master for master, _ in spares.values()}):
+            holders = {group_of[name] for name, (master, _) in spares.items()
+                       if master == master_name and name not in used and name in group_of}
+            holder_points = [centres[number] for number in holders]
+            farthest = (None, math.inf)
+            if holder_points:
+                farthest = max(((name, nearest(centre, holder_points)) for name, centre in named),
+                               key=lambda entry: entry[1], default=(None, 0.0))
+            reach_left[master_name] = (len(holders), farthest[0], farthest[1])
+            if farthest[1] > reach:
+                shown = "no group" if farthest[0] is None else f"{farthest[0]} at {farthest[1] / units:.1f} um"
+                results.append(f"FIGURE reach {master_name} left in {len(holders)} groups, "
+                               f"farthest named cell {shown} (limit {arguments.distance:g} um)")
 
     # REGIONS
     cube_boxes = [box for master, box in macros if master == settings["cube_cell"]]
@@ -502,8 +630,12 @@ def main():
                  for unit, (count, _, distance) in sorted(units_far.items())]
 
     with open(arguments.out, "w") as table:
-        table.write("The tables below are generated by ``scripts/spare_table.py`` from the final DEF "
-                    "(``make spares``).\n\n")
+        if arguments.used:
+            table.write("The tables below are generated by ``scripts/spare_table.py`` from the final DEF "
+                        "of the metal-only change and its spare map.\n\n")
+        else:
+            table.write("The tables below are generated by ``scripts/spare_table.py`` from the final DEF "
+                        "(``make spares``).\n\n")
         table.write(f".. table:: Spare cells in {group_count} groups\n\n")
         table.write(simple_table(("cell", "count", "per group", "area (um2)"), cell_rows))
         table.write(f"\nThe spares are {len(spares)} of the {len(logic)} placed logic cells "
@@ -517,11 +649,174 @@ def main():
         table.write(simple_table(("unit", "named cells", "farthest (um)"), unit_rows))
         table.write(f"\nThe farthest standard cell from any group centre is ``{farthest_cell[0]}`` "
                     f"at {farthest_cell[1] / units:.1f} um.\n")
+        if arguments.used:
+            region_of = {number: region for region, numbers in in_region.items() for number in numbers}
+            write_used_tables(table, arguments, spares, used, groups, group_of, region_of, map_gates,
+                              patch_gates if arguments.patch else None, reach_left, units)
 
     print("\n".join(results))
     print(f"spare_table: {group_count} groups, {len(spares)} spare cells, written to {arguments.out}")
     if any(line.startswith("FAIL") for line in results):
         sys.exit(1)
+
+
+def check_used(spares, used, group_of, masters, components, nets, pins_on_nets, tie_group,
+               map_gates, map_count, patch_gates, units, report):
+    def role(instance, pin):
+        if instance == "PIN":
+            return None
+        master = masters.get(components[instance][0]) if instance in components else None
+        if master is None:
+            return None
+        if pin not in master["pins"]:
+            raise ParseError(f"{instance} has no pin {pin}")
+        return master["pins"][pin]["direction"]
+
+    # MAP AGAINST DEF
+    faults = []
+    mapped = Counter(gate["instance"] for gate in map_gates)
+    for instance, count in sorted(mapped.items()):
+        if count > 1:
+            faults.append(f"the map names {instance} {count} times")
+    for gate in map_gates:
+        instance = gate["instance"]
+        if instance not in spares:
+            faults.append(f"the map names {instance} for {gate['name']}, which is no spare in the DEF")
+            continue
+        if instance not in used:
+            faults.append(f"the map names {instance} for {gate['name']}, which the DEF shows unused")
+        box = spares[instance][1]
+        place = (box[0] / units, box[1] / units)
+        if any(abs(mapped_value - value) > 0.005 for mapped_value, value in zip(gate["place"], place)):
+            faults.append(f"the map places {instance} at ({gate['place'][0]:.3f}, {gate['place'][1]:.3f}), "
+                          f"the DEF at ({place[0]:.3f}, {place[1]:.3f})")
+    for instance in sorted(used - set(mapped)):
+        faults.append(f"{instance} is used in the DEF but not in the map")
+    if map_count != len(map_gates):
+        faults.append(f"the map counts {map_count} spares used and lists {len(map_gates)}")
+    if patch_gates is not None:
+        for gate in map_gates:
+            spec = patch_gates.get(gate["name"])
+            match = SPARE_NAME.fullmatch(gate["instance"])
+            if spec is None:
+                faults.append(f"gate {gate['name']} is not in the patch spec")
+            elif match and (match.group(2), int(match.group(1))) != (spec["kind"], spec["group"]):
+                faults.append(f"gate {gate['name']} asks for {spec['kind']} in group {spec['group']:02d}, "
+                              f"the map gives {gate['instance']}")
+        for name in sorted(set(patch_gates) - {gate["name"] for gate in map_gates}):
+            faults.append(f"gate {name} of the patch spec is not in the map")
+    source = "the map and the patch spec" if patch_gates is not None else "the map"
+    report("map", faults, f"{len(used)} spares used in the DEF, in {len({group_of.get(name) for name in used})} "
+           f"groups, exactly those of {source}")
+
+    # CONNECTIONS OF USED SPARES
+    # A used spare may keep an input on its own tie net, as a multiplexer
+    # keeps A0 low.
+    faults = []
+    try:
+        for name in sorted(used):
+            master_name = spares[name][0]
+            driven = 0
+            for pin, info in sorted(masters[master_name]["pins"].items()):
+                if info["use"] in ("POWER", "GROUND"):
+                    continue
+                net = pins_on_nets.get((name, pin))
+                others = [] if net is None else [connection for connection in nets[net]
+                                                  if connection != (name, pin)]
+                if info["direction"] == "OUTPUT":
+                    if net is None:
+                        continue
+                    driven += 1
+                    if not any(role(*connection) in ("INPUT", "INOUT", None) for connection in others):
+                        faults.append(f"output {name}/{pin} on net {net} has no load")
+                    rivals = [connection for connection in others if role(*connection) == "OUTPUT"]
+                    if rivals:
+                        faults.append(f"output {name}/{pin} on net {net} meets "
+                                      f"{' '.join('/'.join(rival) for rival in rivals[:3])}")
+                    continue
+                if net is None:
+                    faults.append(f"input {name}/{pin} is open")
+                elif tie_group.get(net, group_of.get(name)) != group_of.get(name):
+                    faults.append(f"input {name}/{pin} is on tie net {net} of group {tie_group[net]}")
+                elif not any(role(*connection) in ("OUTPUT", "INOUT", None) for connection in others):
+                    faults.append(f"input {name}/{pin} on net {net} has no driver")
+            if driven == 0:
+                faults.append(f"{name} drives no net")
+    except ParseError as error:
+        faults.append(str(error))
+    report("used", faults, f"{len(used)} used spares with every input driven and off other groups' tie nets "
+           f"and every output loaded")
+
+
+def write_used_tables(table, arguments, spares, used, groups, group_of, region_of, map_gates, patch_gates,
+                      reach_left, units):
+    by_instance = {gate["instance"]: gate for gate in map_gates}
+    order = {gate["instance"]: index for index, gate in enumerate(map_gates)}
+    change = patch_gates is not None
+
+    # USED
+    rows = []
+    for name in sorted(used, key=lambda name: (order.get(name, len(order)), name)):
+        master_name, box = spares[name]
+        function = by_instance[name]["name"] if name in by_instance else None
+        row = (group_of.get(name, "?"), f"``{name}``", f"``{master_name}``",
+               f"``{function}``" if function else "not in the map",
+               f"{box[0] / units:.2f}", f"{box[1] / units:.2f}")
+        if change:
+            row = (patch_gates[function]["section"] if function in patch_gates else "none",) + row
+        rows.append(row)
+    header = ("group", "instance", "cell", "function", "x (um)", "y (um)")
+    if change:
+        header = ("change",) + header
+    table.write("\n.. table:: Spares used by the metal-only change\n\n")
+    table.write(simple_table(header, rows))
+
+    # LEFT BY CELL
+    rows = []
+    placed = Counter(master for master, _ in spares.values())
+    taken = Counter(spares[name][0] for name in used)
+    for master_name in sorted(placed):
+        holders, _, distance = reach_left[master_name]
+        rows.append((f"``{master_name}``", str(placed[master_name]), str(taken[master_name]),
+                     str(placed[master_name] - taken[master_name]), str(holders),
+                     f"{distance / units:.1f}" if holders else "none left"))
+    rows.append(("total", str(len(spares)), str(len(used)), str(len(spares) - len(used)), "", ""))
+    table.write("\n.. table:: Spares left by cell, with the farthest named cell from a group that "
+                "still holds one\n\n")
+    table.write(simple_table(("cell", "placed", "used", "left", "groups", "farthest (um)"), rows))
+
+    # LEFT BY GROUP
+    rows = []
+    for number in sorted(groups):
+        names = groups[number]["cells"]
+        taken_here = Counter(spares[name][0].replace("sg13g2_", "") for name in names if name in used)
+        listed = ", ".join(f"{count} {master}" if count > 1 else master
+                           for master, count in sorted(taken_here.items()))
+        rows.append((number, region_of.get(number, "none"), str(len(names) - sum(taken_here.values())),
+                     str(sum(taken_here.values())), listed or "none"))
+    table.write("\n.. table:: Spares left by group\n\n")
+    table.write(simple_table(("group", "region", "left", "used", "cells used"), rows))
+
+    # TOTALS AND REACH
+    ties = sum(1 for master, _ in spares.values() if master in (TIE_LOW, TIE_HIGH))
+    gates_left = len(spares) - ties - sum(1 for name in used if spares[name][0] not in (TIE_LOW, TIE_HIGH))
+    table.write(f"\nThe change uses {len(used)} of the {len(spares)} spare cells, in "
+                f"{len({group_of.get(name) for name in used})} groups. {len(spares) - len(used)} are left, "
+                f"of which {gates_left} are gates and flops and the rest tie cells.")
+    beyond = [(master, entry) for master, entry in sorted(reach_left.items())
+              if entry[2] > arguments.distance * units]
+    within = max((entry[2] for entry in reach_left.values() if entry[2] <= arguments.distance * units),
+                 default=0.0)
+    if beyond:
+        listed = [f"``{master}`` ({distance / units:.1f} um at ``{name}``)" if name
+                  else f"``{master}`` (none left)" for master, (_, name, distance) in beyond]
+        listed = listed[0] if len(listed) == 1 else ", ".join(listed[:-1]) + " and " + listed[-1]
+        table.write(f" The {arguments.distance:g} um reach is exceeded for {listed}. For the other cell "
+                    f"types, every named cell is still within {within / units:.1f} um of a group that holds "
+                    f"one.\n")
+    else:
+        table.write(f" Every named cell is still within {within / units:.1f} um of a group holding each "
+                    f"cell type, against the {arguments.distance:g} um reach.\n")
 
 
 if __name__ == "__main__":
