@@ -36,6 +36,7 @@ FORCE:
 .SECONDEXPANSION:
 include tools/synth.mk
 include $(filter-out tools/synth.mk,$(sort $(wildcard tools/*.mk)))
+include eco/rev2/rules.mk
 
 # MAIN TARGETS
 .PHONY: help synth sim ci signoff bench early check-targets check-targets-case pinout spares spares-case decap decap-case \
@@ -180,10 +181,19 @@ bench-rev2: $(REV2_SRC)/design.json
 # the revision's layout and its spare table; then its sign-off.
 signoff-rev2: $(REV2_DIGEST_OK) $(REV2_NETLIST) $(REV2_ECO_DIR)/cones_final.txt $(REV2_BACKEND)/eco.def \
   $(REV2_BACKEND)/final.gds
-	$(MAKE) rev2-digest-case rev2-stamp-case rev2-masks
+	$(MAKE) rev2-digest-case rev2-stamp-case rev2-masks rev2-masks-case
 	$(MAKE) netsim-rev2 netsim-rev2-bad
 	$(MAKE) spares-rev2 spares-rev2-case
 	signoff run $(REV2_SIGNOFF_CONFIG) $(SIGNOFF_FLAGS) --out $(BUILD)/signoff/$(TOP)_rev2
+
+# Hand-off views of revision 2, read back against its own sign-off.
+REV2_VIEWS = VIEWS_DIR=$(REV2_DIR)/views VIEWS_LAYOUT_ODB=$(REV2_DIR)/backend/eco.odb \
+  VIEWS_LAYOUT_DEF=$(REV2_DIR)/backend/eco.def VIEWS_LAYOUT_NETLIST=$(REV2_DIR)/backend/eco.v \
+  VIEWS_LAYOUT_SPEF=$(REV2_DIR)/backend/eco_%.spef VIEWS_LAYOUT_GDS=$(REV2_DIR)/backend/final.gds \
+  SIGNOFF_DIR=$(BUILD)/signoff/$(TOP)_rev2
+.PHONY: views-rev2
+views-rev2:
+	$(MAKE) views views-check $(REV2_VIEWS)
 
 ci:
 	$(MAKE) bench
