@@ -186,6 +186,28 @@ signoff-rev2: $(REV2_DIGEST_OK) $(REV2_NETLIST) $(REV2_ECO_DIR)/cones_final.txt 
 	$(MAKE) spares-rev2 spares-rev2-case
 	signoff run $(REV2_SIGNOFF_CONFIG) $(SIGNOFF_FLAGS) --out $(BUILD)/signoff/$(TOP)_rev2
 
+# STRICTER ANTENNA CHECK
+# The kit's antenna deck credits a gate with a diode that only a higher
+# metal joins. The copy in the build folder gives no such credit: each
+# layer's ratio counts a diode only where it is joined on that layer or
+# below, and the separate diode flag is dropped. Ratios up to 220 against
+# the limit of 200 may stand. It takes about 20 minutes on the chip.
+ANTENNA_GDS ?= $(FINAL_GDS)
+ANTENNA_DIR ?= $(BUILD)/antenna_strict
+ANTENNA_DECKS := $(PDK_ROOT)/ihp-sg13g2/libs.tech/klayout/tech/drc/rule_decks
+.PHONY: antenna-strict
+antenna-strict: $(ANTENNA_GDS)
+	mkdir -p $(ANTENNA_DIR)
+	sed -e 's/area(d) > 0.16 ? 1 : 0/0/' -e 's/{ var =>/{ "d" => diode, var =>/' \
+	  -e 's/area(#{var})/area(d) > 0.16 ? 0 : &/' -e "s|^ *script_dir = .*|script_dir = '$(ANTENNA_DECKS)'|" \
+	  $(ANTENNA_DECKS)/antenna.drc > $(ANTENNA_DIR)/antenna_strict.drc
+	cmp -s $(ANTENNA_DECKS)/antenna.drc $(ANTENNA_DIR)/antenna_strict.drc && { echo "the deck copy is unchanged"; exit 1; } || true
+	klayout -b -r $(ANTENNA_DIR)/antenna_strict.drc -rd input=$(abspath $(ANTENNA_GDS)) -rd topcell=$(TOP) \
+	  -rd report=$(abspath $(ANTENNA_DIR))/antenna.lyrdb > $(ANTENNA_DIR)/antenna.log 2>&1 \
+	  || { tail -20 $(ANTENNA_DIR)/antenna.log; exit 1; }
+	python3 -c 'import re, sys; text = open(sys.argv[1]).read(); items = len(re.findall("<item>", text)); \
+	  print(f"antenna-strict: {items} markers"); sys.exit(1 if items else 0)' $(ANTENNA_DIR)/antenna.lyrdb
+
 # Hand-off views of revision 2, read back against its own sign-off.
 REV2_VIEWS = VIEWS_DIR=$(REV2_DIR)/views VIEWS_LAYOUT_ODB=$(REV2_DIR)/backend/eco.odb \
   VIEWS_LAYOUT_DEF=$(REV2_DIR)/backend/eco.def VIEWS_LAYOUT_NETLIST=$(REV2_DIR)/backend/eco.v \

@@ -254,3 +254,59 @@ and the flow's stages.
        power per 40 um bin (power grid notes, Decoupling).
      - ``make decap`` and ``decap-case`` on the final DEF; DRC and LVS of
        the release 1.1 sign-off (``runs/release_1_1.rst``)
+   * - E1
+     - The metal-only change edits a rebuilt release 1.1 database. A tool
+       or kit update, or another thread count, that moves one cell by one
+       site still gives cells_moved = 0 against that rebuild, and the
+       metal masks would be cut for a placement that is not on the wafers.
+     - high
+     - The digests of release 1.1's final layout (every instance with
+       master, location and orientation, and the GDS layer by layer) are
+       recorded with the change, and make stops before the change when the
+       rebuild differs. A per-layer comparison of the two GDS lists the
+       masks that change.
+     - ``make rev2-digest`` and ``rev2-digest-case`` (one cell moved by one
+       site) in ``make signoff``; ``make rev2-masks`` in the release 1.2
+       record (``runs/release_1_2.rst``)
+   * - E2
+     - The slip term could lengthen the fixed six-cycle state pipeline if
+       it came from the neighbor compare of cycle 3.
+     - low
+     - The term is taken from the cycle-4 registers ``decide_slip_down``
+       and ``decide_slip_up`` (a NOR and a multiplexer on spares of group
+       15), so the pipeline keeps its length.
+     - sign-off setup slack at ``res_usable`` in func and mbist at the slow
+       corner, before and after the change (``runs/release_1_2.rst``)
+   * - E3
+     - n could carry the previous frame's count into a frame with no
+       usable reference.
+     - medium
+     - n is defined from the frame's first cell result, usable or not
+       (specification, Tracker), as the tracker's count register does.
+     - ``references`` run: four used, then all slipped, all weak and a
+       restart frame, byte 2 of each packet against the model of both
+       revisions
+   * - E4
+     - Rerouting whole nets and the router's own antenna repair break a
+       closed, metal-only layout: neighbours are moved, and diodes are
+       cells.
+     - medium
+     - Only the 51 nets whose pins change lose their wires. The router
+       holds every other net as a special net and may cure antennas only
+       by layer changes and bridges; the held nets take release 1.1's
+       wires again, and a comparison of the two DEFs lists the nets that
+       differ.
+     - [frozen] goals of ``humahuaca_rev2`` (cells added, removed, moved
+       and resized 0, nets rerouted at most 51); ``route_diff.py``; sign-off
+       antenna and slack of revision 2
+   * - E5
+     - Equivalence against the resynthesized netlist alone would carry a
+       synthesis fault, or a synthesis of the release 1.1 sources, into
+       both sides.
+     - medium
+     - The revision's sign-off runs equiv against the resynthesized
+       netlist and rtl against the patched RTL, make checks the netlist's
+       source stamp against the patched copy, and the cone comparison
+       searches release 1.1 for merged registers before mapping.
+     - sign-off equiv and rtl of ``humahuaca_rev2``; ``make
+       rev2-stamp-case``; the merged-register search in the map report

@@ -7,14 +7,72 @@ over SPI, and sends the displacement packets to the host on an 8-bit port
 with a forwarded clock. It is tested through full scan and a JTAG TAP,
 which also starts the memory BIST and reads the process monitor at wafer
 sort. These notes give chip integration and the package, board and test
-teams what they need for release 1.0. The specification defines the
+teams what they need for release 1.2. The specification defines the
 behavior, the interface notes give the timing at each pin, and the budget
 notes derive the margins that these notes rely on.
 
-Release 1.0 is commit 1c9d729 (run record Release 1.0). It is not signed
-off: the sign-off ends SIGNOFF OPEN on two rows, which are listed with the
-known weaknesses at the end of these notes. The figures named after the
-eighth whole sign-off hold for the release, whose layout is the same.
+Release 1.2 is revision 2 of the chip, a change of the metal and via masks
+alone on the base layers of release 1.1 (section Revision 2). Release 1.1
+is commit 80c85ad and release 1.0 commit 1c9d729. None of them is signed
+off: each sign-off ends SIGNOFF OPEN on the same two rows, which are listed
+with the known weaknesses at the end of these notes.
+
+Revision 2
+----------
+
+Revision 2 changes the function in three places (specification, section
+Revision 1, lists where revision 1 differs):
+
+* The tracker no longer takes a reference cell that slipped in the frame.
+  A wrong slip call on a reference turned every channel of the next frame
+  by a whole turn scaled by R[g].
+* Packet byte 2 carries n in bits 6 to 4, the number of reference results
+  that formed the motion term from this frame (0 to 4). Revision 1 sends 0
+  there.
+* ``IDCODE`` reads 32'h24855001 (version 2), and the new read-only SPI
+  register ``REVISION`` at 0x0A reads 16'h0002. Revision 1 reads 0 at 0x0A,
+  as at every unused address.
+
+Host software reads ``REVISION`` once after power-up, before it trusts bits
+6 to 4 of byte 2. A test program reads the version field of ``IDCODE``.
+Pins, pads, timing at the pins, power and the board requirements are those
+of release 1.1.
+
+The change is built on release 1.1's routed layout through 13 of its 612
+spare cells, in six groups (table in section Spare cells). No cell was
+added, removed, moved or resized, fill and decap stay, and only the 51 nets
+whose pins changed were routed again, on Metal2 to Metal5. These masks
+change, by the per-layer comparison of the two final GDS (``make
+rev2-masks``):
+
+.. list-table::
+   :header-rows: 1
+
+   * - layers
+     - drawn shapes
+     - fill shapes
+   * - Metal1
+     - 5,393,670 to 5,393,681
+     - 111,056 to 111,057
+   * - Metal2
+     - 2,619,306 to 2,619,411
+     - 188,098 to 188,080
+   * - Metal3
+     - 1,091,810 to 1,092,013
+     - 151,061 to 150,939
+   * - Metal4
+     - 141,676 to 141,846
+     - 165,069 to 165,295
+   * - Metal5
+     - 38,283 to 38,362
+     - 240,199 to 240,414
+   * - Via1 to Via4
+     - 11, 48, 59 and 42 cuts added
+     - none
+
+Every front-end layer, TopVia1, TopMetal1, TopVia2 and TopMetal2 and the
+seal ring are the same as in release 1.1. The metal fill was redone only in
+windows around the wires that changed.
 
 Pads
 ----
@@ -118,11 +176,15 @@ Spare cells
 From release 1.1 the base layers hold 34 groups of spare cells for metal
 fixes, so that a logic fix after tapeout needs new metal and via masks
 only. The mix and reach are derived in the budget notes (section Spare
-cells). Every spare input is tied low by a tie cell of its group, outputs
-are open, and the spare flop is held in reset. A fix takes the nearest
-group's cells, moves their inputs off the tie nets and routes them on
-Metal2 to Metal5. The spares are in no scan chain, so a spare flop used in
-a fix is not scanned. The table below is generated from the final DEF.
+cells). Every unused spare input is tied low by a tie cell of its group,
+outputs are open, and the spare flop is held in reset. A fix takes the
+nearest group's cells, moves their inputs off the tie nets and routes them
+on Metal2 to Metal5. The spares are in no scan chain, so a spare flop used
+in a fix is not scanned. Revision 2 uses 13 spares and no flop. After it,
+a multiplexer, a NOR2 and an O21AI are no longer within 200 um of every
+cell (357, 281 and 281 um at the farthest), while every other kind still
+is. The tables below are generated from revision 2's final DEF and its
+spare map.
 
 .. include:: spares.rst
 
@@ -527,11 +589,15 @@ Known weaknesses of the verification and of what the sign-off covers:
   accepts as the kit delivers them.
 * The scan test has no patterns, and the process monitor has no layout
   (sections Scan test and Process monitor corner).
-* The chip's Liberty view reads the worst port hold at ``tdi`` 8.8 ps
-  below the sign-off at the fast corner (0.1556 against 0.1644 ns), so the
-  views check's step for the worst port hold fails in release 1.1. Every
-  port lies within 10 ps of the sign-off, and the view errs on the safe
-  side. The cause was not found.
+* The views check of release 1.1 failed its worst port hold step at
+  ``tdi`` (0.1556 against 0.1644 ns at the fast corner). The cause was the
+  check's reference and not the view: the sign-off's path table keeps the
+  worst path to each endpoint, and the worst hold through ``tdi`` (0.1554
+  ns, to ``dr_shift[31]``) is not in it. The check now compares with flat
+  timing of the same views (section Hand-off views). At the slow corner
+  the view reads the hold of the ``rx_data`` inputs 8.1 to 8.4 ps below
+  flat timing, inside the 10 ps per-port step; that difference was not
+  traced.
 * The decap is sized by a charge model (power grid notes, section
   Decoupling). No droop was simulated, and no spare was used in a trial
   metal fix.
