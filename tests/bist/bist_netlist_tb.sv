@@ -71,10 +71,14 @@ module bist_netlist_tb;
   // RUN
   initial begin
     logic [31:0] idcode;
+    logic [31:0] expected_idcode;
     logic [11:0] status;
     realtime started;
     int polls;
     int run_cycles;
+
+    expected_idcode = 32'h14855001;
+    void'($value$plusargs("idcode=%h", expected_idcode));
 
     // RESETS
     #200;
@@ -83,8 +87,8 @@ module bist_netlist_tb;
     repeat (20) @(posedge clk);
 
     jtag_read_idcode(idcode);
-    if (idcode !== 32'h14855001) begin
-      fail($sformatf("IDCODE %h, expected 14855001", idcode));
+    if (idcode !== expected_idcode) begin
+      fail($sformatf("IDCODE %h, expected %h", idcode, expected_idcode));
     end
 
     bist_status(status);

@@ -10,6 +10,8 @@ module xcheck_tb;
   localparam realtime TRST_LENGTH = 50.0;
   localparam realtime SETTLE = 2.0;          // cell models have no delay, so this only covers the bench
   localparam int CHECK_CYCLES = 3000;
+  localparam real SPI_HALF_PERIOD = 50.0;    // 10 MHz
+  localparam logic [6:0] REVISION_ADDRESS = 7'h0A;
 
   // CLOCKS
   // They start unrelated, as after power-up, with every flop unknown.
@@ -124,14 +126,43 @@ module xcheck_tb;
     end
   end
 
+  // SPI READ, mode 0
+  task automatic spi_read(input logic [6:0] address, output logic [15:0] value);
+    logic [23:0] command;
+    command = {1'b0, address, 16'h0000};
+    value = 'x;
+    spi_cs_n = 1'b0;
+    #(SPI_HALF_PERIOD);
+    for (int i = 23; i >= 0; i--) begin
+      spi_mosi = command[i];
+      #(SPI_HALF_PERIOD);
+      spi_sclk = 1'b1;
+      if (i < 16) begin
+        value[i] = spi_miso;
+      end
+      #(SPI_HALF_PERIOD);
+      spi_sclk = 1'b0;
+    end
+    #(SPI_HALF_PERIOD);
+    spi_cs_n = 1'b1;
+    spi_mosi = 1'b0;
+  endtask
+
   // RUN
   initial begin
     string inject;
     logic [31:0] idcode;
+    logic [31:0] expected_idcode;
+    logic [15:0] revision;
+    int expected_revision;
+    bit read_revision;
     realtime reset_time;
     if (!$value$plusargs("inject=%s", inject)) begin
       inject = "";
     end
+    expected_idcode = JTAG_IDCODE_VALUE;
+    void'($value$plusargs("idcode=%h", expected_idcode));
+    read_revision = $value$plusargs("revision=%d", expected_revision);
     tdo_pull = 1'bz;
 
     // Unknown start with both resets high and the clocks running
@@ -171,10 +202,21 @@ module xcheck_tb;
 
     // IDCODE READ, so that tdo is driven in Shift-DR and released after it
     jtag_read_idcode(idcode);
-    if (idcode !== JTAG_IDCODE_VALUE) begin
-      fail($sformatf("IDCODE %h, expected %h", idcode, JTAG_IDCODE_VALUE));
+    if (idcode !== expected_idcode) begin
+      fail($sformatf("IDCODE %h, expected %h", idcode, expected_idcode));
     end
     jtag_goto_idle();
+
+    // REVISION REGISTER
+    // Only runs that name a revision read it, so that release 1.1's run
+    // keeps its traffic. Release 1.1 reads 0 there like any unused address.
+    if (read_revision) begin
+      spi_read(REVISION_ADDRESS, revision);
+      $display("IDCODE %h, REVISION %0d", idcode, revision);
+      if (revision !== 16'(expected_revision)) begin
+        fail($sformatf("REVISION reads %0d, expected %0d", revision, expected_revision));
+      end
+    end
 
     if (inject == "x_tx_valid") begin
       @(posedge clk);
