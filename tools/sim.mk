@@ -22,6 +22,16 @@ NETSIM_CELLS := \
   tb/process_monitor_model.sv
 NETSIM_OPTIONS := -nospecify --timescale 1ns/1ps --threads $(THREADS)
 
+# Revision marks. The benches expect release 1.1's IDCODE unless NETSIM_IDCODE
+# names another, and the four-state bench reads REVISION only when
+# NETSIM_REVISION is set. NETSIM_OTHER_* are the other release's values, which
+# netsim-marks-bad must see rejected.
+NETSIM_IDCODE ?=
+NETSIM_REVISION ?=
+NETSIM_OTHER_IDCODE ?=
+NETSIM_OTHER_REVISION ?=
+NETSIM_MARKS = $(if $(NETSIM_IDCODE),+idcode=$(NETSIM_IDCODE)) $(if $(NETSIM_REVISION),+revision=$(NETSIM_REVISION))
+
 # The pads' bond pads, corners and fillers have no function and no model.
 NETSIM_PHYSICAL := bondpad_70x70 sg13g2_Corner sg13g2_Filler200 sg13g2_Filler400 sg13g2_Filler1000 \
   sg13g2_Filler2000 sg13g2_Filler4000 sg13g2_Filler10000
@@ -63,7 +73,7 @@ $(call netsim_files,$(1),$(2),$(3),$(4),$(5),$(6))
 $(PIN) poppy sim -f $(NETSIM_DIR)/$(1).f --top $(2) $(NETSIM_OPTIONS) $(7) > $(NETSIM_DIR)/$(1).log 2>&1 || status=$$?; \
 seconds=$$(echo "$$(date +%s.%N) - $$start" | awk '{ printf "%.1f", $$1 - $$3 }'); \
 echo "run time $$seconds s, exit $$status" >> $(NETSIM_DIR)/$(1).log; \
-grep -E '^(chain|BIST_STATUS|outputs checked|ERROR)|PASS|FAIL' $(NETSIM_DIR)/$(1).log | head -40 || true; \
+grep -E '^(chain|BIST_STATUS|IDCODE|outputs checked|ERROR)|PASS|FAIL' $(NETSIM_DIR)/$(1).log | head -40 || true; \
 echo "$(1): exit $$status in $$seconds s"; \
 test $$status -eq 0 && grep -qxE '(SCAN|BIST|XCHECK) PASS' $(NETSIM_DIR)/$(1).log
 endef
@@ -86,7 +96,7 @@ echo "$(1): failed as it must, exit $$status in $$seconds s"
 endef
 
 .PHONY: netsim netsim-scan netsim-bist netsim-xcheck netsim-bad netsim-scan-bad netsim-bist-bad \
-  netsim-xcheck-bad
+  netsim-xcheck-bad netsim-marks-bad
 
 netsim: netsim-scan netsim-bist netsim-xcheck
 
@@ -95,10 +105,12 @@ netsim-scan: $(NETSIM_NETLIST) $(NETSIM_DIR)/chains.svh
 	  $(NETSIM_SRAM_CORE))
 
 netsim-bist: $(NETSIM_NETLIST)
-	$(call netsim_run,bist,bist_netlist_tb,tests/bist/bist_netlist_tb.sv,$(NETSIM_NETLIST),tb,$(NETSIM_SRAM_CORE))
+	$(call netsim_run,bist,bist_netlist_tb,tests/bist/bist_netlist_tb.sv,$(NETSIM_NETLIST),tb,$(NETSIM_SRAM_CORE),\
+	  $(NETSIM_MARKS))
 
 netsim-xcheck: $(NETSIM_NETLIST)
-	$(call netsim_run,xcheck,xcheck_tb,tests/xcheck/xcheck_tb.sv,$(NETSIM_NETLIST),tb,$(NETSIM_SRAM_CORE))
+	$(call netsim_run,xcheck,xcheck_tb,tests/xcheck/xcheck_tb.sv,$(NETSIM_NETLIST),tb,$(NETSIM_SRAM_CORE),\
+	  $(NETSIM_MARKS))
 
 netsim-bad: netsim-scan-bad netsim-bist-bad netsim-xcheck-bad
 
@@ -106,11 +118,38 @@ netsim-scan-bad: $(NETSIM_DIR)/bad/$(TOP)_skip.v $(NETSIM_DIR)/chains.svh
 	$(call netsim_bad,scan_bad,scan_shift_tb,tests/scan/scan_shift_tb.sv,$<,$(NETSIM_DIR),$(NETSIM_SRAM_CORE),,chain $(NETSIM_BAD_CHAIN): .*observed delay)
 
 netsim-bist-bad: $(NETSIM_NETLIST) $(NETSIM_DIR)/bad/sram_core_stuck.v
-	$(call netsim_bad,bist_bad,bist_netlist_tb,tests/bist/bist_netlist_tb.sv,$<,tb,$(NETSIM_DIR)/bad/sram_core_stuck.v,,BIST_STATUS 0fd)
+	$(call netsim_bad,bist_bad,bist_netlist_tb,tests/bist/bist_netlist_tb.sv,$<,tb,$(NETSIM_DIR)/bad/sram_core_stuck.v,$(NETSIM_MARKS),BIST_STATUS 0fd)
 
 netsim-xcheck-bad: $(NETSIM_NETLIST)
-	$(call netsim_bad,xcheck_no_reset,xcheck_tb,tests/xcheck/xcheck_tb.sv,$<,tb,$(NETSIM_SRAM_CORE),+inject=no_reset,reset release: tx_clk x)
-	$(call netsim_bad,xcheck_x_output,xcheck_tb,tests/xcheck/xcheck_tb.sv,$<,tb,$(NETSIM_SRAM_CORE),+inject=x_tx_valid,tx_valid x)
+	$(call netsim_bad,xcheck_no_reset,xcheck_tb,tests/xcheck/xcheck_tb.sv,$<,tb,$(NETSIM_SRAM_CORE),+inject=no_reset $(NETSIM_MARKS),reset release: tx_clk x)
+	$(call netsim_bad,xcheck_x_output,xcheck_tb,tests/xcheck/xcheck_tb.sv,$<,tb,$(NETSIM_SRAM_CORE),+inject=x_tx_valid $(NETSIM_MARKS),tx_valid x)
+
+# The marks checked against the other release's values must fail: IDCODE in
+# the BIST bench and REVISION in the four-state bench.
+NETSIM_IDCODE_FINDING = IDCODE $(NETSIM_IDCODE), expected $(NETSIM_OTHER_IDCODE)
+NETSIM_REVISION_FINDING = REVISION reads $(NETSIM_REVISION), expected $(NETSIM_OTHER_REVISION)
+
+netsim-marks-bad: $(NETSIM_NETLIST)
+	$(if $(and $(NETSIM_IDCODE),$(NETSIM_REVISION),$(NETSIM_OTHER_IDCODE),$(NETSIM_OTHER_REVISION)),,\
+	  $(error netsim-marks-bad needs NETSIM_IDCODE and NETSIM_REVISION with the other release's NETSIM_OTHER_*))
+	$(call netsim_bad,bist_idcode,bist_netlist_tb,tests/bist/bist_netlist_tb.sv,$<,tb,$(NETSIM_SRAM_CORE),+idcode=$(NETSIM_OTHER_IDCODE),$(NETSIM_IDCODE_FINDING))
+	$(call netsim_bad,xcheck_revision,xcheck_tb,tests/xcheck/xcheck_tb.sv,$<,tb,$(NETSIM_SRAM_CORE),+idcode=$(NETSIM_IDCODE) +revision=$(NETSIM_OTHER_REVISION),$(NETSIM_REVISION_FINDING))
+
+# REVISION 2 NETLIST
+# The same checks on the revision's layout, with its IDCODE and REVISION. The
+# ECO adds, moves and restitches no flop, so release 1.1's chain list and
+# stitch report stand.
+REV2_NETSIM_DEF := $(REV2_BACKEND)/eco.def
+REV2_NETSIM_DIR := $(REV2_DIR)/netsim_final
+REV2_NETSIM = NETSIM_DEF=$(REV2_NETSIM_DEF) NETSIM_DIR=$(REV2_NETSIM_DIR) NETSIM_IDCODE=24855001 NETSIM_REVISION=2 \
+  NETSIM_OTHER_IDCODE=14855001 NETSIM_OTHER_REVISION=0
+
+.PHONY: netsim-rev2 netsim-rev2-bad
+netsim-rev2: $(REV2_NETSIM_DEF)
+	$(MAKE) netsim $(REV2_NETSIM)
+
+netsim-rev2-bad: $(REV2_NETSIM_DEF)
+	$(MAKE) netsim-bad netsim-marks-bad $(REV2_NETSIM)
 
 # RANDOM START
 # The reset runs of the testbench from random start values, over several
@@ -128,31 +167,36 @@ RANDOM_RTL := $(filter-out rtl/process_monitor.sv,$(RTL_FILES))
 RANDOM_ERRORS := BENCH (FAIL|ERROR)|%Error|[Aa]ssertion|[Ee]rror:
 RANDOM_FINDING := register 3f reads
 
-$(RANDOM_DIR)/bad/regs.sv: rtl/regs.sv
-	mkdir -p $(@D)
-	sed "0,/value <= '0;/s//value <= (entry == SELECTED - 1) ? value : '0;/" $< > $@
-	grep -q "value <= (entry == SELECTED - 1) ? value : '0;" $@
+define random_bad_regs
+mkdir -p $(@D)
+sed "0,/value <= '0;/s//value <= (entry == SELECTED - 1) ? value : '0;/" $(1) > $@
+grep -q "value <= (entry == SELECTED - 1) ? value : '0;" $@
+endef
 
-# Arguments: name, RTL files. Both builds and the runs go to
-# $(RANDOM_DIR)/NAME, and NAME/failed.txt holds the failed runs of each
-# simulator.
+$(RANDOM_DIR)/bad/regs.sv: rtl/regs.sv
+	$(call random_bad_regs,$<)
+
+# Arguments: name, RTL files, bench files, bench folder, output folder. Both
+# builds and the runs go to FOLDER/NAME, and NAME/failed.txt holds the failed
+# runs of each simulator. The kit's models come first, with the bench
+# folder's monitor model.
 define random_runs
-@mkdir -p $(RANDOM_DIR)/$(1)
-@rm -f $(RANDOM_DIR)/$(1)/*.log $(RANDOM_DIR)/$(1)/failed.txt
+@mkdir -p $(5)/$(1)
+@rm -f $(5)/$(1)/*.log $(5)/$(1)/failed.txt
 $(PIN) verilator --binary --timing -j $(THREADS) --timescale 1ns/1ps -Wno-fatal -Wno-lint -Wno-style \
-  -DFUNCTIONAL --x-initial unique --x-assign unique -Itb --top-module $(BENCH_TOP) \
-  --Mdir $(RANDOM_DIR)/$(1)/obj -o bench $(addprefix -v ,$(SIM_MODELS)) $(2) $(BENCH_FILES) \
-  > $(RANDOM_DIR)/$(1)/verilator.log 2>&1 || { tail -20 $(RANDOM_DIR)/$(1)/verilator.log; exit 1; }
-printf '%s\n' +define+FUNCTIONAL +incdir+tb $(addprefix -v ,$(SIM_MODELS)) $(2) $(BENCH_FILES) \
-  > $(RANDOM_DIR)/$(1)/files.f
+  -DFUNCTIONAL --x-initial unique --x-assign unique -I$(4) --top-module $(BENCH_TOP) \
+  --Mdir $(5)/$(1)/obj -o bench $(addprefix -v ,$(patsubst tb/%,$(4)/%,$(SIM_MODELS))) $(2) $(3) \
+  > $(5)/$(1)/verilator.log 2>&1 || { tail -20 $(5)/$(1)/verilator.log; exit 1; }
+printf '%s\n' +define+FUNCTIONAL +incdir+$(4) $(addprefix -v ,$(patsubst tb/%,$(4)/%,$(SIM_MODELS))) $(2) $(3) \
+  > $(5)/$(1)/files.f
 @failed_verilator=0; failed_poppy=0; \
 for seed in $(RANDOM_SEEDS); do for test in $(RANDOM_TESTS); do for simulator in verilator poppy; do \
-  log=$(RANDOM_DIR)/$(1)/$$simulator.$$test.$$seed.log; status=0; \
+  log=$(5)/$(1)/$$simulator.$$test.$$seed.log; status=0; \
   if [ $$simulator = verilator ]; then \
-    $(PIN) $(RANDOM_DIR)/$(1)/obj/bench +verilator+seed+$$seed +verilator+rand+reset+2 +test=$$test \
+    $(PIN) $(5)/$(1)/obj/bench +verilator+seed+$$seed +verilator+rand+reset+2 +test=$$test \
       > $$log 2>&1 || status=$$?; \
   else \
-    $(PIN) poppy sim -f $(RANDOM_DIR)/$(1)/files.f --top $(BENCH_TOP) --threads $(THREADS) --seed $$seed \
+    $(PIN) poppy sim -f $(5)/$(1)/files.f --top $(BENCH_TOP) --threads $(THREADS) --seed $$seed \
       --two-state=random:$$seed --two-state-module $(TOP) +test=$$test > $$log 2>&1 || status=$$?; \
   fi; \
   if [ $$status -eq 0 ] && grep -qx 'BENCH PASS' $$log && ! grep -qE '$(RANDOM_ERRORS)' $$log; then \
@@ -164,26 +208,57 @@ for seed in $(RANDOM_SEEDS); do for test in $(RANDOM_TESTS); do for simulator in
   fi; \
   echo "$(1) $$simulator test=$$test seed=$$seed: $$result"; \
 done; done; done; \
-echo "$$failed_verilator $$failed_poppy" > $(RANDOM_DIR)/$(1)/failed.txt; \
+echo "$$failed_verilator $$failed_poppy" > $(5)/$(1)/failed.txt; \
 echo "$(1): failed runs, verilator $$failed_verilator, poppy $$failed_poppy"
 endef
 
-.PHONY: bench-random bench-random-bad
+# Argument: the runs' folder. Every run must pass.
+define random_passed
+read verilator poppy < $(1)/failed.txt; test $$verilator -eq 0 -a $$poppy -eq 0
+endef
+
+# Argument: the bad runs' folder. Every run in both simulators must fail, on
+# the kept register's read.
+define random_failed
+read verilator poppy < $(1)/failed.txt; \
+  if [ $$verilator -eq 0 ] || [ $$poppy -eq 0 ]; then \
+    echo "$@: a simulator passed the register file with a selection register kept in reset"; \
+    exit 1; fi
+@runs=$$(( $(words $(RANDOM_SEEDS)) * $(words $(RANDOM_TESTS)) )); \
+for simulator in verilator poppy; do \
+  found=$$({ grep -l '$(RANDOM_FINDING)' $(1)/$$simulator.*.*.log || true; } | wc -l); \
+  if [ $$found -ne $$runs ]; then \
+    echo "$@: $$found of $$runs $$simulator runs fail with '$(RANDOM_FINDING)'"; exit 1; fi; \
+done
+@echo "$@: failed as it must"
+endef
+
+.PHONY: bench-random bench-random-bad bench-random-rev2 bench-random-rev2-bad
 
 bench-random:
-	$(call random_runs,good,$(RANDOM_RTL))
-	read verilator poppy < $(RANDOM_DIR)/good/failed.txt; test $$verilator -eq 0 -a $$poppy -eq 0
+	$(call random_runs,good,$(RANDOM_RTL),$(BENCH_FILES),tb,$(RANDOM_DIR))
+	$(call random_passed,$(RANDOM_DIR)/good)
 
 bench-random-bad: $(RANDOM_DIR)/bad/regs.sv
-	$(call random_runs,bad,$(subst rtl/regs.sv,$(RANDOM_DIR)/bad/regs.sv,$(RANDOM_RTL)))
-	read verilator poppy < $(RANDOM_DIR)/bad/failed.txt; \
-	  if [ $$verilator -eq 0 ] || [ $$poppy -eq 0 ]; then \
-	    echo "bench-random-bad: a simulator passed the register file with a selection register kept in reset"; \
-	    exit 1; fi
-	@runs=$$(( $(words $(RANDOM_SEEDS)) * $(words $(RANDOM_TESTS)) )); \
-	for simulator in verilator poppy; do \
-	  found=$$({ grep -l '$(RANDOM_FINDING)' $(RANDOM_DIR)/bad/$$simulator.*.*.log || true; } | wc -l); \
-	  if [ $$found -ne $$runs ]; then \
-	    echo "bench-random-bad: $$found of $$runs $$simulator runs fail with '$(RANDOM_FINDING)'"; exit 1; fi; \
-	done
-	@echo "bench-random-bad: failed as it must"
+	$(call random_runs,bad,$(subst rtl/regs.sv,$(RANDOM_DIR)/bad/regs.sv,$(RANDOM_RTL)),$(BENCH_FILES),tb,$(RANDOM_DIR))
+	$(call random_failed,$(RANDOM_DIR)/bad)
+
+# REVISION 2 RANDOM START
+# The same runs on the revision's copy of the RTL and testbench, whose file
+# lists are read from the copy's design.json once make has written it.
+REV2_RANDOM_DIR := $(REV2_DIR)/bench_random
+rev2_design_list = $(shell python3 -c 'import json; d = json.load(open("$(REV2_SRC)/design.json")); print(" ".join($(1)))')
+REV2_RANDOM_RTL = $(filter-out $(REV2_SRC)/rtl/process_monitor.sv,$(call rev2_design_list,d["files"]))
+REV2_BENCH_FILES = $(call rev2_design_list,d["bench"]["files"])
+
+$(REV2_RANDOM_DIR)/bad/regs.sv: $(REV2_SRC)/design.json
+	$(call random_bad_regs,$(REV2_SRC)/rtl/regs.sv)
+
+bench-random-rev2: $(REV2_SRC)/design.json
+	$(call random_runs,good,$(REV2_RANDOM_RTL),$(REV2_BENCH_FILES),$(REV2_SRC)/tb,$(REV2_RANDOM_DIR))
+	$(call random_passed,$(REV2_RANDOM_DIR)/good)
+
+bench-random-rev2-bad: $(REV2_SRC)/design.json $(REV2_RANDOM_DIR)/bad/regs.sv
+	$(call random_runs,bad,$(subst $(REV2_SRC)/rtl/regs.sv,$(REV2_RANDOM_DIR)/bad/regs.sv,$(REV2_RANDOM_RTL)),\
+	  $(REV2_BENCH_FILES),$(REV2_SRC)/tb,$(REV2_RANDOM_DIR))
+	$(call random_failed,$(REV2_RANDOM_DIR)/bad)
