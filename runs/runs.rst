@@ -208,3 +208,23 @@ standard-cell area.
      - 0
      - 745,773
      - release_1_1
+   * - release 1.2, level humahuaca (release 1.1 rebuilt, clean clone)
+     - e507d2b
+     - GDS, sealed and filled; digests equal release 1.1's
+     - +0.307
+     - 0
+     - +0.071
+     - none
+     - 0
+     - 745,773
+     - release_1_2
+   * - release 1.2, level humahuaca_rev2 (metal-only change, clean clone)
+     - e507d2b
+     - ECO on 13 spares, 51 nets rerouted, refilled GDS; views
+     - +0.307
+     - 0
+     - +0.069
+     - none
+     - 0
+     - 745,773
+     - release_1_2

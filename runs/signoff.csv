@@ -19,3 +19,23 @@ humahuaca,setup_slack_ns,0.30719
 humahuaca,synth_cells,31486
 humahuaca,timed_endpoints,58822
 humahuaca,wire_length_um,2.43674e+06
+humahuaca_rev2,bench_frame_cycles,6216
+humahuaca_rev2,bench_lanes,4
+humahuaca_rev2,bench_pass_end_ns,508470
+humahuaca_rev2,bench_pass_start_ns,455414
+humahuaca_rev2,cell_area_um2,745773
+humahuaca_rev2,core_area_um2,2.59928e+06
+humahuaca_rev2,die_area_um2,5.40423e+06
+humahuaca_rev2,die_squareness_um,0
+humahuaca_rev2,excepted_endpoints,1202
+humahuaca_rev2,exceptions,18
+humahuaca_rev2,frame_fill_cycles,72
+humahuaca_rev2,hold_slack_ns,0.068581
+humahuaca_rev2,max_delays_ns,8.68
+humahuaca_rev2,multicycles,5
+humahuaca_rev2,period_ns,8.68055
+humahuaca_rev2,power_mw,45.3523
+humahuaca_rev2,setup_slack_ns,0.307176
+humahuaca_rev2,synth_cells,31649
+humahuaca_rev2,timed_endpoints,58822
+humahuaca_rev2,wire_length_um,2.44322e+06
