@@ -138,7 +138,7 @@ spares-case: $(FINAL_DEF)
 # The decap of the final DEF against the routing stage's target, by region,
 # with its map. The placed layout holds no decap, so the case must fail.
 DECAP_DIR := $(BUILD)/decap
-DECAP_TARGET_PF = $(shell awk '$$2 == "decap_target_pf" {print $$3}' flow/route.tcl)
+DECAP_TARGET_PF = $(shell awk '$$2 == "decap_target_pf" && $$3 ~ /^[0-9.]+$$/ {print $$3}' flow/route.tcl)
 DECAP_SPEF := $(BACKEND_DIR)/eco_typ_1p20V_25C.spef
 DECAP_ARGS = --spef $(DECAP_SPEF) --lef $(KIT_REF)/sg13g2_stdcell/lef/sg13g2_tech.lef \
   $(KIT_REF)/sg13g2_stdcell/lef/sg13g2_stdcell.lef $(KIT_REF)/sg13g2_io/lef/sg13g2_io.lef $(SRAM_LEFS) \

@@ -95,67 +95,173 @@ foreach inst $spare_flops {
 }
 
 # STATE BANK READS
-# A state bank's read takes 6.8 ns of the 8.68 ns cycle at the slow corner,
-# and the tree clocked the registers that take its output up to 0.5 ns
-# before the bank itself, while the paths that leave those registers kept
-# 0.4 ns or more. Each leaf net's share of these registers is moved behind
-# a buffer of its own, so the read gains the buffer's delay from the paths
-# that follow it. A leaf can also take a register on the far side of a bank,
-# and one small buffer driving both sides broke the clock slew limit, so the
-# registers of a leaf are split into groups within 100 um of the group's
-# first register, each behind its own buffer.
-set read_reach [expr {round(100.0 * $dbu)}]
-proc read_loads {net depth} {
-  set loads {}
-  foreach load [$net getITerms] {
-    if {![$load isInputSignal]} {
+# The release takes the read's time from the registers that take the bank's
+# output. A speed grade whose settings name bank_clock_early_ns takes it from
+# the bank's own inputs instead: the banks' clock pins move to an earlier
+# branch of the tree (STATE BANK CLOCKS below).
+if {![info exists bank_clock_early_ns]} {
+  # STATE BANK READS
+  # A state bank's read takes 6.8 ns of the 8.68 ns cycle at the slow corner,
+  # and the tree clocked the registers that take its output up to 0.5 ns
+  # before the bank itself, while the paths that leave those registers kept
+  # 0.4 ns or more. Each leaf net's share of these registers is moved behind
+  # a buffer of its own, so the read gains the buffer's delay from the paths
+  # that follow it. A leaf can also take a register on the far side of a bank,
+  # and one small buffer driving both sides broke the clock slew limit, so the
+  # registers of a leaf are split into groups within 100 um of the group's
+  # first register, each behind its own buffer.
+  set read_reach [expr {round(100.0 * $dbu)}]
+  proc read_loads {net depth} {
+    set loads {}
+    foreach load [$net getITerms] {
+      if {![$load isInputSignal]} {
+        continue
+      }
+      set inst [$load getInst]
+      if {[$inst findITerm CLK] ne "NULL"} {
+        lappend loads $inst
+      } elseif {$depth > 0 && [string match sg13g2_buf* [[$inst getMaster] getName]]} {
+        lappend loads {*}[read_loads [[$inst findITerm X] getNet] [expr {$depth - 1}]]
+      }
+    }
+    return $loads
+  }
+  set read_registers 0
+  set read_nets {}
+  set read_first {}
+  foreach inst [$block getInsts] {
+    if {[[$inst getMaster] getName] ne $state_cell} {
       continue
     }
-    set inst [$load getInst]
-    if {[$inst findITerm CLK] ne "NULL"} {
-      lappend loads $inst
-    } elseif {$depth > 0 && [string match sg13g2_buf* [[$inst getMaster] getName]]} {
-      lappend loads {*}[read_loads [[$inst findITerm X] getNet] [expr {$depth - 1}]]
-    }
-  }
-  return $loads
-}
-set read_registers 0
-set read_nets {}
-set read_first {}
-foreach inst [$block getInsts] {
-  if {[[$inst getMaster] getName] ne $state_cell} {
-    continue
-  }
-  foreach iterm [$inst getITerms] {
-    if {![string match A_DOUT* [[$iterm getMTerm] getName]] || [$iterm getNet] eq "NULL"} {
-      continue
-    }
-    foreach register [read_loads [$iterm getNet] 2] {
-      set clock_net [[$register findITerm CLK] getNet]
-      set name [string map {[ \\[ ] \\]} [$register getName]]
-      lassign [$register getLocation] x y
-      set group 0
-      while {[dict exists $read_first [$clock_net getName] $group]} {
-        lassign [dict get $read_first [$clock_net getName] $group] first_x first_y
-        if {abs($x - $first_x) + abs($y - $first_y) <= $read_reach} {
-          break
+    foreach iterm [$inst getITerms] {
+      if {![string match A_DOUT* [[$iterm getMTerm] getName]] || [$iterm getNet] eq "NULL"} {
+        continue
+      }
+      foreach register [read_loads [$iterm getNet] 2] {
+        set clock_net [[$register findITerm CLK] getNet]
+        set name [string map {[ \\[ ] \\]} [$register getName]]
+        lassign [$register getLocation] x y
+        set group 0
+        while {[dict exists $read_first [$clock_net getName] $group]} {
+          lassign [dict get $read_first [$clock_net getName] $group] first_x first_y
+          if {abs($x - $first_x) + abs($y - $first_y) <= $read_reach} {
+            break
+          }
+          incr group
         }
-        incr group
+        if {![dict exists $read_first [$clock_net getName] $group]} {
+          dict set read_first [$clock_net getName] $group [list $x $y]
+        }
+        dict lappend read_nets "[$clock_net getName] $group" [get_pins $name/CLK]
+        incr read_registers
       }
-      if {![dict exists $read_first [$clock_net getName] $group]} {
-        dict set read_first [$clock_net getName] $group [list $x $y]
-      }
-      dict lappend read_nets "[$clock_net getName] $group" [get_pins $name/CLK]
-      incr read_registers
     }
   }
+  dict for {group pins} $read_nets {
+    insert_buffer -buffer_cell sg13g2_buf_2 -load_pins $pins -buffer_name state_read_skew \
+      -net_name state_read_clock
+  }
+  puts "state bank read registers $read_registers behind [dict size $read_nets] buffers"
+} else {
+  # STATE BANK CLOCKS
+  # Each group of state banks on one leaf net gets a buffer of its own. Its
+  # input goes to the deepest net of the branch above the leaf at which the
+  # banks' clock pins arrive at least bank_clock_early_ns before the leaf at
+  # the slow corner, measured with the buffer in place; the branch is thus
+  # split as close to the leaves as that skew allows. The banks' inputs give
+  # the time to the read. The BIST reads the same pins on the same net.
+  set_propagated_clock [all_clocks]
+  estimate_parasitics -placement
+  proc pin_of {inst name} {
+    get_pins "[string map {[ \\[ ] \\]} [$inst getName]]/$name"
+  }
+  proc late_arrival {pin} {
+    get_property $pin arrival_max_rise
+  }
+  proc driver_of {net} {
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        return $iterm
+      }
+    }
+    return ""
+  }
+  set bank_groups {}
+  foreach inst [$block getInsts] {
+    if {[[$inst getMaster] getName] eq $state_cell} {
+      dict lappend bank_groups [[[$inst findITerm A_CLK] getNet] getName] $inst
+    }
+  }
+  set report_lines {}
+  dict for {leaf_name banks} $bank_groups {
+    set leaf [$block findNet $leaf_name]
+    set leaf_arrival [late_arrival [pin_of [lindex $banks 0] A_CLK]]
+    # The nets above the leaf, deepest first, up to the tree's root net.
+    set above {}
+    set net $leaf
+    while {1} {
+      set driver [driver_of $net]
+      if {$driver eq "" || ![string match sg13g2_buf* [[[$driver getInst] getMaster] getName]]} {
+        break
+      }
+      set net [[[$driver getInst] findITerm A] getNet]
+      lappend above $net
+    }
+    if {[llength $above] == 0} {
+      error "state bank clocks: the leaf $leaf_name has no buffered branch above it"
+    }
+    set pins [lmap bank $banks {pin_of $bank A_CLK}]
+    insert_buffer -buffer_cell $bank_buffer_cell -load_pins $pins -buffer_name state_bank_clock \
+      -net_name state_bank_clock
+    set buffer [[driver_of [[[lindex $banks 0] findITerm A_CLK] getNet]] getInst]
+    if {[[$buffer getMaster] getName] ne $bank_buffer_cell} {
+      error "state bank clocks: the buffer of $leaf_name was not inserted"
+    }
+    set early 0.0
+    foreach net $above {
+      [$buffer findITerm A] disconnect
+      [$buffer findITerm A] connect $net
+      estimate_parasitics -placement
+      set early [expr {$leaf_arrival - [late_arrival [pin_of [lindex $banks 0] A_CLK]]}]
+      if {$early >= $bank_clock_early_ns} {
+        break
+      }
+    }
+    if {$early < $bank_clock_early_ns} {
+      error "state bank clocks: the root of the branch of $leaf_name gives only $early ns"
+    }
+    # A net one level up can give far more than the aim, since each level
+    # of the tree takes 0.15 to 0.3 ns. Small buffers ahead of the banks'
+    # buffer then take back what lies above bank_clock_late_ns, one at a
+    # time, as long as the aim still holds.
+    set added 0
+    while {$early > $bank_clock_late_ns && $added < 4} {
+      set front "[$buffer getName]/A"
+      insert_buffer -buffer_cell $bank_trim_cell -load_pins [get_pins $front] -buffer_name state_bank_trim \
+        -net_name state_bank_trim
+      set trim [[driver_of [[$buffer findITerm A] getNet]] getInst]
+      estimate_parasitics -placement
+      set trimmed [expr {$leaf_arrival - [late_arrival [pin_of [lindex $banks 0] A_CLK]]}]
+      if {$trimmed < $bank_clock_early_ns} {
+        set trim_net [[$trim findITerm X] getNet]
+        set feed [[$trim findITerm A] getNet]
+        [$buffer findITerm A] disconnect
+        [$buffer findITerm A] connect $feed
+        odb::dbInst_destroy $trim
+        odb::dbNet_destroy $trim_net
+        estimate_parasitics -placement
+        break
+      }
+      set early $trimmed
+      incr added
+    }
+    lappend report_lines [format "state bank clocks: %d banks of leaf %s fed from %s with %d trim buffers, %.3f ns before the leaf (slow, placement)" \
+      [llength $banks] $leaf_name [$net getName] $added $early]
+  }
+  foreach line $report_lines {
+    puts $line
+  }
 }
-dict for {group pins} $read_nets {
-  insert_buffer -buffer_cell sg13g2_buf_2 -load_pins $pins -buffer_name state_read_skew \
-    -net_name state_read_clock
-}
-puts "state bank read registers $read_registers behind [dict size $read_nets] buffers"
 
 # CONSTRAINTS BEHIND THE TREE
 # The port budgets count from the mean clock arrival, which exists only now.
@@ -172,7 +278,8 @@ detailed_placement
 
 # SETUP REPAIR
 estimate_parasitics -placement
-repair_timing -setup
+# A speed grade's settings can ask this repair for a setup margin.
+repair_timing -setup {*}[expr {[info exists grade_setup_margin_cts] ? [list -setup_margin $grade_setup_margin_cts] : {}}]
 detailed_placement
 
 # HOLD REPAIR

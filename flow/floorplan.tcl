@@ -10,6 +10,26 @@ link_design $top
 
 set block [ord::get_db_block]
 set db [ord::get_db]
+
+# KEPT CELLS
+# A speed grade's settings can name instances that no repair may remove or
+# resize, such as a delay cell on a forwarded clock, which the repairs see
+# as a buffer. The mark stays with the database through every stage.
+if {[info exists keep_cells]} {
+  foreach pattern $keep_cells {
+    set kept 0
+    foreach inst [$block getInsts] {
+      if {[string match $pattern [$inst getName]]} {
+        $inst setDoNotTouch 1
+        incr kept
+      }
+    }
+    if {$kept == 0} {
+      error "floorplan: no instance matches the kept cell $pattern"
+    }
+    puts "kept cells $pattern: $kept"
+  }
+}
 set dbu [$block getDbUnitsPerMicron]
 
 proc master_area {master} {
@@ -200,6 +220,14 @@ set die_side [expr {max($core_width + 2 * $margin_x, $core_height + 2 * $margin_
 if {$die_side < $die_for_pads} {
   set core_width [expr {ceil(($die_for_pads - 2 * $margin_x) * $dbu / $site_width) * $site_width / $dbu}]
   set core_height [expr {ceil(($die_for_pads - 2 * $margin_y) * $dbu / $site_height) * $site_height / $dbu}]
+  set die_side [expr {max($core_width + 2 * $margin_x, $core_height + 2 * $margin_y)}]
+}
+
+# FIXED CORE
+# A speed grade keeps the release's die and pad ring, so its settings give
+# the core's size, and the sizes above stand only in the report.
+if {[info exists fixed_core]} {
+  lassign $fixed_core core_width core_height
   set die_side [expr {max($core_width + 2 * $margin_x, $core_height + 2 * $margin_y)}]
 }
 

@@ -76,7 +76,8 @@ lassign [overflow_of $layout_dir/route_congestion.rpt] adjusted_edges adjusted_t
 estimate_parasitics -global_routing
 global_route -start_incremental
 repair_design
-repair_timing -setup
+# A speed grade's settings can ask this repair for a setup margin.
+repair_timing -setup {*}[expr {[info exists grade_setup_margin_route] ? [list -setup_margin $grade_setup_margin_route] : {}}]
 set shift_sdc [file join [file dirname $sdc_file] shift.sdc]
 read_sdc -mode shift $shift_sdc
 define_scene shift_slow -mode shift -liberty $slow_libs
@@ -114,8 +115,13 @@ global_route -end_incremental
 # is left, so they stay where the lanes and the corrector draw, mid-core.
 # Their capacitance is the kit's model at the typical corner, and the target
 # is derived in the power grid notes (Decoupling). The gaps that they leave
-# get plain fill in the next stage.
-set decap_target_pf 1025.0
+# get plain fill in the next stage. A speed grade's settings give their own
+# target, derived for the grade's virus power.
+if {![info exists grade_decap_target_pf]} {
+  set decap_target_pf 1025.0
+} else {
+  set decap_target_pf $grade_decap_target_pf
+}
 set decap_cells {sg13g2_decap_8 0.03546 sg13g2_decap_4 0.01792}
 set decap_bin 40.0
 

@@ -99,3 +99,10 @@ set dont_use_cells {sg13g2_IOPad* sg13g2_lgcp_1
   sg13g2_sighold sg13g2_slgcp_1 sg13g2_dfrbp_2}
 set place_timing_driven {-timing_driven}
 set density_bin 40.0
+
+# SPEED GRADE
+# A speed grade's own settings file, named by its make include, comes last
+# and overrides the settings above; the release's layout has none.
+if {[info exists ::env(LAYOUT_GRADE)] && $::env(LAYOUT_GRADE) ne ""} {
+  source $::env(LAYOUT_GRADE)
+}

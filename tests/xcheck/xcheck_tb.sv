@@ -3,7 +3,14 @@
 
 module xcheck_tb;
 
-  localparam real CLK_PERIOD = 8.6806;
+  // The core clock of release 1.1 and revision 2; a speed grade gives its
+  // own as +period_ns.
+  function automatic real clk_period_arg();
+    real period = 8.6806;
+    void'($value$plusargs("period_ns=%f", period));
+    return period;
+  endfunction
+  real CLK_PERIOD = clk_period_arg();
   localparam real RX_PERIOD = 26.0417;
   localparam real TCK_PERIOD = 50.0;
   localparam realtime RST_LENGTH = 100.0;

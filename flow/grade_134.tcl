@@ -1,0 +1,41 @@
+# SPEED GRADE 134.4 MHz
+# Settings of the grade that differ from the release's. The make include of
+# the grade names this file, and the release's settings source it last.
+
+# FLOORPLAN
+# The die, pad ring and core of release 1.1, so that a board and its package
+# take either grade (release 1.1's floorplan report: core 1610.40 x 1614.06
+# um at 353.28, 355.32, die 2324.70 um).
+set fixed_core {1610.40 1614.06}
+
+# STATE BANK CLOCKS
+# The banks' clock pins run this much before their leaf at the slow corner,
+# which the read of a 512x64 bank needs at 7.44 ns (the budget notes,
+# section Speed grade 134.4 MHz), measured with the buffer that feeds them
+# in place.
+set bank_clock_early_ns 0.75
+set bank_clock_late_ns 0.85
+set bank_buffer_cell sg13g2_buf_8
+set bank_trim_cell sg13g2_buf_2
+
+# SETUP MARGINS
+# The setup repairs after the tree and on global routes aim 0.05 ns past
+# zero. Without them the routed layout came to +0.04 ns at sign-off; with
+# 0.15 ns at both the cells took 54.3% of the free area, over the bound of
+# 54%; 0.05 ns at both gave +0.14 ns at 53.6% (release 1.3 record).
+set grade_setup_margin_cts 0.05
+set grade_setup_margin_route 0.05
+
+# DECOUPLING
+# Derived for the grade's virus power in the power grid notes (Decoupling at
+# 134.4 MHz): 976 pF from release 1.1's figures scaled to 134.4 MHz before
+# the first layout, 994 pF from the grade's own first sign-off.
+set grade_decap_target_pf 994.0
+
+# KEPT CELLS
+# The delay cell between the forwarded clock's divider and its pad (the
+# budget notes, Output port at 134.4 MHz); the repairs would remove it as a
+# buffer. The trial runs revision 2's RTL, which has no such cell.
+if {!([info exists ::env(LAYOUT_GRADE_TRIAL)] && $::env(LAYOUT_GRADE_TRIAL) ne "")} {
+  set keep_cells {u_core.u_tx_clk_delay.u_cell}
+}
