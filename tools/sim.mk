@@ -30,7 +30,11 @@ NETSIM_IDCODE ?=
 NETSIM_REVISION ?=
 NETSIM_OTHER_IDCODE ?=
 NETSIM_OTHER_REVISION ?=
-NETSIM_MARKS = $(if $(NETSIM_IDCODE),+idcode=$(NETSIM_IDCODE)) $(if $(NETSIM_REVISION),+revision=$(NETSIM_REVISION))
+NETSIM_MARKS = $(if $(NETSIM_IDCODE),+idcode=$(NETSIM_IDCODE)) $(if $(NETSIM_REVISION),+revision=$(NETSIM_REVISION)) \
+  $(if $(NETSIM_PERIOD),+period_ns=$(NETSIM_PERIOD))
+# The core clock of the BIST and four-state benches: release 1.1's unless
+# NETSIM_PERIOD names a speed grade's.
+NETSIM_PERIOD ?=
 
 # The pads' bond pads, corners and fillers have no function and no model.
 NETSIM_PHYSICAL := bondpad_70x70 sg13g2_Corner sg13g2_Filler200 sg13g2_Filler400 sg13g2_Filler1000 \
@@ -166,6 +170,8 @@ RANDOM_TESTS := resets reset_min
 RANDOM_RTL := $(filter-out rtl/process_monitor.sv,$(RTL_FILES))
 RANDOM_ERRORS := BENCH (FAIL|ERROR)|%Error|[Aa]ssertion|[Ee]rror:
 RANDOM_FINDING := register 3f reads
+# Plusargs of every run, such as a speed grade's clock.
+RANDOM_PLUSARGS ?=
 
 define random_bad_regs
 mkdir -p $(@D)
@@ -194,10 +200,10 @@ for seed in $(RANDOM_SEEDS); do for test in $(RANDOM_TESTS); do for simulator in
   log=$(5)/$(1)/$$simulator.$$test.$$seed.log; status=0; \
   if [ $$simulator = verilator ]; then \
     $(PIN) $(5)/$(1)/obj/bench +verilator+seed+$$seed +verilator+rand+reset+2 +test=$$test \
-      > $$log 2>&1 || status=$$?; \
+      $(RANDOM_PLUSARGS) > $$log 2>&1 || status=$$?; \
   else \
     $(PIN) poppy sim -f $(5)/$(1)/files.f --top $(BENCH_TOP) --threads $(THREADS) --seed $$seed \
-      --two-state=random:$$seed --two-state-module $(TOP) +test=$$test > $$log 2>&1 || status=$$?; \
+      --two-state=random:$$seed --two-state-module $(TOP) +test=$$test $(RANDOM_PLUSARGS) > $$log 2>&1 || status=$$?; \
   fi; \
   if [ $$status -eq 0 ] && grep -qx 'BENCH PASS' $$log && ! grep -qE '$(RANDOM_ERRORS)' $$log; then \
     result=pass; \

@@ -20,11 +20,15 @@ VIEWS_LAYOUT_GDS ?= $(FINAL_GDS)
 SIGNOFF_DIR ?= $(BUILD)/signoff/$(TOP)
 
 VIEWS_CORNERS := slow_1p08V_125C typ_1p20V_25C fast_1p32V_m40C
-VIEWS_SDC := constraints/func.sdc constraints/shift.sdc constraints/mbist.sdc constraints/humahuaca.sdc
+VIEWS_SDC ?= constraints/func.sdc constraints/shift.sdc constraints/mbist.sdc constraints/humahuaca.sdc
+# The environment of the laypnr and openroad sessions: the release's back
+# end by default; a speed grade names its own, with its constraints and
+# settings.
+VIEWS_ENV ?= $(BACKEND_ENV)
 
 define views_session
 @mkdir -p $(VIEWS_DIR)
-$(BACKEND_ENV) VIEWS_DIR=$(abspath $(VIEWS_DIR)) VIEWS_LAYOUT_ODB=$(abspath $(VIEWS_LAYOUT_ODB)) \
+$(VIEWS_ENV) VIEWS_DIR=$(abspath $(VIEWS_DIR)) VIEWS_LAYOUT_ODB=$(abspath $(VIEWS_LAYOUT_ODB)) \
   VIEWS_STEP=$(1) VIEWS_CORNER=$(2) $(PIN) laypnr -threads $(THREADS) \
   -no_splash -exit flow/views.tcl > $(VIEWS_DIR)/$(1)$(2:%=_%).log 2>&1 || { tail -30 $(VIEWS_DIR)/$(1)$(2:%=_%).log; exit 1; }
 @if grep -E "$(UNMATCHED)" $(VIEWS_DIR)/$(1)$(2:%=_%).log; then echo "$(1)$(2:%= %): constraints match nothing"; exit 1; fi
@@ -33,7 +37,7 @@ endef
 VIEWS_PLAIN := $(addprefix $(VIEWS_DIR)/$(TOP),.lef .v _pg.v _func.sdc _shift.sdc _mbist.sdc)
 VIEWS_SPEF := $(foreach corner,$(VIEWS_CORNERS),$(VIEWS_DIR)/$(TOP)_$(corner).spef)
 VIEWS_TIMING := $(foreach corner,$(VIEWS_CORNERS),$(VIEWS_DIR)/$(TOP)_$(corner).lib)
-VIEWS_IR_MAPS := $(foreach net,vdd vss,$(VIEWS_DIR)/$(TOP)_ir_drop_$(net)_first_grid.png $(VIEWS_DIR)/$(TOP)_ir_drop_$(net)_final_grid.png)
+VIEWS_IR_MAPS ?= $(foreach net,vdd vss,$(VIEWS_DIR)/$(TOP)_ir_drop_$(net)_first_grid.png $(VIEWS_DIR)/$(TOP)_ir_drop_$(net)_final_grid.png)
 
 # Every session depends on a stamp of the script, the settings, the
 # constraints and the monitor's views, rewritten when their content changes.
@@ -92,7 +96,7 @@ define views_newline
 endef
 
 define views_check
-$(BACKEND_ENV) VIEWS_DIR=$(abspath $(VIEWS_DIR)) VIEWS_CHECK_DIR=$(abspath $(VIEWS_CHECK_DIR)) VIEWS_CHECK_STEP=$(1) \
+$(VIEWS_ENV) VIEWS_DIR=$(abspath $(VIEWS_DIR)) VIEWS_CHECK_DIR=$(abspath $(VIEWS_CHECK_DIR)) VIEWS_CHECK_STEP=$(1) \
   VIEWS_CORNER=$(2) VIEWS_CHECK_LEF=$(if $(VIEWS_CHECK_LEF),$(abspath $(VIEWS_CHECK_LEF))) \
   VIEWS_CHECK_LIB=$(if $(3),$(abspath $(3))) SIGNOFF_DIR=$(abspath $(or $(4),$(SIGNOFF_DIR))) \
   VIEWS_LAYOUT_DEF=$(abspath $(VIEWS_LAYOUT_DEF)) VIEWS_LAYOUT_NETLIST=$(abspath $(VIEWS_LAYOUT_NETLIST)) \
