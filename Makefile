@@ -53,6 +53,8 @@ help:
 	@echo "make decap          the decap report and map of the final DEF"
 	@echo "make ci             the whole CI sequence"
 	@echo "make signoff        the netlist and target checks on the final layout, then the full sign-off"
+	@echo "                    of release 1.1, revision 2 and the 134.4 MHz grade"
+	@echo "make g134-backend   the 134.4 MHz grade's layout to GDS in build/g134"
 
 synth: $(SYNTH_NETLIST)
 
@@ -217,6 +219,23 @@ REV2_VIEWS = VIEWS_DIR=$(REV2_DIR)/views VIEWS_LAYOUT_ODB=$(REV2_DIR)/backend/ec
 views-rev2:
 	$(MAKE) views views-check $(REV2_VIEWS)
 
+# SPEED GRADE 134.4 MHz
+# The grade's lock, design and bench at its clock, and its own checks with
+# their bad cases before its sign-off: the netlist checks on its layout,
+# the target check, the spare table, the decap report and the MISO
+# assertion.
+G134_SIGNOFF_CONFIG := signoff/$(TOP)_134.toml
+.PHONY: bench-g134 signoff-g134
+bench-g134: $(G134_SRC)/design.json
+	signoff run $(G134_SIGNOFF_CONFIG) --only lock,design,bench --out $(BUILD)/sta/signoff_bench_g134
+
+signoff-g134: $(G134_NETLIST) $(G134_BACKEND)/eco.def $(G134_BACKEND)/final.gds
+	$(MAKE) netsim-g134 netsim-g134-bad
+	$(MAKE) check-targets-g134 check-targets-case
+	$(MAKE) spares-g134 spares-g134-case decap-g134 decap-g134-case
+	$(MAKE) g134-miso-case
+	signoff run $(G134_SIGNOFF_CONFIG) $(SIGNOFF_FLAGS) --out $(G134_SIGNOFF_DIR)
+
 ci:
 	$(MAKE) bench
 	$(MAKE) synth
@@ -226,6 +245,7 @@ ci:
 	$(MAKE) check-targets
 	$(MAKE) check-targets-case
 	$(MAKE) bench-rev2
+	$(MAKE) bench-g134
 
 # The own checks run on the final netlist and DEF first, then the sign-off.
 # SIGNOFF_FLAGS=--record writes the run's figures to runs/signoff.csv.
@@ -236,3 +256,4 @@ signoff: $(SYNTH_NETLIST) $(FINAL_DEF) $(FINAL_GDS)
 	$(MAKE) spares spares-case decap decap-case
 	signoff run $(SIGNOFF_CONFIG) $(SIGNOFF_FLAGS) --out $(BUILD)/signoff/$(TOP)
 	$(MAKE) signoff-rev2
+	$(MAKE) signoff-g134

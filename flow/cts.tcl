@@ -166,10 +166,11 @@ if {![info exists bank_clock_early_ns]} {
   # STATE BANK CLOCKS
   # Each group of state banks on one leaf net gets a buffer of its own. Its
   # input goes to the deepest net of the branch above the leaf at which the
-  # banks' clock pins arrive at least bank_clock_early_ns before the leaf at
-  # the slow corner, measured with the buffer in place; the branch is thus
-  # split as close to the leaves as that skew allows. The banks' inputs give
-  # the time to the read. The BIST reads the same pins on the same net.
+  # banks' clock pins arrive at least bank_clock_early_ns before the mean
+  # arrival at the flops that take the banks' read data, at the slow corner,
+  # measured with the buffer in place; the branch is thus split as close to
+  # the leaves as that skew allows. The banks' inputs give the time to the
+  # read. The BIST reads the same pins on the same net.
   set_propagated_clock [all_clocks]
   estimate_parasitics -placement
   proc pin_of {inst name} {
@@ -186,6 +187,48 @@ if {![info exists bank_clock_early_ns]} {
     }
     return ""
   }
+  # The flops on a bank's read data, directly or behind up to two buffers.
+  proc read_flops {bank} {
+    set flops {}
+    foreach iterm [$bank getITerms] {
+      if {![string match A_DOUT* [[$iterm getMTerm] getName]] || [$iterm getNet] eq "NULL"} {
+        continue
+      }
+      set nets [list [$iterm getNet]]
+      for {set depth 0} {$depth < 3 && [llength $nets] > 0} {incr depth} {
+        set next {}
+        foreach net $nets {
+          foreach load [$net getITerms] {
+            if {![$load isInputSignal]} {
+              continue
+            }
+            set inst [$load getInst]
+            if {[$inst findITerm CLK] ne "NULL"} {
+              lappend flops $inst
+            } elseif {[string match sg13g2_buf* [[$inst getMaster] getName]]} {
+              lappend next [[$inst findITerm X] getNet]
+            }
+          }
+        }
+        set nets $next
+      }
+    }
+    return [lsort -unique $flops]
+  }
+  proc read_arrival {banks} {
+    set sum 0.0
+    set count 0
+    foreach bank $banks {
+      foreach flop [read_flops $bank] {
+        set sum [expr {$sum + [late_arrival [pin_of $flop CLK]]}]
+        incr count
+      }
+    }
+    if {$count == 0} {
+      error "state bank clocks: no flop takes the read data of [[lindex $banks 0] getName]"
+    }
+    return [expr {$sum / $count}]
+  }
   set bank_groups {}
   foreach inst [$block getInsts] {
     if {[[$inst getMaster] getName] eq $state_cell} {
@@ -195,7 +238,7 @@ if {![info exists bank_clock_early_ns]} {
   set report_lines {}
   dict for {leaf_name banks} $bank_groups {
     set leaf [$block findNet $leaf_name]
-    set leaf_arrival [late_arrival [pin_of [lindex $banks 0] A_CLK]]
+    set leaf_arrival [read_arrival $banks]
     # The nets above the leaf, deepest first, up to the tree's root net.
     set above {}
     set net $leaf
@@ -255,7 +298,7 @@ if {![info exists bank_clock_early_ns]} {
       set early $trimmed
       incr added
     }
-    lappend report_lines [format "state bank clocks: %d banks of leaf %s fed from %s with %d trim buffers, %.3f ns before the leaf (slow, placement)" \
+    lappend report_lines [format "state bank clocks: %d banks of leaf %s fed from %s with %d trim buffers, %.3f ns before their read flops (slow, placement)" \
       [llength $banks] $leaf_name [$net getName] $added $early]
   }
   foreach line $report_lines {

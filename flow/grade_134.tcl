@@ -9,7 +9,7 @@
 set fixed_core {1610.40 1614.06}
 
 # STATE BANK CLOCKS
-# The banks' clock pins run this much before their leaf at the slow corner,
+# The banks' clock pins run this much before their read flops at the slow corner,
 # which the read of a 512x64 bank needs at 7.44 ns (the budget notes,
 # section Speed grade 134.4 MHz), measured with the buffer that feeds them
 # in place.
