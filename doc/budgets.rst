@@ -680,6 +680,167 @@ the scan coverage only when its clock pin is on a tie cell. The table of
 spares by cell, region and unit is generated from the final DEF (Spare cell
 table in the integration notes).
 
+Speed grade 134.4 MHz
+---------------------
+
+Release 1.3 runs revision 2 at 134.4 MHz (7.4405 ns) on release 1.1's
+die. Every path loses 1.24 ns against 115.2 MHz. These budgets were
+derived from the kit's Liberty before the grade's first layout, with
+``scripts/budgets_grade.tcl``, run as
+``BUDGETS_CORNER=slow sta -no_init -exit scripts/budgets_grade.tcl`` and
+again with ``fast``. Its netlist holds a state bank with the flops that
+drive its inputs and take its read, the forwarded clock with and without a
+delay cell after its divider, and ``spi_miso``, each into its pad at
+10 pF, under the grade's clocks, uncertainty and 5% derates. Its clock is
+ideal: the tree's insertion (2.8 ns at slow, 1.15 ns at fast) stands as a
+latency on each register's clock pin, and the banks' clock pins are set
+earlier by the skew under study. The derate on the tree itself is left
+out there and added by hand below.
+
+State bank reads
+~~~~~~~~~~~~~~~~
+
+Clock to ``A_DOUT`` of the 512x64 bank is 6.35 to 6.46 ns at slow into
+the read flop alone, and up to 6.73 ns at the loads of the layout (7.06 ns
+with the 5% late derate); with the scan flop's setup of 0.33 ns and the
+0.3 ns uncertainty the read needs up to 7.69 ns of the 7.44 ns period.
+Release 1.1 delays the read flops' clocks behind buffers, which takes the
+time from the paths that leave those flops; at 134.4 MHz they have none
+to give. The grade takes it from the banks' inputs instead: the clock
+stage moves the banks' clock pins to an earlier branch of the tree.
+
+.. list-table:: State bank at slow, banks' clock pins earlier than the flops by the skew
+   :header-rows: 1
+
+   * - check
+     - skew 0
+     - 0.4 ns
+     - 0.75 ns
+   * - read into the scan flop, setup
+     - +0.07 ns
+     - +0.47 ns
+     - +0.82 ns
+   * - ``A_ADDR`` setup
+     - +7.41 ns
+     - +7.01 ns
+     - +6.66 ns
+   * - ``A_MEN`` / ``A_WEN`` setup
+     - +6.33 ns
+     - +5.93 ns
+     - +5.58 ns
+   * - ``A_DIN`` setup
+     - +7.67 ns
+     - +7.27 ns
+     - +6.92 ns
+   * - ``A_ADDR`` hold, flop at the pin
+     - -0.58 ns
+     - -0.18 ns
+     - +0.17 ns
+   * - ``A_MEN`` / ``A_WEN`` hold
+     - -0.10 ns
+     - +0.30 ns
+     - +0.65 ns
+   * - ``A_DIN`` hold
+     - -0.82 ns
+     - -0.42 ns
+     - -0.07 ns
+
+The stand-in's read is better than the layout's by the load on
+``A_DOUT`` (up to 0.3 ns with the derate) and by the derate on the tree:
+the bank's branch and the flops' branch part above the split, and 5% late
+on one and early on the other of 1.2 to 1.6 ns of unshared buffers takes
+about 0.14 ns. A skew of 0.4 ns would leave the read at about zero. The
+grade therefore aims the skew at 0.75 to 0.85 ns at slow, measured with
+the banks' buffer in place, and splits the branch as close to the leaves
+as that allows (``bank_clock_early_ns`` and ``bank_clock_late_ns`` in
+the grade's settings); that leaves the read about +0.35 ns.
+
+The skew is buffer delay, so it shrinks with the cells at the fast corner,
+to about 0.32 ns:
+
+.. list-table:: State bank at fast, banks 0.32 ns early
+   :header-rows: 1
+
+   * - check
+     - skew 0
+     - 0.32 ns
+   * - ``A_ADDR`` hold
+     - -0.26 ns
+     - +0.06 ns
+   * - ``A_MEN`` / ``A_WEN`` hold
+     - -0.08 ns
+     - +0.24 ns
+   * - ``A_DIN`` hold
+     - -0.34 ns
+     - -0.02 ns
+   * - read, setup
+     - +4.54 ns
+     - +4.86 ns
+
+Setup into the banks keeps over 5.5 ns at either corner. Hold gains on
+every pin, but ``A_DIN`` still misses at both corners and ``A_ADDR`` keeps
+only 0.06 ns at fast, under the flow's hold margin of 0.1 ns, so the
+address and data pins keep their delay cells and only the enables come
+free. The hold repair at the macro inputs stays in the area budget. The
+cube banks keep release 1.1's clocking: their read takes 5.13 to 5.44 ns
+and leaves over 1.3 ns. ``A_BM`` is tied high in both wrappers and has no
+timing. In mbist mode the BIST drives the same bank pins from the same
+clock net, so the same skew holds there.
+
+Output port at 134.4 MHz
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+The outputs change at the ``clk`` edge at which ``tx_clk`` falls, and the
+host samples at the next rising edge of ``tx_clk``, half a period later:
+14.88 ns, less the host's 14 ns, leaves 0.88 ns. The 0.3 ns uncertainty
+and the 5% derates come off it, late on the data pad and early on the
+clock pad (about 0.22 ns each at 4.4 to 4.5 ns into 10 pF); the pads are
+the same type into the same load, but matching cannot cancel the derates.
+
+.. list-table:: Output port (``scripts/budgets_grade.tcl``)
+   :header-rows: 1
+
+   * - check
+     - slow
+     - fast
+   * - setup, divider straight to its pad
+     - -0.06 ns
+     - +0.31 ns
+   * - setup, one ``sg13g2_dlygate4sd3_1`` after the divider
+     - +0.49 ns
+     - +0.55 ns
+   * - hold, with the delay cell
+     - +13.63 ns
+     - +14.09 ns
+
+Scaled from release 1.1's +2.34 ns at a 17.36 ns half period, the bare
+port reads about -0.14 ns; the stand-in gives -0.06 ns before the tree's
+derate. The launch cannot move, since the outputs must change in the cycle
+in which ``tx_clk`` falls. One delay cell between the divider flop and the
+``tx_clk`` pad (0.74 ns at slow, 0.70 ns after the early derate) moves the
+forwarded clock's edges later by that much, for +0.49 ns of setup at
+slow, while hold against the previous rising edge keeps over 13.6 ns. The
+cell is an instance of its own in the grade's RTL (``u_tx_clk_delay``) and
+is kept from the repairs by the grade's settings.
+
+spi_miso at 134.4 MHz
+~~~~~~~~~~~~~~~~~~~~~
+
+MISO loads at most three ``clk`` edges after ``spi_sclk`` falls (two
+synchronizer flops and the edge detector). With the 4-cycle minimum of
+release 1.1 its pad path has one ``clk`` period, and into 10 pF it takes
+the tree's insertion, the flop and the pad (about 4.5 ns): -0.73 ns at
+slow with one period. No RTL change shortens it. The grade's
+specification raises the minimum ``spi_sclk`` high and low time to 5
+``clk`` cycles (37.2 ns), which gives the path two periods: +6.72 ns at
+slow. The SPI inputs' own pad and wire delay to the first synchronizer
+stage (bounded at 7.44 ns by the constraints, under 1 ns in the layout)
+comes off the host's side of those two periods, and the slack covers it.
+The constraint carries the multicycle with that reason, and the assertion
+``miso_two_periods`` in the SPI slave checks in every testbench run that
+no rising ``spi_sclk`` comes within two ``clk`` cycles of a change of
+MISO.
+
 Open items
 ----------
 

@@ -310,3 +310,54 @@ and the flow's stages.
        searches release 1.1 for merged registers before mapping.
      - sign-off equiv and rtl of ``humahuaca_rev2``; ``make
        rev2-stamp-case``; the merged-register search in the map report
+   * - F1
+     - ``spi_miso`` has one 7.44 ns period for a pad path of about 8.3 ns
+       (tree insertion, flop, pad into 10 pF) at 134.4 MHz.
+     - high
+     - The grade's specification raises the minimum ``spi_sclk`` high and
+       low time to 5 ``clk`` cycles (37.2 ns, at most 13.4 MHz; 10 MHz
+       rated), which gives MISO two periods; the grade's constraints carry
+       the multicycle with that reason and the assertion
+       ``miso_two_periods`` checks it in every bench run.
+     - sign-off slack of ``humahuaca_134`` on ``spi_miso`` (func, mbist,
+       slow); the ``spi,revision`` run at 7.4405 ns; budget notes,
+       spi_miso at 134.4 MHz
+   * - F2
+     - The output port misses by about 0.14 ns at 134.4 MHz with release
+       1.1's budget: half of a 29.76 ns period less 14 ns, the uncertainty
+       and the pads' derates.
+     - high
+     - One ``sg13g2_dlygate4sd3_1`` between the ``tx_clk`` divider and its
+       pad in the grade's RTL, kept from the repairs by the grade's
+       settings; derived in the budget notes before the first layout.
+     - sign-off slack of ``humahuaca_134`` on ``tx_data*`` and
+       ``tx_valid`` at every corner; budget notes, Output port at 134.4
+       MHz
+   * - F3
+     - A utilization bound of 56% would relax the requirements' 53% on a
+       die that cannot grow.
+     - medium
+     - The grade keeps 53% within one point on the own check; an excess
+       would be a listed miss.
+     - ``make check-targets-g134`` on the grade's final DEF (release 1.3
+       record)
+   * - F4
+     - The planned bank skew keeps the macro hold cells, and at 0.4 ns
+       leaves the state bank read at about zero after the derate on the
+       unshared branches.
+     - low
+     - The clock stage aims the banks' skew at 0.75 to 0.85 ns at slow,
+       measured with their buffer in place, from the deepest net of the
+       branch that gives it, and keeps the hold repair at the macro
+       inputs.
+     - sign-off setup at the state bank read flops (slow, func and mbist)
+       and hold at the bank inputs (fast); hold cells and skew in the
+       release 1.3 record
+   * - F5
+     - The locked testbench cannot send at the grade's shortest frame
+       spacing (3,341 ``rx_clk`` cycles).
+     - low
+     - The grade's specification gives 3,641 cycles, accepted at both
+       grades, as the tested spacing and 3,341 as derived and untested.
+     - the ``workload`` and ``headers`` runs at 7.4405 ns; listed as a
+       weakness in the release 1.3 record

@@ -7,7 +7,7 @@ over SPI, and sends the displacement packets to the host on an 8-bit port
 with a forwarded clock. It is tested through full scan and a JTAG TAP,
 which also starts the memory BIST and reads the process monitor at wafer
 sort. These notes give chip integration and the package, board and test
-teams what they need for release 1.2. The specification defines the
+teams what they need for releases 1.2 and 1.3. The specification defines the
 behavior, the interface notes give the timing at each pin, and the budget
 notes derive the margins that these notes rely on.
 
@@ -73,6 +73,50 @@ rev2-masks``):
 Every front-end layer, TopVia1, TopMetal1, TopVia2 and TopMetal2 and the
 seal ring are the same as in release 1.1. The metal fill was redone only in
 windows around the wires that changed.
+
+Speed grade 134.4 MHz
+---------------------
+
+Release 1.3 is revision 2 at 134.4 MHz, seven times the transceiver's
+19.2 MHz sample rate, in the same package as releases 1.1 and 1.2: the
+same die, pads, pin order and bond pads, so a board and its package take
+either grade. It is a new layout, not a mask change of release 1.2. The
+specification's section Speed grade 134.4 MHz gives its figures; for the
+board and the host it changes these:
+
+* Clock source. ``clk`` is 134.4 MHz (7.4405 ns), 3.5 times ``rx_clk``,
+  with the same input pad, levels and duty cycle as at 115.2 MHz. A board
+  that derives it from the transceiver's 19.2 MHz reference multiplies by
+  seven; any source within the period serves, since ``clk`` and
+  ``rx_clk`` are asynchronous inside the chip.
+* ``tx_clk`` runs at 33.6 MHz (``clk`` / 4). ``tx_data`` and ``tx_valid``
+  still hold 14 ns of setup to the rising edge at the host into 10 pF;
+  hold against the rising edge is about 14 ns as before. Inside the
+  chip ``tx_clk`` passes one delay cell after its divider, so its edges
+  come about 0.6 ns (slow) to 0.3 ns (fast) later than at release 1.2
+  relative to the data.
+* SPI. ``spi_sclk`` high and low for at least 5 ``clk`` cycles (37.2 ns,
+  at most 13.4 MHz). The rated 10 MHz and the host software of release
+  1.2 need no change.
+* Process monitor. A ``MON_CTRL`` window of W counts over W x 256 x
+  7.4405 ns; the test program converts ``MON_COUNT`` to a frequency with
+  the grade's period.
+* Frames. The transceiver may send slot-0 headers down to 3,641
+  ``rx_clk`` cycles apart, as at 115.2 MHz; the grade would accept 3,341
+  (derived, not tested).
+* Resets. ``CONTROL.rx_reset`` and ``CONTROL.dp_reset`` last 119 ns.
+
+Telling the grades apart. The grade has revision 2's registers, so
+``IDCODE`` reads 32'h24855001 and ``REVISION`` 16'h0002 at either grade,
+and nothing that the host or the TAP can read tells them apart. The grade
+is marked on the package and has its own test program, which runs the
+core at 134.4 MHz at sort and final test. A board built for 134.4 MHz must
+take parts of the 134.4 MHz marking; a 115.2 MHz part is only specified at
+115.2 MHz.
+
+Power. The virus power and static drop of the grade are in the release
+record of release 1.3 and the power grid document (Decoupling at 134.4
+MHz); the supplies and their pads are those of release 1.1.
 
 Pads
 ----

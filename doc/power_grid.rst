@@ -568,6 +568,66 @@ sign-off, rule M1.b included, and LVS was clean. The logic cells at rest
 read 411.0 pF and the signal wires 367.5 pF on the release 1.1 layout,
 close to the 406.0 and 360.6 pF of release 1.0 that the derivation used.
 
+Decoupling at 134.4 MHz
+-----------------------
+
+The 134.4 MHz grade (release 1.3) has release 1.1's grid, pads and feed
+points, and its decap is derived again for its virus power by the method
+above. Before its first layout the figures of release 1.1 were scaled to
+the grade's clock: 52.9 mW (7/6 of 45.4 mW), the same charge at each edge,
+7/6 of the mean current over the same arrival, and a drop of 0.39% a
+rail, which gave 976 pF. The grade's first complete sign-off (run 2 of
+the release 1.3 record) then gave its own figures, and the layout carries
+what they give:
+
+.. list-table:: Decap derivation at 134.4 MHz
+   :header-rows: 1
+
+   * - quantity
+     - value
+     - from
+   * - virus power
+     - 53.25 mW
+     - the grade's sign-off power (test ``workload`` at 7.4405 ns)
+   * - charge at each edge
+     - 230.2 pC
+     - the clock (9.90 mW), register (23.15 mW) and SRAM (4.08 mW) shares
+       over V f at 1.2 V and 134.4 MHz
+   * - charge that the supply delivers meanwhile
+     - 63.4 pC
+     - the core's mean current, 40.90 mA (49.08 mW without the pads'
+       own), over the mean clock arrival at typical, 1.55 ns
+   * - charge from the die
+     - 166.8 pC
+     - the difference
+   * - allowed droop
+     - 111.2 mV
+     - 10% of VDD less the static drop of both rails (2 x 4.39 mV)
+   * - capacitance needed
+     - 1,500 pF
+     - charge over droop
+   * - logic cells at rest
+     - 412.7 pF
+     - release 1.1's 406.0 pF scaled by the placed cells (41,307 against
+       40,637)
+   * - signal wires
+     - 368.9 pF
+     - release 1.1's 360.6 pF scaled by the wire length (2.493 m against
+       2.437 m)
+   * - less the switched capacitance
+     - -275.1 pF
+     - P / (V\ :sup:`2` f) at 1.2 V and 134.4 MHz
+   * - decap to add
+     - 994 pF
+     - 1,500 - 506.5
+
+The charge at each edge is about release 1.1's, since the same cells
+switch in each cycle; the supply delivers more of it in the same time,
+and the larger static drop leaves less droop. The target is 3% under
+release 1.1's 1,025 pF. The routing stage places it with the same
+weighting by virus power (``grade_decap_target_pf`` in the grade's
+settings), and ``make decap-g134`` reports it on the grade's final DEF.
+
 Not yet covered
 ---------------
 

@@ -12,7 +12,9 @@ pad ring, ten SRAM macros and a black-box process monitor. The core clock
 
 This specification describes revision 2 (release 1.2), which changes the
 function of release 1.1 in three places through its metal layers alone.
-The section Revision 1 lists where release 1.1 behaves otherwise.
+The section Revision 1 lists where release 1.1 behaves otherwise, and the
+section Speed grade 134.4 MHz gives the clocks, timing and limits of
+release 1.3, revision 2 at 134.4 MHz.
 
 Every arithmetic rule below is bit exact. The reference model and the RTL
 implement the same integer operations, and the testbench compares every
@@ -584,6 +586,85 @@ function differs only in these points:
 
 Host software reads ``REVISION`` (or ``IDCODE``) to tell the two apart
 before it uses bits [6:4] of byte 2.
+
+Speed grade 134.4 MHz
+---------------------
+
+Release 1.3 is a second grade of revision 2 for boards that clock the core
+at seven times the transceiver's 19.2 MHz sample rate. Its function is
+revision 2's, bit for bit and cycle for cycle, and its die, pads, pin
+order and bond pads are release 1.1's, so a board and its package take
+either grade. Where this section gives no figure, the rest of this
+specification holds for the grade as written.
+
+.. list-table::
+   :header-rows: 1
+
+   * - clock
+     - 115.2 MHz (releases 1.1, 1.2)
+     - 134.4 MHz (release 1.3)
+   * - ``clk``
+     - 8.6806 ns
+     - 7.4405 ns; 50 ns in scan shift
+   * - ``rx_clk``
+     - 26.0417 ns, 3 ``clk`` cycles
+     - 26.0417 ns, 3.5 ``clk`` cycles
+   * - ``tck``
+     - 50 ns
+     - 50 ns
+   * - ``tx_clk``
+     - ``clk`` / 4, 34.7222 ns (28.8 MHz)
+     - ``clk`` / 4, 29.7619 ns (33.6 MHz)
+
+Frame timing. frame_cycles, PASSES and the fill are counted in ``clk``
+cycles and are unchanged (at most 6,304 at four lanes); the sample path
+keeps its 5 cycles and the state path its 6. A frame still arrives in
+40.08 us, which is now 1,539 x 3.5 = 5,387 ``clk`` cycles, so:
+
+* Sustained frame period: 5,387 + 6,144 + 160 = 11,691 ``clk`` cycles
+  (87.0 us, 11.5 kHz) at most.
+* Shortest spacing that is always accepted at this grade: 3,341
+  ``rx_clk`` cycles (87.0 us). This figure is derived and no test sends at
+  it.
+* The spacing of 3,641 ``rx_clk`` cycles (94.8 us) given under Throughput
+  is always accepted at both grades, and it is the one that the testbench
+  sends and that the power virus runs at (the passes then take 6,144 of
+  every 12,744 ``clk`` cycles, 48%).
+* Back-to-back input at the port rate has slot-0 headers every 5,387
+  cycles; one frame in three is accepted, as at 115.2 MHz.
+
+Resets. ``CONTROL.rx_reset`` and ``CONTROL.dp_reset`` last 16 ``clk``
+cycles, 119.0 ns at this grade (138.9 ns at 115.2 MHz), which is 4.6
+``rx_clk`` cycles: each reaches the ``rx_clk`` side asynchronously and is
+released there through that domain's two-flop synchronizer, after which
+the FIFO's write side opens once the read side's ready flag has crossed.
+The minimum ``rst_n`` and ``trst_n`` lengths are in ns and do not change.
+
+SPI. ``spi_sclk`` must stay high and low for at least 5 ``clk`` cycles
+each, 37.2 ns (at most 13.4 MHz; 10 MHz remains the rated rate). MISO
+loads at most three ``clk`` edges after ``spi_sclk`` falls, and its pad
+path into 10 pF takes more than one 7.44 ns period, so the grade gives it
+two: the host's next rising edge comes no sooner than two periods after
+the MISO register loads.
+
+Process monitor. ``MON_CTRL`` counts its window in units of 256 ``clk``
+cycles, 1.905 us at this grade (2.222 us at 115.2 MHz). The monitor's
+frequency is ``MON_COUNT`` / (window x 256 x 7.4405 ns).
+
+Output port. ``tx_clk`` runs at 33.6 MHz. ``tx_data`` and ``tx_valid``
+still change in the ``clk`` cycle in which ``tx_clk`` falls, half a
+``tx_clk`` period (14.88 ns) before the rising edge at which the host
+samples them; the grade passes ``tx_clk`` through one delay cell between
+its divider and its pad, so that its edges at the pin trail those of the
+data by the cell's delay and the host's 14 ns output delay holds at 10 pF.
+
+Marks. ``IDCODE`` stays 32'h24855001 and ``REVISION`` 16'h0002, since the
+registers behave as revision 2's. The grade is told apart by its package
+marking and its test program (the integration notes, Speed grade).
+
+Power. The virus power of the grade, its static drop and its decap are in
+the power grid document (Decoupling at 134.4 MHz) and in the release
+record of release 1.3.
 
 Clocks, resets and modes
 ------------------------
