@@ -646,6 +646,23 @@ Known weaknesses of the verification and of what the sign-off covers:
   Decoupling). No droop was simulated, and no spare was used in a trial
   metal fix.
 
+For the 134.4 MHz grade (release 1.3), besides the two rows above:
+
+* The locked testbench's ``bist`` run fails at 7.4405 ns: it expects
+  ``RX_DROPS`` at 0 after a BIST run behind a frame, but at this clock the
+  BIST run ends while the frame still arrives, and the word that meets the
+  data-path reset on leaving BIST is dropped and counted, as the
+  specification says. A host that starts BIST while frames arrive sees
+  ``RX_DROPS`` count the words of the refused frame that meet that reset,
+  at either grade. The run, its gate simulation and the coverage and mutant
+  checks (which need every run to pass) are listed as open.
+* The grade's views fail one read-back step: at the slow corner the view
+  reads the worst setup over the ports 7.1 ps below flat timing at
+  ``rx_data[10]``, against the step's 5 ps. The view is the pessimistic
+  side; not traced.
+* The shortest always-accepted frame spacing of the grade, 3,341
+  ``rx_clk`` cycles, is derived and not tested; 3,641 is tested.
+
 Hand-off views
 --------------
 

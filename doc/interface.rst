@@ -7,7 +7,12 @@ and the TAP's data registers are defined in the specification, sections
 Data path, Register map and TAP. Where two requests can meet on one
 register or resource, the outcome is given below. Everything here is
 revision 2 (release 1.2), and the specification's section Revision 1 lists
-what release 1.1 shows instead.
+what release 1.1 shows instead. The 134.4 MHz grade (release 1.3) has the
+same pins and protocols; its clock periods, the minimum ``spi_sclk`` high
+and low time of 5 ``clk`` cycles, the reset lengths in time and the output
+port's forwarded clock are given in the specification's section Speed
+grade 134.4 MHz, and every time below that is given in ``clk`` cycles
+scales with the grade's 7.4405 ns.
 
 Ports
 -----

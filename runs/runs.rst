@@ -228,3 +228,43 @@ standard-cell area.
      - 0
      - 745,773
      - release_1_2
+   * - 134.4 MHz trial, revision 2's RTL (``make g134-trial``)
+     - 1e3140e
+     - clock tree; no group below zero after the tree
+     - +0.300 (after the tree), -0.118 (placement, ideal clocks)
+     - 0
+     - +0.098
+     - none at full capacity
+     - n/a
+     - 709,481
+     - g134_trial
+   * - 134.4 MHz grade, first layout (working build)
+     - before 1e3140e
+     - ECO round; the tx_clk delay cell removed by a repair
+     - -0.118 (tx_data[5], flow)
+     - n/a
+     - +0.091
+     - none
+     - 0 (router)
+     - n/a
+     - release_1_3
+   * - 134.4 MHz grade, sign-off run 2 (working build)
+     - before 1e3140e
+     - GDS; sign-off without record
+     - +0.036
+     - 0
+     - +0.064
+     - none
+     - 0
+     - 753,542
+     - release_1_3
+   * - 134.4 MHz grade, sign-off run 3 (working build)
+     - 1e3140e
+     - GDS; views
+     - +0.137
+     - 0
+     - +0.074
+     - none
+     - 0
+     - 750,519
+     - release_1_3

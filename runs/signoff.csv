@@ -19,6 +19,26 @@ humahuaca,setup_slack_ns,0.30719
 humahuaca,synth_cells,31486
 humahuaca,timed_endpoints,58822
 humahuaca,wire_length_um,2.43674e+06
+humahuaca_134,bench_frame_cycles,6218
+humahuaca_134,bench_lanes,4
+humahuaca_134,bench_pass_end_ns,500798
+humahuaca_134,bench_pass_start_ns,455322
+humahuaca_134,cell_area_um2,750519
+humahuaca_134,core_area_um2,2.59928e+06
+humahuaca_134,die_area_um2,5.40423e+06
+humahuaca_134,die_squareness_um,0
+humahuaca_134,excepted_endpoints,1422
+humahuaca_134,exceptions,20
+humahuaca_134,frame_fill_cycles,74
+humahuaca_134,hold_slack_ns,0.073798
+humahuaca_134,max_delays_ns,7.44
+humahuaca_134,multicycles,6
+humahuaca_134,period_ns,7.4405
+humahuaca_134,power_mw,53.0472
+humahuaca_134,setup_slack_ns,0.136897
+humahuaca_134,synth_cells,32228
+humahuaca_134,timed_endpoints,58822
+humahuaca_134,wire_length_um,2.49077e+06
 humahuaca_rev2,bench_frame_cycles,6216
 humahuaca_rev2,bench_lanes,4
 humahuaca_rev2,bench_pass_end_ns,508470
