@@ -33,10 +33,10 @@ are of the same layout.
      - result
      - time
    * - ``.ci/run``, clean clone, empty HOME
-     - 9fdc859
+     - 9fdc859, e6c1869
      - passed, with the lock, design and bench of ``humahuaca_134`` (bench
        OPEN on the listed miss)
-     - 337 s
+     - 337 s, 362 s
    * - ``make signoff SIGNOFF_FLAGS=--record``, clean clone, levels
        ``humahuaca``, ``humahuaca_rev2``, ``humahuaca_134``
      - 9fdc859
@@ -48,19 +48,20 @@ are of the same layout.
        electrical (release 1.1's rows); every own check passed and every
        bad case failed
      - 3,606 s for all three levels, layouts included
-   * - ``make views-g134`` (views and read-back), working build
-     - 9fdc859 (same layout, DEF sha256 413bfc57...)
+   * - ``make views-g134`` (views and read-back), in the clean clone
+       after the release run, and in the working build
+     - 9fdc859
      - views built; 43 read-back steps pass, 1 fails (below), 6 skipped
        as listed for the release
      - about 8 min
    * - ``make antenna-strict ANTENNA_GDS=build/g134/backend/final.gds``,
-       working build
-     - same layout
+       clean clone and working build
+     - 9fdc859
      - 0 markers
      - about 20 min
-   * - ``make bench-random-g134``, ``bench-random-g134-bad``, working
-       build
-     - sources of 9fdc859
+   * - ``make bench-random-g134``, ``bench-random-g134-bad``, clean clone
+       and working build
+     - 9fdc859
      - 0 of 32 runs failed at 7.4405 ns; 32 of 32 bad runs failed on the
        kept register
      - about 15 min
@@ -246,8 +247,6 @@ What failed, what is open, what was not checked
   F5).
 * Utilization stands at 53.6%, 0.4 point from the bound, with about
   5,600 um2 left.
-* ``views-g134``, ``antenna-strict`` and the random-start runs ran in the
-  working build on the same layout and sources, not in the clean clone.
 * The earlier weaknesses of releases 1.1 and 1.2 stand for the grade
   where they concern the same RTL (mutant 107, equivalence at
   ``scan_en`` and ``test_mode`` at 0, decap by a charge model).

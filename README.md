@@ -101,9 +101,7 @@ Known weaknesses, besides those of release 1.2 below: the grade's views
 fail one read-back step by 2.1 ps over its bound (pessimistic side, not
 traced); the banks' skew is aimed on placement parasitics and lands 0.15
 ns past the aim after routing (0.91 to 0.96 ns); the grade's shortest
-frame spacing, 3,341 `rx_clk` cycles, is derived and untested; the views,
-the stricter antenna deck and the random-start runs of the grade ran in
-the working build on the same layout.
+frame spacing, 3,341 `rx_clk` cycles, is derived and untested.
 
 Release 1.2's known weaknesses:
 
