@@ -272,6 +272,20 @@ the specification's TAP section. Its requests to the core cross to
      - the frame is complete, so BIST waits for its passes and packet as
        above; a last sample one cycle later is refused and the frame is
        abandoned
+   * - a word at the receive port in the 16-cycle data-path reset on
+       leaving BIST, done or aborted
+     - lost and not counted; ``RX_DROPS`` and ``RX_ERRORS`` clear with the
+       reset
+   * - a word whose rising-edge half comes at the third rising ``rx_clk``
+       edge after that reset
+     - dropped and counted in ``RX_DROPS``, since the FIFO's write side
+       opens one edge later
+   * - a word from the fourth rising edge after that reset on
+     - enters the FIFO; ingest is in SEARCH, so a slot-0 header opens a
+       frame, which is a restart frame
+   * - the words of a frame refused while BIST runs that arrive after that
+       reset
+     - discarded by ingest up to the next slot-0 header, and not counted
    * - ``MON_CTRL`` written while a window runs
      - the window restarts with the new length; ``MON_COUNT.valid`` falls
        at the restart and rises at the end of the new window
@@ -304,6 +318,9 @@ Resets
        sent ends at the next falling edge of ``tx_clk``, shorter than its
        byte 3 announces, and the host discards it; counters clear; the
        configuration is kept; the next accepted frame is a restart frame
+   * - leaving BIST, done or aborted
+     - as ``CONTROL.dp_reset``, with the words at the receive port as in
+       the TAP section's table
 
 An SPI transaction, a frame's first word and a TAP access may begin in the
 first cycle after any reset ends.

@@ -79,10 +79,10 @@ falling-edge sample:
 A word is valid when ``rx_valid`` is high at both of its edges. A word with
 ``rx_valid`` high at only one edge is discarded and counted in
 ``RX_ERRORS``. Valid words enter an 8-word asynchronous FIFO toward
-``clk``. When the FIFO is full, or the read side is in reset, the word is
-dropped and counted in ``RX_DROPS``. The port rate is one word per
-``rx_clk`` cycle (38.4 MHz), which is one word per 3 ``clk`` cycles, so the
-FIFO never fills in normal operation.
+``clk``. When the FIFO is full, or its write side is still closed after a
+reset, the word is dropped and counted in ``RX_DROPS``. The port rate is
+one word per ``rx_clk`` cycle (38.4 MHz), which is one word per 3 ``clk``
+cycles, so the FIFO never fills in normal operation.
 
 Header word
 ~~~~~~~~~~~
@@ -494,7 +494,8 @@ it reads 16'h0002 from the first cycle after any reset, and a write to it
 is ignored. ``FRAMES``, ``OVERRUNS`` and ``HEADER_ERRORS`` are cleared by
 ``rst_n``, by ``dp_reset`` and when BIST ends, since each of these resets
 the data path. ``RX_DROPS`` and ``RX_ERRORS`` are cleared by ``rst_n``,
-``dp_reset`` and ``rx_reset``. A pending commit stays pending through
+``dp_reset``, ``rx_reset`` and when BIST ends, since each of these resets
+the receive port. A pending commit stays pending through
 ``dp_reset``. Reset values of RW registers are 0.
 
 TAP
@@ -562,6 +563,17 @@ enables low for one more cycle. Every change of ``A_BIST_EN`` has the
 enables low in the cycle before and after it. ``rst_n`` stops BIST at once
 and clears its status.
 
+The run is counted in ``clk`` cycles. The start is taken three cycles after
+the synchronizer's first flop samples the toggle, and BIST begins in the
+next cycle in which the data path is idle. It then waits 4 cycles with
+frames refused, performs the 5,120 operations of the March elements (512
+addresses, ten operations each) one a cycle, and holds the enables low for
+3 cycles, so the data-path reset on leaving starts 5,128 cycles after BIST
+began. An abort during the March elements starts that reset 5 cycles after
+the synchronizer's first flop samples the abort toggle. The reset is the
+16-cycle data-path reset of ``dp_reset``, and the receive port sees it as
+the section Clocks, resets and modes describes.
+
 Process monitor
 ---------------
 
@@ -624,11 +636,11 @@ keeps its 5 cycles and the state path its 6. A frame still arrives in
 * Sustained frame period: 5,387 + 6,144 + 160 = 11,691 ``clk`` cycles
   (87.0 us, 11.5 kHz) at most.
 * Shortest spacing that is always accepted at this grade: 3,341
-  ``rx_clk`` cycles (87.0 us). This figure is derived and no test sends at
-  it.
+  ``rx_clk`` cycles (87.0 us). The testbench's ``gap`` run sends four frames
+  in a row at it.
 * The spacing of 3,641 ``rx_clk`` cycles (94.8 us) given under Throughput
-  is always accepted at both grades, and it is the one that the testbench
-  sends and that the power virus runs at (the passes then take 6,144 of
+  is always accepted at both grades, and it is the one that the workload
+  run sends and that the power virus runs at (the passes then take 6,144 of
   every 12,744 ``clk`` cycles, 48%).
 * Back-to-back input at the port rate has slot-0 headers every 5,387
   cycles; one frame in three is accepted, as at 115.2 MHz.
@@ -719,6 +731,17 @@ The FIFO is reset as one unit by any reset that touches either of its
 sides. The write side opens only when a synchronized flag shows that the
 read side is out of reset; until then words are dropped and counted. No
 port accepts a transfer while the logic behind it is in reset.
+
+An issued reset, and the data-path reset on leaving BIST, hold the receive
+port and both sides of the FIFO for 16 ``clk`` cycles and clear
+``RX_DROPS`` and ``RX_ERRORS``. A word whose samples or FIFO write fall in
+the hold is lost and not counted. The port's two-flop synchronizer releases
+it at the second rising ``rx_clk`` edge after the hold, and the port
+samples again from the third. The read side's ready flag is set three
+``clk`` cycles after the hold, ahead of that release at either grade, and
+its two-flop synchronizer opens the write side at the fourth edge. The word
+whose rising-edge half is taken at the third edge is therefore dropped and
+counted, and words from the fourth edge on enter the FIFO.
 
 .. list-table::
    :header-rows: 1
