@@ -183,10 +183,9 @@ $(RANDOM_DIR)/bad/regs.sv: rtl/regs.sv
 	$(call random_bad_regs,$<)
 
 # Arguments: name, RTL files, bench files, bench folder, output folder. Both
-# builds and the runs go to FOLDER/NAME, and NAME/failed.txt holds the failed
-# runs of each simulator. The kit's models come first, with the bench
-# folder's monitor model.
-define random_runs
+# builds go to FOLDER/NAME, the Verilator binary and poppy's file list. The
+# kit's models come first, with the bench folder's monitor model.
+define random_runs_build
 @mkdir -p $(5)/$(1)
 @rm -f $(5)/$(1)/*.log $(5)/$(1)/failed.txt
 $(PIN) verilator --binary --timing -j $(THREADS) --timescale 1ns/1ps -Wno-fatal -Wno-lint -Wno-style \
@@ -195,6 +194,12 @@ $(PIN) verilator --binary --timing -j $(THREADS) --timescale 1ns/1ps -Wno-fatal 
   > $(5)/$(1)/verilator.log 2>&1 || { tail -20 $(5)/$(1)/verilator.log; exit 1; }
 printf '%s\n' +define+FUNCTIONAL +incdir+$(4) $(addprefix -v ,$(patsubst tb/%,$(4)/%,$(SIM_MODELS))) $(2) $(3) \
   > $(5)/$(1)/files.f
+endef
+
+# The same arguments. The runs go to FOLDER/NAME too, and NAME/failed.txt
+# holds the failed runs of each simulator.
+define random_runs
+$(call random_runs_build,$(1),$(2),$(3),$(4),$(5))
 @failed_verilator=0; failed_poppy=0; \
 for seed in $(RANDOM_SEEDS); do for test in $(RANDOM_TESTS); do for simulator in verilator poppy; do \
   log=$(5)/$(1)/$$simulator.$$test.$$seed.log; status=0; \

@@ -211,6 +211,73 @@ bench-random-g134-bad-runs:
 	  $(G134_BENCH_FILES),$(G134_SRC)/tb,$(G134_RANDOM_DIR))
 	$(call random_failed,$(G134_RANDOM_DIR)/bad)
 
+# RECEIVE FIFO MUTANTS
+# Two faults that only the words at a data-path reset show, each a copy of
+# the grade's rx_fifo.sv with one line changed: the write side takes words
+# before the read side's ready flag has crossed, and a dropped word is not
+# counted. The bist run must fail on each, in Verilator and in poppy, at the
+# clocks of both grades. The bad case is the unchanged file, on which the
+# check must find the runs passing and fail.
+FIFO_MUTANT_DIR := $(G134_DIR)/fifo_mutants
+FIFO_MUTANT_PERIODS := 8.6806 7.4405
+FIFO_MUTANT_RTL = $(G134_SRC)/rtl/rx_fifo.sv
+
+$(FIFO_MUTANT_DIR)/open/rx_fifo.sv: $(G134_SRC)/design.json
+	mkdir -p $(@D)
+	sed 's/assign write = push && write_open && !full;/assign write = push \&\& !full;/' $(FIFO_MUTANT_RTL) > $@
+	grep -q 'assign write = push && !full;' $@
+
+$(FIFO_MUTANT_DIR)/count/rx_fifo.sv: $(G134_SRC)/design.json
+	mkdir -p $(@D)
+	sed "s/assign drop = push && !write;/assign drop = 1'b0;/" $(FIFO_MUTANT_RTL) > $@
+	grep -q "assign drop = 1'b0;" $@
+
+$(FIFO_MUTANT_DIR)/unchanged/rx_fifo.sv: $(G134_SRC)/design.json
+	mkdir -p $(@D)
+	cp $(FIFO_MUTANT_RTL) $@
+
+# fifo_mutant_runs,NAME: builds and bist runs on the copy in NAME/, with
+# NAME/caught.txt holding the caught runs and all runs.
+define fifo_mutant_runs
+$(call random_runs_build,$(1),$(subst $(FIFO_MUTANT_RTL),$(FIFO_MUTANT_DIR)/$(1)/rx_fifo.sv,$(G134_RANDOM_RTL)),\
+  $(G134_BENCH_FILES),$(G134_SRC)/tb,$(FIFO_MUTANT_DIR))
+@caught=0; runs=0; \
+for period in $(FIFO_MUTANT_PERIODS); do for simulator in verilator poppy; do \
+  log=$(FIFO_MUTANT_DIR)/$(1)/$$simulator.bist.$$period.log; status=0; runs=$$((runs + 1)); \
+  if [ $$simulator = verilator ]; then \
+    $(PIN) $(FIFO_MUTANT_DIR)/$(1)/obj/bench +verilator+seed+1 +test=bist +period_ns=$$period > $$log 2>&1 || status=$$?; \
+  else \
+    $(PIN) poppy sim -f $(FIFO_MUTANT_DIR)/$(1)/files.f --top $(BENCH_TOP) --threads $(THREADS) \
+      +test=bist +period_ns=$$period > $$log 2>&1 || status=$$?; \
+  fi; \
+  if [ $$status -eq 0 ] && grep -qx 'BENCH PASS' $$log && ! grep -qE '$(RANDOM_ERRORS)' $$log; then \
+    result=passed; \
+  else \
+    result="caught: $$(grep -m1 -E '$(RANDOM_ERRORS)' $$log || echo exit $$status)"; caught=$$((caught + 1)); \
+  fi; \
+  echo "$(1) $$simulator bist at $$period ns: $$result"; \
+done; done; \
+echo "$$caught $$runs" > $(FIFO_MUTANT_DIR)/$(1)/caught.txt
+endef
+
+# fifo_mutant_verdict,NAMES: every run of every named copy is caught.
+define fifo_mutant_verdict
+for name in $(1); do read caught runs < $(FIFO_MUTANT_DIR)/$$name/caught.txt; \
+  if [ $$caught -ne $$runs ]; then echo "fifo mutant $$name: $$caught of $$runs runs caught"; exit 1; fi; \
+  echo "fifo mutant $$name: $$caught of $$runs runs caught"; done
+endef
+
+.PHONY: fifo-mutants fifo-mutants-bad
+fifo-mutants: $(FIFO_MUTANT_DIR)/open/rx_fifo.sv $(FIFO_MUTANT_DIR)/count/rx_fifo.sv
+	$(call fifo_mutant_runs,open)
+	$(call fifo_mutant_runs,count)
+	@$(call fifo_mutant_verdict,open count)
+
+fifo-mutants-bad: $(FIFO_MUTANT_DIR)/unchanged/rx_fifo.sv
+	$(call fifo_mutant_runs,unchanged)
+	@if ( $(call fifo_mutant_verdict,unchanged) ); then echo "$@: the check passed the unchanged FIFO"; exit 1; fi
+	@echo "$@: failed as it must"
+
 # TARGET CHECKS
 # The release's target check on the grade's final DEF, with the grade's
 # settings and grid feed report; the bad case is the release's own
