@@ -234,6 +234,7 @@ signoff-g134: $(G134_NETLIST) $(G134_BACKEND)/eco.def $(G134_BACKEND)/final.gds
 	$(MAKE) check-targets-g134 check-targets-case
 	$(MAKE) spares-g134 spares-g134-case decap-g134 decap-g134-case
 	$(MAKE) g134-miso-case
+	$(MAKE) fifo-mutants fifo-mutants-bad
 	signoff run $(G134_SIGNOFF_CONFIG) $(SIGNOFF_FLAGS) --out $(G134_SIGNOFF_DIR)
 
 ci:
