@@ -17,6 +17,14 @@ set corner_names {
 set libs $slow_libs
 if {$step eq "timing"} {
   set libs [lmap lib $slow_libs {string map [dict get $corner_names $corner] $lib}]
+
+  # Read the pad library first, so that the timing view takes the pads' slew
+  # thresholds (10 to 90%) at its pins, which are all pad pins. Under the
+  # standard cells' thresholds (20 to 80%) the model writer puts the pads'
+  # slew points on its axis unconverted, and between them the view's input
+  # checks read up to 9 ps pessimistic at the slow corner.
+  set pad_libs [lsearch -all -inline -glob $libs *sg13g2_io_*]
+  set libs [concat $pad_libs [lsearch -all -inline -not -glob $libs *sg13g2_io_*]]
 }
 foreach lib $libs {
   read_liberty $lib

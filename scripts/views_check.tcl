@@ -707,8 +707,9 @@ if {$step eq "liberty"} {
   }
 
   # Compared ports
-  # Single ports are held to 10 ps rather than 5, because at the slow corner
-  # the view's checks at the inputs read up to 9 ps below the flat timing.
+  # Single ports are held to 10 ps rather than 5, because the view's output
+  # arcs keep only the slew points 0, 2.4 and 3.5 ns and read up to 5 ps off
+  # the flat timing at the slow corner.
   set port_tolerance 0.010
   set handle [open $check_dir/liberty_ports_$corner.tsv w]
   puts $handle "port\tcheck\tview\tflat\tdifference"
