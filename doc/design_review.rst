@@ -354,10 +354,46 @@ and the flow's stages.
        and hold at the bank inputs (fast); hold cells and skew in the
        release 1.3 record
    * - F5
-     - The locked testbench cannot send at the grade's shortest frame
-       spacing (3,341 ``rx_clk`` cycles).
+     - The testbench of release 1.3 sends no frames at the grade's shortest
+       frame spacing (3,341 ``rx_clk`` cycles).
      - low
-     - The grade's specification gives 3,641 cycles, accepted at both
-       grades, as the tested spacing and 3,341 as derived and untested.
-     - the ``workload`` and ``headers`` runs at 7.4405 ns; listed as a
-       weakness in the release 1.3 record
+     - The ``gap`` run sends four frames in a row at the shortest spacing
+       that is always accepted at the run's clock, from the frame's words,
+       the passes and the fill (3,341 cycles at 7.4405 ns, 3,641 at 8.6806
+       ns); each must be accepted with no overrun and its packet checked.
+     - the ``gap`` run of ``humahuaca_134`` (release 1.3.1 record)
+   * - G1
+     - The ``bist`` run of release 1.3 fails at 7.4405 ns: ``RX_DROPS``
+       reads 1 after a BIST run behind frame 72 where the testbench expects
+       0, because at this clock BIST ends while the frame still arrives.
+       The expectation held for one clock ratio only.
+     - high
+     - The reference model takes the rule of the data-path reset on
+       leaving BIST, and the run places frame 72 from the latest cycle in
+       which BIST can begin, so that the count is the same for every cycle
+       in which the reset can start (1 at 7.4405 ns, 0 at 8.6806 ns). A
+       directed case puts slot-0 headers in the hold, at the counted edge
+       and at the first open edge, after a finished and an aborted run.
+     - the ``bist`` run of all three levels; ``make fifo-mutants`` at both
+       clocks (release 1.3.1 record)
+   * - G2
+     - The specification said that words are dropped and counted while the
+       FIFO's read side is in reset, and did not clear ``RX_DROPS`` and
+       ``RX_ERRORS`` when BIST ends. Both sides are held together, and the
+       data-path reset on leaving BIST is ``dp_reset``'s, which clears
+       them, so a word in the hold is lost and not counted.
+     - medium
+     - The specification gives the receive port's timing after an issued
+       reset and after BIST (section Clocks, resets and modes), the BIST
+       run's cycle counts (section Memory BIST), and the clearing of both
+       counters when BIST ends (section Registers); the interface notes
+       list each outcome.
+     - the directed case of the ``bist`` run
+   * - G3
+     - The timing views of release 1.3 read the input checks up to 9 ps
+       pessimistic at the slow corner (7.1 ps at ``rx_data[10]``, past the
+       read-back's 5 ps step).
+     - low
+     - The pads' library is read first when a view is written, so that the
+       view takes the pads' slew thresholds at its pins.
+     - ``make views-g134`` (release 1.3.1 record)

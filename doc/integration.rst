@@ -102,8 +102,8 @@ board and the host it changes these:
   7.4405 ns; the test program converts ``MON_COUNT`` to a frequency with
   the grade's period.
 * Frames. The transceiver may send slot-0 headers down to 3,641
-  ``rx_clk`` cycles apart, as at 115.2 MHz; the grade would accept 3,341
-  (derived, not tested).
+  ``rx_clk`` cycles apart, as at 115.2 MHz, and the grade accepts them
+  down to 3,341, which the testbench's ``gap`` run sends.
 * Resets. ``CONTROL.rx_reset`` and ``CONTROL.dp_reset`` last 119 ns.
 
 Telling the grades apart. The grade has revision 2's registers, so
@@ -639,29 +639,18 @@ Known weaknesses of the verification and of what the sign-off covers:
   worst path to each endpoint, and the worst hold through ``tdi`` (0.1554
   ns, to ``dr_shift[31]``) is not in it. The check now compares with flat
   timing of the same views (section Hand-off views). At the slow corner
-  the view reads the hold of the ``rx_data`` inputs 8.1 to 8.4 ps below
-  flat timing, inside the 10 ps per-port step; that difference was not
-  traced.
+  the view read the hold of the ``rx_data`` inputs 8.1 to 8.4 ps below
+  flat timing. The cause was the views' slew thresholds, and the views
+  are now written with the pads' (section Hand-off views).
 * The decap is sized by a charge model (power grid notes, section
   Decoupling). No droop was simulated, and no spare was used in a trial
   metal fix.
 
 For the 134.4 MHz grade (release 1.3), besides the two rows above:
 
-* The locked testbench's ``bist`` run fails at 7.4405 ns: it expects
-  ``RX_DROPS`` at 0 after a BIST run behind a frame, but at this clock the
-  BIST run ends while the frame still arrives, and the word that meets the
-  data-path reset on leaving BIST is dropped and counted, as the
-  specification says. A host that starts BIST while frames arrive sees
-  ``RX_DROPS`` count the words of the refused frame that meet that reset,
-  at either grade. The run, its gate simulation and the coverage and mutant
-  checks (which need every run to pass) are listed as open.
-* The grade's views fail one read-back step: at the slow corner the view
-  reads the worst setup over the ports 7.1 ps below flat timing at
-  ``rx_data[10]``, against the step's 5 ps. The view is the pessimistic
-  side; not traced.
-* The shortest always-accepted frame spacing of the grade, 3,341
-  ``rx_clk`` cycles, is derived and not tested; 3,641 is tested.
+* Coverage of the grade's RTL is 99.7% of lines and 99.8% of branches:
+  an abort that reaches BIST in its 4 waiting cycles is not taken at this
+  clock by any run.
 
 Hand-off views
 --------------
@@ -757,6 +746,13 @@ width checks and the minimum periods include the constraints' 5% derates,
 and the minimum periods the setup uncertainty too. The clock tree and
 clock-to-output delays are not derated. The views, the flow and the
 sign-off all time the standard cells with the kit's own Liberty.
+
+The pad library is read first in each timing session, so that a view
+takes the pads' slew thresholds (10 to 90%) at its pins, which are all pad
+pins. With the standard cells' thresholds (20 to 80%) read first, the
+model writer put the pads' slew points on its axis without converting
+them, and between those points the input checks of the slow view read up
+to 9 ps pessimistic (7.1 ps at ``rx_data[10]`` in release 1.3).
 
 Some relations of the constraints can't be held by a timing model at the
 pins. Integration must add them around the chip's cell:
