@@ -268,3 +268,13 @@ standard-cell area.
      - 0
      - 750,519
      - release_1_3
+   * - release 1.3.1, clean clone, three levels
+     - 54cf5d0
+     - GDS of each level (unchanged DEF digests); sign-off with record
+     - +0.137 (grade), +0.307 (release 1.1 and revision 2)
+     - 0
+     - +0.074 (grade), +0.071 (release 1.1), +0.069 (revision 2)
+     - none
+     - 0
+     - 750,519 (grade)
+     - release_1_3_1

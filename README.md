@@ -11,22 +11,24 @@ one flat level with 59 pads, ten SRAM macros and a black-box process monitor
 in the southwest corner, configured over SPI and tested through eight scan
 chains and a JTAG TAP that starts a March C- memory BIST.
 
-This is **release 1.3** (commit 9fdc859): a **134.4 MHz speed grade**
+This is **release 1.3.1** (commit 54cf5d0): the **134.4 MHz speed grade**
 of revision 2, for boards that clock the core at seven times the
-transceiver's 19.2 MHz sample rate. It keeps revision 2's function bit for
-bit and cycle for cycle and release 1.1's die, pads, pin order and bond
-pads, so a board and its package take either grade; it is a new layout,
-level `humahuaca_134`. It is **not signed off**: `make signoff` on a clean
-clone signs off all three levels, `humahuaca` (release 1.1) and
-`humahuaca_rev2` (revision 2, release 1.2) with the verdicts of release
-1.2, and `humahuaca_134`, which ends in SIGNOFF OPEN on release 1.1's two
-rows and on one run of the locked testbench that fails at the grade's
-clock, with the checks that need it (below). The run is recorded in
-`runs/release_1_3.rst` and the trial before the first layout in
-`runs/g134_trial.rst`; the grade's figures below are from them. The
-grade's section of the specification gives its clocks, SPI limit, resets
-and frame spacings, and the integration notes how to tell the grades
-apart (they read the same `IDCODE` and `REVISION`).
+transceiver's 19.2 MHz sample rate, with its verification closed. The
+grade keeps revision 2's function bit for bit and cycle for cycle and
+release 1.1's die, pads, pin order and bond pads, so a board and its
+package take either grade; it is a new layout, level `humahuaca_134`.
+`make signoff` on a clean clone runs the sign-off of all three levels:
+`humahuaca` (release 1.1), `humahuaca_rev2` (revision 2, release 1.2) and
+`humahuaca_134` each end in SIGNOFF OPEN on release 1.1's two rows alone
+(below), so none is signed off while those rows stand. Release 1.3.1 changes the testbench, the specification's text on
+the receive port after a reset and how the timing views are written; the
+RTL, the constraints and the three layouts are those of release 1.3, with
+the same DEF digests. The run is recorded in `runs/release_1_3_1.rst`, the
+grade's layout in `runs/release_1_3.rst` and the trial before it in
+`runs/g134_trial.rst`. The grade's section of the specification gives its
+clocks, SPI limit, resets and frame spacings, and the integration notes
+how to tell the grades apart (they read the same `IDCODE` and
+`REVISION`).
 
 <img src="doc/figures/layout_g134.png" width="400" alt="routed layout of the 134.4 MHz grade">
 
@@ -45,21 +47,22 @@ What the grade changes against revision 2:
 - Setup repair with 0.05 ns of margin, an ECO round that may buffer and
   rebuild cones, 994 pF of decap derived for the grade's 53.05 mW.
 
-Releases: 1.2 is commit e507d2b (`runs/release_1_2.rst`), 1.1 commit
-80c85ad (`runs/release_1_1.rst`), 1.0 commit 1c9d729
-(`runs/release_1_0.rst`).
+Releases: 1.3 is commit 9fdc859 (`runs/release_1_3.rst`), 1.2 commit
+e507d2b (`runs/release_1_2.rst`), 1.1 commit 80c85ad
+(`runs/release_1_1.rst`), 1.0 commit 1c9d729 (`runs/release_1_0.rst`).
 
 ## Targets and results
 
-The grade's figures are from the `humahuaca_134` sign-off at the slow,
-typical and fast corners in func, shift and mbist; revision 2's from the
-`humahuaca_rev2` sign-off of release 1.2's layout.
+The grade's figures are from the `humahuaca_134` sign-off of the release
+1.3.1 run at the slow, typical and fast corners in func, shift and mbist;
+revision 2's from the `humahuaca_rev2` sign-off of the same run, on
+release 1.2's layout.
 
 | target | specification | revision 2 (115.2 MHz) | grade (134.4 MHz) | source | status of the grade |
 |---|---|---|---|---|---|
 | core clock, all modes | 8.6806 ns (revision 2), 7.4405 ns (grade), 1.08 V, 125 C, 5% OCV, 0.3 ns setup uncertainty | +0.307 ns (func, mbist), +1.274 ns (shift) | +0.137 ns (func, mbist; a lane multiply), +0.689 ns (shift) | sign-off slack | met |
 | hold | every corner, 50 ps uncertainty, at least +0.05 ns | +0.069 ns | +0.074 ns (fast) | sign-off slack | met |
-| flow against sign-off | within 50 ps | within 4 ps | within 11 ps | `runs/release_1_3.rst` | met |
+| flow against sign-off | within 50 ps | within 4 ps | within 11 ps (release 1.3) | `runs/release_1_3.rst` | met |
 | receive port | 5.5 / 1.0 ns per edge against rx_clk | met | met | sign-off slack | met |
 | output port | 14 ns against tx_clk, 10 pF | met | met, +0.353 ns at fast with the delay cell | sign-off slack | met |
 | `spi_miso` | 10 pF; one period (revision 2), two periods with 5-cycle SCLK (grade) | met | met | sign-off slack | met |
@@ -71,45 +74,53 @@ typical and fast corners in func, shift and mbist; revision 2's from the
 | die | release 1.1's, 2,324.70 um square | the same | the same | sign-off goals | met |
 | layers | signals on Metal1 to Metal5 | ports are bond pads on TopMetal2 | the same | sign-off routing; own `signal_layers` | open (tool) |
 | DRC, LVS, antenna | clean, with fill | clean | clean; stricter antenna deck 0 markers | sign-off, `make antenna-strict` | met |
-| bench | every run passes | 12 runs pass | 11 of 12 pass at 7.4405 ns; `bist` fails on the locked testbench's scenario | sign-off bench | open (listed) |
-| coverage, mutants | 90% lines and branches; mutants caught | 100%; 30 of 30 and 19 of 20 | not run: they need every bench run to pass | sign-off | open (listed) |
-| gate simulation | netlists equal the RTL in simulation | pass | pass but the `bist` run | sign-off gatesim | open (listed) |
+| bench | every run passes | 12 runs pass | 12 of 12 pass at 7.4405 ns; `bist` reads `RX_DROPS` 1 as the model gives; `gap` sends four frames at 3,341 `rx_clk` cycles | sign-off bench | met |
+| coverage, mutants | 90% lines and branches; mutants caught | 100%; 30 of 30 and 19 of 20 | 99.7% lines, 99.8% branches; 30 of 30 and 19 of 20; the two receive FIFO mutants caught at both clocks | sign-off; `make fifo-mutants` | met |
+| gate simulation | netlists equal the RTL in simulation | pass | pass, 24 of 24 | sign-off gatesim | met |
 | equivalence | netlists equal to the RTL | pass | pass | sign-off equiv, rtl | met |
 | scan, BIST, four-state on the netlist | pass, each failing on a bad input | pass | pass at 7.4405 ns | own netlist checks | met |
-| hand-off views | read back by a consumer's tool | 44 steps pass | 43 pass, 1 fails (slow view 7.1 ps under flat at `rx_data[10]`, step bound 5 ps) | `make views-g134` | open (listed) |
+| hand-off views | read back by a consumer's tool | 44 steps pass (release 1.2) | 44 pass; slow setup over the ports 0.1 ps from flat | `make views-g134` | met |
 | digests of release 1.1 | the rebuild equals the layout sent to masks | pass | pass with the grade's script changes | `make rev2-digest` | met |
 
-Open rows of the grade's sign-off (`signoff/pending`):
+Open rows of each level's sign-off (`signoff/pending`), release 1.1's two:
 
-- Release 1.1's two: `electrical` (`tdo`'s tristate pad at 10.25 pF) and
-  `routing:top_layer`, a fault of the command listed with `tool:`: it
+- `electrical`: `tdo`'s tristate pad sees 10.25 pF, the specification's
+  10 pF board load and the pad pin's own 0.25 pF.
+- `routing:top_layer`, a fault of the command listed with `tool:`: it
   judges the top layer on the chip's ports, which are the kit's bond pads
-  on TopMetal2. The own target check (`signal_layers` in `make
+  on TopMetal2. It was run again with version 1.6d in the release 1.3.1
+  run and is unchanged. The own target check (`signal_layers` in `make
   check-targets-g134`) stands in and finds no signal or clock wire above
   Metal5.
-- A fault of the locked testbench at the grade's clock: its `bist` run
-  expects `RX_DROPS` at 0 after a BIST run behind a frame, but at 7.44 ns
-  the BIST run ends while that frame still arrives, and the word that
-  meets the data-path reset on leaving BIST is dropped and counted, as the
-  specification says. The testbench is locked for this release, so the
-  run is listed (`bench`), with the same run in gate simulation
-  (`gatesim`) and the coverage and mutant checks that cannot run while a
-  bench run fails. The grade's RTL differs from revision 2's by one delay
-  cell instance and one assertion.
 
-Known weaknesses, besides those of release 1.2 below: the grade's views
-fail one read-back step by 2.1 ps over its bound (pessimistic side, not
-traced); the banks' skew is aimed on placement parasitics and lands 0.15
-ns past the aim after routing (0.91 to 0.96 ns); the grade's shortest
-frame spacing, 3,341 `rx_clk` cycles, is derived and untested.
+Release 1.3.1 closed the grade's other open items (`runs/release_1_3_1.rst`):
+
+- The `bist` run of release 1.3 expected `RX_DROPS` at 0 after a BIST run
+  behind a frame, which held only while BIST outlasted the frame. The
+  model now takes the data-path reset on leaving BIST, frame 72 is placed
+  so that the count is decided at every clock (1 at 7.4405 ns, 0 at
+  8.6806 ns), and a directed case puts words in the reset of a finished
+  and of an aborted run (design review G1).
+- The specification's text on words at a reset was wrong in two places,
+  now corrected: a word in the 16-cycle hold is lost and not counted, and
+  `RX_DROPS` and `RX_ERRORS` clear when BIST ends (G2).
+- The timing views are written with the pads' slew thresholds, which
+  removed the 7.1 ps read-back miss (G3); the shortest spacing of 3,341
+  `rx_clk` cycles is tested (F5).
+
+Known weaknesses of the grade: the banks' skew is aimed on placement
+parasitics and lands 0.15 ns past the aim after routing (0.91 to 0.96 ns);
+the grade's coverage misses an abort in BIST's 4 waiting cycles, which no
+run takes at 7.4405 ns; utilization is 53.6%, 5,600 um2 short of the
+bound's edge.
 
 Release 1.2's known weaknesses:
 
 - The views check of release 1.1 failed at `tdi` because the sign-off's
   table lacks the worst hold path through that port; the check now takes
-  flat timing of the views as its reference. At the slow corner revision
-  2's view reads the `rx_data` holds 8.1 to 8.4 ps under flat timing,
-  within the 10 ps per-port step; not traced.
+  flat timing of the views as its reference. The `rx_data` holds that the
+  slow views read 8.1 to 8.4 ps under flat timing came from the views'
+  slew thresholds, corrected in release 1.3.1.
 - The decap is sized by a charge model (power grid notes), not by a
   simulated droop.
 - After revision 2 a mux2, a nor2 and an o21ai are no longer within 200 um
@@ -186,9 +197,10 @@ copies.
 | `make netsim-rev2` | the netlist checks on revision 2's layout (`make netsim-rev2-bad`), and `make bench-random-rev2` the reset runs from random starts on the copy |
 | `make views-rev2` | revision 2's hand-off views and their read-back |
 | `make g134-backend` | the 134.4 MHz grade from its patched copy to GDS in `build/g134` (`make g134-trial` runs revision 2's RTL through the clock tree) |
-| `make signoff-g134` | the grade's own checks with their bad cases (netlist checks at 7.4405 ns, targets, spares, decap, the MISO assertion), then its sign-off |
+| `make signoff-g134` | the grade's own checks with their bad cases (netlist checks at 7.4405 ns, targets, spares, decap, the MISO assertion, the receive FIFO mutants), then its sign-off |
 | `make bench-random-g134` | the reset runs from random starts at 7.4405 ns (`make bench-random-g134-bad`) |
 | `make views-g134` | the grade's hand-off views and their read-back |
+| `make fifo-mutants` | the `bist` run on two receive FIFO mutants in both simulators at both clocks (`make fifo-mutants-bad` shows the check failing on the unchanged FIFO) |
 | `make antenna-strict` | the kit's antenna deck without credit for a diode that only a higher metal joins (`ANTENNA_GDS=...`) |
 | `make ci` | the whole CI sequence, with the benches of revision 2 and the grade |
 | `make signoff` | the layouts where they are missing or out of date, the own checks, then the full sign-off of release 1.1, revision 2 and the grade (`SIGNOFF_FLAGS=--record` writes `runs/signoff.csv`) |
