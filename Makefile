@@ -188,6 +188,24 @@ signoff-rev2: $(REV2_DIGEST_OK) $(REV2_NETLIST) $(REV2_ECO_DIR)/cones_final.txt 
 	$(MAKE) spares-rev2 spares-rev2-case
 	signoff run $(REV2_SIGNOFF_CONFIG) $(SIGNOFF_FLAGS) --out $(BUILD)/signoff/$(TOP)_rev2
 
+# DERIVATIVE WITH 256 RANGE BINS
+# The derivative's RTL, model and testbench are its own patches on revision
+# 2's copy, applied under $(BUILD)/d256/src, so that the released levels keep
+# their sources.
+D256_DIR := $(BUILD)/d256
+D256_SRC := $(D256_DIR)/src
+D256_PATCHES := $(REV2_PATCHES) $(wildcard d256/rtl.patch) $(wildcard d256/bench.patch)
+D256_INPUTS := eco/rev2/copy_sources.py $(D256_PATCHES) design.json $(RTL_FILES) $(wildcard tb/*)
+
+$(D256_DIR)/copy.inputs: FORCE
+	$(call content_stamp,$(D256_INPUTS),patch --version | head -1)
+
+$(D256_SRC)/design.json $(D256_SRC)/sources.sha256 &: $(D256_DIR)/copy.inputs
+	python3 eco/rev2/copy_sources.py --out $(D256_SRC) $(addprefix --patch ,$(D256_PATCHES))
+
+.PHONY: d256-sources
+d256-sources: $(D256_SRC)/design.json
+
 # STRICTER ANTENNA CHECK
 # The kit's antenna deck credits a gate with a diode that only a higher
 # metal joins. The copy in the build folder gives no such credit: each
