@@ -14,10 +14,17 @@ set_thread_count $threads
 
 # LIBRARIES
 # The standard cells come first, since the first library sets the units.
+# SYNTH_SRAMS names the SRAM macros of a level with other memories, cube
+# bank first.
+set srams {RM_IHPSG13_1P_256x32_c2_bm_bist RM_IHPSG13_1P_512x64_c2_bm_bist}
+if {[info exists ::env(SYNTH_SRAMS)] && $::env(SYNTH_SRAMS) ne ""} {
+  set srams $::env(SYNTH_SRAMS)
+}
 read_liberty $kit/sg13g2_stdcell/lib/sg13g2_stdcell_slow_1p08V_125C.lib
 read_liberty views/process_monitor_slow_1p08V_125C.lib
-read_liberty $kit/sg13g2_sram/lib/RM_IHPSG13_1P_256x32_c2_bm_bist_slow_1p08V_125C.lib
-read_liberty $kit/sg13g2_sram/lib/RM_IHPSG13_1P_512x64_c2_bm_bist_slow_1p08V_125C.lib
+foreach sram $srams {
+  read_liberty $kit/sg13g2_sram/lib/${sram}_slow_1p08V_125C.lib
+}
 read_liberty $kit/sg13g2_io/lib/sg13g2_io_slow_1p08V_3p0V_125C.lib
 
 # Without the technology LEF the wires come from the library's wire load

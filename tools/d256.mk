@@ -1,0 +1,192 @@
+# DERIVATIVE WITH 256 RANGE BINS (level humahuaca_256)
+# Revision 2's patched copy with the derivative's own patches, synthesized by
+# gatesyn with the derivative's memories and constraints, and laid out by
+# laypnr with the release's stage scripts and the derivative's settings on a
+# die of its own. openroad draws the pictures. The trial goes through
+# placement and the clock stage, whose last step is a global route with every
+# track counted.
+
+# The Makefile names the derivative's folders after this include is read,
+# and the rules below need them now, so they are set here to the same paths.
+D256_DIR ?= $(BUILD)/d256
+D256_SRC ?= $(D256_DIR)/src
+D256_SYNTH_DIR := $(D256_DIR)/synth
+D256_NETLIST := $(D256_SYNTH_DIR)/$(TOP).v
+D256_LAYOUT := $(D256_DIR)/layout
+D256_BACKEND := $(D256_DIR)/backend
+D256_IR := $(D256_DIR)/ir
+D256_SDC_DIR ?= constraints/d256
+D256_SDC = $(D256_SDC_DIR)/func.sdc
+D256_SDCS = $(D256_SDC) $(D256_SDC_DIR)/shift.sdc $(D256_SDC_DIR)/mbist.sdc $(D256_SDC_DIR)/humahuaca_256.sdc
+D256_SETTINGS := flow/derivative_256.tcl
+D256_RTL = $(addprefix $(D256_SRC)/,$(RTL_FILES))
+
+# MEMORIES
+D256_SRAMS := RM_IHPSG13_1P_512x32_c2_bm_bist RM_IHPSG13_1P_1024x64_c2_bm_bist
+D256_SLOW_LIBS = $(KIT)/sg13g2_stdcell/lib/sg13g2_stdcell_slow_1p08V_125C.lib \
+  $(foreach sram,$(D256_SRAMS),$(KIT)/sg13g2_sram/lib/$(sram)_slow_1p08V_125C.lib) \
+  $(KIT)/sg13g2_io/lib/sg13g2_io_slow_1p08V_3p0V_125C.lib $(MONITOR_LIB)
+
+# SYNTHESIS
+# The release's synthesis script with the derivative's memories.
+D256_SYNTH_INPUTS = $(D256_RTL) $(D256_SDCS) tools/synth.tcl $(D256_SLOW_LIBS) $(KIT)/sg13g2_stdcell/lef/sg13g2_tech.lef
+
+$(D256_SYNTH_DIR)/inputs.sha256: $(D256_SRC)/design.json FORCE
+	$(call content_stamp,$(D256_SYNTH_INPUTS),gatesyn --version)
+
+$(D256_NETLIST): $(D256_SYNTH_DIR)/inputs.sha256
+	rm -rf $(D256_SYNTH_DIR)/stages
+	sha256sum $(D256_RTL) > $(D256_SYNTH_DIR)/sources.sha256
+	SYNTH_SRAMS="$(D256_SRAMS)" SYNTH_THREADS=$(SYNTH_THREADS) $(PIN) gatesyn tools/synth.tcl $(D256_SYNTH_DIR) \
+	  $(TOP) $(D256_SDC) $(D256_RTL) > $(D256_SYNTH_DIR)/synth.log 2>&1 || { tail -30 $(D256_SYNTH_DIR)/synth.log; exit 1; }
+	python3 eco/rev2/source_stamp.py --stamp $(D256_SYNTH_DIR)/sources.sha256 --copy $(D256_SRC)/sources.sha256 \
+	  --design $(D256_SRC)/design.json
+	grep -h "FLOW-040" $(D256_SYNTH_DIR)/synth.log
+	cat $(D256_SYNTH_DIR)/worst_slack.txt
+
+# AREA BY UNIT
+# The release's report of cells by unit, which sizes the regions and the
+# outline derivation's table; its netlist is not used.
+D256_UNITS := $(D256_SYNTH_DIR)/units
+
+$(D256_UNITS)/cells_by_unit.txt: $(D256_SYNTH_DIR)/inputs.sha256
+	mkdir -p $(D256_UNITS)
+	SYNTH_UNITS=1 SYNTH_SRAMS="$(D256_SRAMS)" SYNTH_THREADS=$(SYNTH_THREADS) $(PIN) gatesyn tools/synth.tcl \
+	  $(D256_UNITS) $(TOP) $(D256_SDC) $(D256_RTL) > $(D256_UNITS)/synth.log 2>&1 \
+	  || { tail -30 $(D256_UNITS)/synth.log; exit 1; }
+	cat $@
+
+# LAYOUT
+# laypnr runs the release's stage scripts; the derivative's settings file
+# comes last in their settings. Each stage depends on a stamp of its script,
+# the settings, the derivative's settings and constraints, laypnr's version
+# and the tool options, and on the database of the stage before.
+D256_ENV = LAYOUT_NETLIST=$(abspath $(D256_NETLIST)) LAYOUT_SDC=$(abspath $(D256_SDC)) \
+  LAYOUT_GRADE=$(abspath $(D256_SETTINGS)) MONITOR_LEF=$(abspath $(MONITOR_LEF)) \
+  MONITOR_LIB=$(abspath $(MONITOR_LIB)) FLOW_HOME=$(FLOW_HOME) \
+  LAYOUT_TOOL_SETTINGS="$(BACKEND_TOOL_SETTINGS)" LAYOUT_TOOL_ARGS="$(BACKEND_TOOL_ARGS)"
+D256_COMMON = flow/settings.tcl $(D256_SETTINGS) $(D256_SDCS) $(MONITOR_LEF) $(MONITOR_LIB)
+
+# d256_stage,FOLDER,STAGE,BEFORE: the stage's script writes STAGE.odb in
+# FOLDER. The layout's variables are read when the recipe runs, since
+# this include comes before the layout's.
+define d256_stage
+$(1)/$(2).inputs: FORCE
+	$$(call content_stamp,flow/$(2).tcl $$(D256_COMMON) $$(D256_EXTRA_$(2)),{ laypnr --version; \
+	  echo '$$(BACKEND_TOOL_SETTINGS) $$(BACKEND_TOOL_ARGS)'; })
+
+$(1)/$(2).odb: $(1)/$(2).inputs $(3)
+	@mkdir -p $(1)
+	$$(D256_ENV) LAYOUT_DIR=$$(abspath $(1)) $$(PIN) laypnr -threads $$(LAYOUT_THREADS) -no_splash -exit \
+	  flow/$(2).tcl > $(1)/$(2).log 2>&1 || { tail -30 $(1)/$(2).log; exit 1; }
+	@if grep -E "$$(UNMATCHED)" $(1)/$(2).log; then echo "$(2): constraints match nothing"; exit 1; fi
+endef
+
+D256_EXTRA_place := flow/trees.tcl flow/spares.tcl
+
+$(eval $(call d256_stage,$(D256_LAYOUT),floorplan,$(D256_NETLIST)))
+$(eval $(call d256_stage,$(D256_LAYOUT),pads,$(D256_LAYOUT)/floorplan.odb))
+$(eval $(call d256_stage,$(D256_LAYOUT),macros,$(D256_LAYOUT)/pads.odb))
+$(eval $(call d256_stage,$(D256_LAYOUT),scan_swap,$(D256_LAYOUT)/macros.odb))
+$(eval $(call d256_stage,$(D256_LAYOUT),pdn,$(D256_LAYOUT)/scan_swap.odb))
+$(eval $(call d256_stage,$(D256_LAYOUT),global_place,$(D256_LAYOUT)/pdn.odb))
+$(eval $(call d256_stage,$(D256_LAYOUT),scan_stitch,$(D256_LAYOUT)/global_place.odb))
+$(eval $(call d256_stage,$(D256_LAYOUT),place,$(D256_LAYOUT)/scan_stitch.odb))
+
+$(D256_LAYOUT)/place.def $(D256_LAYOUT)/place_density.csv: $(D256_LAYOUT)/place.odb
+$(D256_LAYOUT)/pdn_feeds.rpt: $(D256_LAYOUT)/pdn.odb
+
+# GLOBAL ROUTE
+# The routing stage starts from the clock stage's database, and the clock
+# stage ends with the global route that decides routability, so the trial
+# runs the clock stage on a copy of the placement. The clock stage refuses
+# a design that overflows there.
+$(D256_BACKEND)/place.odb: $(D256_LAYOUT)/place.odb
+	mkdir -p $(D256_BACKEND)
+	cp $< $@
+
+$(eval $(call d256_stage,$(D256_BACKEND),cts,$(D256_BACKEND)/place.odb))
+
+# The same route again on the clock stage's database, with the usage of
+# every gcell written out for the congestion map.
+$(D256_BACKEND)/congestion.inputs: FORCE
+	$(call content_stamp,scripts/congestion_map.tcl $(D256_COMMON),laypnr --version)
+
+$(D256_BACKEND)/congestion.csv: $(D256_BACKEND)/congestion.inputs $(D256_BACKEND)/cts.odb
+	$(D256_ENV) LAYOUT_DIR=$(abspath $(D256_BACKEND)) $(PIN) laypnr -threads $(LAYOUT_THREADS) -no_splash -exit \
+	  scripts/congestion_map.tcl > $(D256_BACKEND)/congestion.log 2>&1 || { tail -30 $(D256_BACKEND)/congestion.log; exit 1; }
+	grep "^congestion" $(D256_BACKEND)/congestion.log
+
+# PICTURES
+# The placed layout goes into the budget notes 400 pixels wide, as the
+# README's layout does.
+doc/figures/layout_d256_place.png: flow/picture.tcl $(D256_LAYOUT)/place.def
+	PICTURE_STAGE=place PICTURE_WIDTH=400 PICTURE_FILE=$(abspath $@) QT_QPA_PLATFORM=offscreen $(D256_ENV) \
+	  LAYOUT_DIR=$(abspath $(D256_LAYOUT)) $(PIN) openroad -no_splash -exit flow/picture.tcl \
+	  > $(D256_LAYOUT)/picture.log 2>&1 || { tail -20 $(D256_LAYOUT)/picture.log; exit 1; }
+
+$(D256_LAYOUT)/place_density.png: scripts/picture.py $(D256_LAYOUT)/place_density.csv
+	python3 scripts/picture.py $(D256_LAYOUT)/place_density.csv $@
+
+doc/figures/congestion_d256.png: scripts/picture.py $(D256_BACKEND)/congestion.csv
+	python3 scripts/picture.py $(D256_BACKEND)/congestion.csv $@
+
+# IR ESTIMATE
+# The release's own estimate on the placed layout at the derivative's virus
+# power (the settings' core_power_w), and its maps over the core. The colour
+# scale ends at the 1.6% limit.
+d256_core = $(shell awk '$$1 == "core_origin_um" {x = $$2; y = $$3} $$1 == "core_width_um" {w = $$2} \
+  $$1 == "core_height_um" {h = $$2} END {print x, y, x + w, y + h}' $(D256_LAYOUT)/floorplan.rpt)
+
+$(D256_IR)/ir.inputs: FORCE
+	$(call content_stamp,scripts/ir_estimate.tcl $(D256_COMMON),laypnr --version)
+
+$(D256_IR)/ir_estimate.rpt $(D256_IR)/VDD.voltage.csv $(D256_IR)/VSS.voltage.csv &: $(D256_IR)/ir.inputs \
+  $(D256_LAYOUT)/place.odb
+	mkdir -p $(D256_IR)
+	$(D256_ENV) LAYOUT_DIR=$(abspath $(D256_LAYOUT)) IR_DIR=$(abspath $(D256_IR)) $(PIN) \
+	  laypnr -threads $(LAYOUT_THREADS) -no_splash -exit scripts/ir_estimate.tcl > $(D256_IR)/ir_estimate.log 2>&1 \
+	  || { tail -30 $(D256_IR)/ir_estimate.log; exit 1; }
+	cat $(D256_IR)/ir_estimate.rpt
+
+doc/figures/power_grid_d256_first_vdd.png: scripts/ir_map.py $(D256_IR)/VDD.voltage.csv
+	python3 scripts/ir_map.py $(D256_IR)/VDD.voltage.csv $@ --net VDD --source 1.2 --limit-mv 19.2 \
+	  --area $(d256_core) --title "humahuaca_256 trial, first grid, placed, virus estimate"
+
+doc/figures/power_grid_d256_first_vss.png: scripts/ir_map.py $(D256_IR)/VSS.voltage.csv
+	python3 scripts/ir_map.py $(D256_IR)/VSS.voltage.csv $@ --net VSS --source 0 --limit-mv 19.2 \
+	  --area $(d256_core) --title "humahuaca_256 trial, first grid, placed, virus estimate"
+
+# TARGET CHECK
+# The release's target check on the derivative's placed DEF, with its
+# settings, grid feed report and sign-off configuration; the bad case is the
+# release's own (check-targets-case), since the check does not change.
+D256_SIGNOFF_CONFIG := signoff/$(TOP)_256.toml
+
+$(D256_LAYOUT)/targets.txt: scripts/check_targets.tcl $(D256_SIGNOFF_CONFIG) $(D256_LAYOUT)/place.def \
+  $(D256_LAYOUT)/pdn_feeds.rpt
+	CHECK_DEF=$(D256_LAYOUT)/place.def CHECK_STAGE=placed CHECK_FEEDS=$(D256_LAYOUT)/pdn_feeds.rpt \
+	  CHECK_CONFIG=$(D256_SIGNOFF_CONFIG) \
+	  CHECK_REPORT=$(D256_LAYOUT)/targets.new $(D256_ENV) LAYOUT_DIR=$(abspath $(D256_LAYOUT)) $(PIN) \
+	  openroad -exit -no_init -threads $(LAYOUT_THREADS) scripts/check_targets.tcl > $(D256_LAYOUT)/targets.log 2>&1 \
+	  || { cat $(D256_LAYOUT)/targets.new 2>/dev/null || tail -20 $(D256_LAYOUT)/targets.log; exit 1; }
+	mv $(D256_LAYOUT)/targets.new $@
+
+# TARGETS
+.PHONY: d256-synth d256-units d256-place d256-check-targets d256-groute d256-pictures d256-ir
+d256-synth: $(D256_NETLIST)
+
+d256-units: $(D256_UNITS)/cells_by_unit.txt
+
+d256-place: $(D256_LAYOUT)/place.odb
+	cat $(D256_LAYOUT)/floorplan.rpt $(D256_LAYOUT)/macros.rpt $(D256_LAYOUT)/place_density.rpt
+
+d256-check-targets: $(D256_LAYOUT)/targets.txt
+	cat $<
+
+d256-groute: $(D256_BACKEND)/cts.odb $(D256_BACKEND)/congestion.csv
+	cat $(D256_BACKEND)/cts.rpt
+
+d256-pictures: doc/figures/layout_d256_place.png $(D256_LAYOUT)/place_density.png doc/figures/congestion_d256.png
+
+d256-ir: doc/figures/power_grid_d256_first_vdd.png doc/figures/power_grid_d256_first_vss.png
