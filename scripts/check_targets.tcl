@@ -565,8 +565,13 @@ if {[info exists ::env(CHECK_FEEDS)] && [file readable $::env(CHECK_FEEDS)]} {
   }
   close $file
 }
+# CHECK_CONFIG names the configuration of a level on a die of its own.
+set config_file signoff/humahuaca.toml
+if {[info exists ::env(CHECK_CONFIG)]} {
+  set config_file $::env(CHECK_CONFIG)
+}
 set config_rows {}
-set file [open signoff/humahuaca.toml]
+set file [open $config_file]
 set source_net ""
 foreach line [split [read $file] "\n"] {
   if {[regexp {^sources\.(\S+)\s*=} $line -> source_net]} {
