@@ -206,6 +206,12 @@ $(D256_SRC)/design.json $(D256_SRC)/sources.sha256 &: $(D256_DIR)/copy.inputs
 .PHONY: d256-sources
 d256-sources: $(D256_SRC)/design.json
 
+# The derivative's lock, design and bench, which CI runs beside the released
+# levels' benches.
+.PHONY: bench-d256
+bench-d256: $(D256_SRC)/design.json
+	signoff run signoff/$(TOP)_256.toml --only lock,design,bench --out $(BUILD)/sta/signoff_bench_d256
+
 # STRICTER ANTENNA CHECK
 # The kit's antenna deck credits a gate with a diode that only a higher
 # metal joins. The copy in the build folder gives no such credit: each
@@ -265,6 +271,7 @@ ci:
 	$(MAKE) check-targets-case
 	$(MAKE) bench-rev2
 	$(MAKE) bench-g134
+	$(MAKE) bench-d256
 
 # The own checks run on the final netlist and DEF first, then the sign-off.
 # SIGNOFF_FLAGS=--record writes the run's figures to runs/signoff.csv.

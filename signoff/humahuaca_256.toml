@@ -228,18 +228,18 @@ workload = "test=workload"
 from_ns = "pass_start_ns"
 to_ns = "pass_end_ns"
 sources.VDD = [
-  ["TopMetal2", 2035.00, 1001.00],
-  ["TopMetal2", 2035.00, 1825.00],
-  ["TopMetal2", 955.89, 2035.00],
-  ["TopMetal2", 1549.89, 2035.00],
-  ["TopMetal2", 1036.00, 289.00],
+  ["TopMetal2", 2232.00, 1086.41],
+  ["TopMetal2", 2232.00, 1983.91],
+  ["TopMetal2", 1036.00, 2232.00],
+  ["TopMetal2", 1674.89, 2232.00],
+  ["TopMetal2", 1135.39, 289.00],
 ]
 sources.VSS = [
-  ["TopMetal1", 2015.00, 1079.66],
-  ["TopMetal1", 2015.00, 1915.32],
-  ["TopMetal1", 1078.28, 2015.00],
-  ["TopMetal1", 1675.14, 2015.00],
-  ["TopMetal1", 1558.28, 309.00],
+  ["TopMetal1", 2212.00, 1195.32],
+  ["TopMetal1", 2212.00, 2097.66],
+  ["TopMetal1", 1138.28, 2212.00],
+  ["TopMetal1", 1798.28, 2212.00],
+  ["TopMetal1", 1678.28, 309.00],
 ]
 
 # COVERAGE
