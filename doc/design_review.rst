@@ -397,3 +397,38 @@ and the flow's stages.
      - The pads' library is read first when a view is written, so that the
        view takes the pads' slew thresholds at its pins.
      - ``make views-g134`` (release 1.3.1 record)
+   * - D1
+     - The derivative's core was sized so that the first synthesis's placed
+       cells take 53% of the free area. Release 1.1's cells grew 5.3% from
+       placement to routing (705,076 to 742,565 um2), so with the
+       derivative's fixed area of about 1,864,900 um2 a core of 1,787.5 um
+       (1,330,332 um2 free) leaves the routed cells at about 55.8%, outside
+       53% within one point on a die that its limits then lock.
+     - high
+     - The outline follows release 1.1's rule (specification, Floorplan):
+       the routed cells take 53% of the free area, counted from the
+       netlist's area with the scan-flop growth and then 12.4%, and the
+       placed design sits at about 50.5%. With release 1.1's areas that is
+       about 1,400,200 um2 free, a core of about 1,807 um and a die of
+       about 2,521 um.
+     - the outline derivation in the run record Derivative trial, the
+       ``die_area_um2`` goal added to the derivative's limits at its RTL
+       freeze, and the own utilization check on its final layout; none has
+       run yet, and the check stays open until the full pass
+   * - D2
+     - Two columns of three cube banks leave no middle strip: the 80 um
+       receive strip, two 416.64 um cube columns, 60 um of halos and the
+       784.48 um state column take 1,758 um of a 1,807 um core, which
+       leaves about 50 um for the corrector, lanes, CORDIC and unwrapper,
+       about 60% of the cells. The single-column heights of the plan were
+       those of banks with a channel each, not of the R0/MX pairs that the
+       floorplan script builds.
+     - low
+     - The two-column fallback is dropped. The cube banks stand in one
+       column of R0/MX pairs, 3 x (2 x 191.34 + 60) + 2 x 20 = 1,368 um
+       (about 1,670 um with the monitor corner), and the state column of
+       R0/MX pairs is 2 x (2 x 336.46 + 60) + 20 = 1,486 um, both within
+       the core, with one middle strip of about 480 um between them.
+     - the derivative's placed trial: macro positions and the middle
+       strip's width in the run record Derivative trial and its layout
+       picture; still to run

@@ -12,7 +12,9 @@ same pins and protocols; its clock periods, the minimum ``spi_sclk`` high
 and low time of 5 ``clk`` cycles, the reset lengths in time and the output
 port's forwarded clock are given in the specification's section Speed
 grade 134.4 MHz, and every time below that is given in ``clk`` cycles
-scales with the grade's 7.4405 ns.
+scales with the grade's 7.4405 ns. The derivative with 256 range bins
+(release 1.4) has the same pins, and its section at the end lists the
+outcomes in which it differs.
 
 Ports
 -----
@@ -324,3 +326,108 @@ Resets
 
 An SPI transaction, a frame's first word and a TAP access may begin in the
 first cycle after any reset ends.
+
+Derivative with 256 range bins
+------------------------------
+
+The derivative (release 1.4) has revision 2's pins, pads and protocols,
+and every outcome above holds for it with the figures of the
+specification's section Derivative with 256 range bins. These figures at
+the pins differ:
+
+.. list-table::
+   :header-rows: 1
+
+   * - item
+     - revision 2
+     - derivative
+   * - ``spi_sclk``
+     - high and low at least 4 ``clk`` cycles each
+     - high and low at least 5 ``clk`` cycles each (43.4 ns)
+   * - ``spi_miso``
+     - changes within 4 ``clk`` cycles after the falling edge of
+       ``spi_sclk``
+     - changes within 5 ``clk`` cycles after the falling edge of
+       ``spi_sclk``
+   * - frame at the receive port
+     - three slots of a header and 512 sample words
+     - three slots of a header and 1,024 sample words
+   * - first byte of the packet
+     - at most 6,304 ``clk`` cycles after the ``rx_clk`` edge of the last
+       sample
+     - at most 12,448 ``clk`` cycles after it
+   * - ``ID``, ``REVISION``, ``IDCODE``
+     - 16'h4855, 16'h0002, 32'h24855001
+     - 16'h4856, 16'h0100, 32'h14856001
+
+Where requests meet, the derivative's outcomes differ from revision 2's
+in these cases:
+
+.. list-table::
+   :header-rows: 1
+
+   * - requests that meet
+     - derivative
+     - revision 2
+   * - a ``SEL`` or ``REF`` write with any of bits [14:12] set
+     - bits [14:12] are not stored and read 0; the entry takes angle
+       [11:8] and bin [7:0]
+     - bits [14:11] are not stored and read 0; the entry takes angle
+       [10:7] and bin [6:0]
+   * - a ``SEL`` or ``REF`` word in the derivative's layout (angle a in
+       [11:8], bin r in [7:0]), a bin of 128 to 255 included
+     - names angle a, bin r
+     - bit 7 is the low bit of the angle and bit 11 is dropped, so the word
+       names angle 2 x (a mod 8) + r div 128, bin r mod 128
+   * - a ``SEL`` or ``REF`` word in revision 2's layout (angle a in
+       [10:7], bin r in [6:0])
+     - names angle a div 2, bin 128 x (a mod 2) + r
+     - names angle a, bin r
+   * - a ``SEL`` or ``REF`` entry that names a cell at bin 127
+     - the cell's upper estimate comes from the stored word of bin 128
+     - the cell has no upper estimate
+   * - a slot-0 header at least 7,225 ``rx_clk`` cycles after the last
+       accepted one
+     - always accepted (enable set, no BIST)
+     - always accepted from 3,641 cycles on
+   * - slot-0 headers every 3,641 ``rx_clk`` cycles
+     - every second frame finds the passes running and counts in
+       ``OVERRUNS``; the accepted frames have a gap of 2
+     - every frame is accepted
+   * - back-to-back frames at the port rate (slot-0 headers every 3,075
+       ``rx_clk`` cycles)
+     - one frame in three is accepted, with a gap of 3
+     - the same, with headers every 1,539 cycles
+   * - BIST start while a frame is in its passes
+     - BIST begins once the passes, the state pipeline and the select
+       buffer have finished, within 12,448 ``clk`` cycles of the frame's
+       last sample, and the packet is sent
+     - the same, within 6,304 cycles
+   * - BIST start while a frame is filling the cube (9,225 ``clk`` cycles
+       at the port rate)
+     - the frame is abandoned and BIST starts
+     - the same, over 4,617 cycles
+   * - a word at the receive port after a finished BIST run
+     - the 16-cycle hold begins 10,248 ``clk`` cycles after BIST began;
+       the words in it and at the edges after it are treated as in the
+       TAP section's table
+     - the same, 5,128 cycles after BIST began
+   * - an abort (abort bit, ``trst_n`` or Test-Logic-Reset) where the
+       target address is 512 to 1,023
+     - the state banks finish their operation, the cube banks' enables are
+       already low, all ten enables are low in the cycle before and after
+       ``A_BIST_EN`` falls, and the reset starts 5 ``clk`` cycles after the
+       first flop samples the abort toggle
+     - the same for target addresses 256 to 511
+   * - ``CONTROL.dp_reset`` or ``rst_n`` during the passes (12,288 ``clk``
+       cycles at four lanes)
+     - the frame is abandoned with no packet
+     - the same, over 6,144 cycles
+   * - ``CONTROL.rx_reset`` during the passes
+     - the passes and the packet go on; only the receive port and the
+       FIFO are held
+     - the same
+
+Host software reads ``ID`` before it writes a ``SEL`` or ``REF`` word,
+since a word in the other part's layout names a valid cell and nothing at
+the pins flags it.

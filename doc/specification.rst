@@ -14,7 +14,9 @@ This specification describes revision 2 (release 1.2), which changes the
 function of release 1.1 in three places through its metal layers alone.
 The section Revision 1 lists where release 1.1 behaves otherwise, and the
 section Speed grade 134.4 MHz gives the clocks, timing and limits of
-release 1.3, revision 2 at 134.4 MHz.
+release 1.3, revision 2 at 134.4 MHz. The section Derivative with 256
+range bins lists every difference of release 1.4, revision 2's function
+over a range window of 256 bins.
 
 Every arithmetic rule below is bit exact. The reference model and the RTL
 implement the same integer operations, and the testbench compares every
@@ -677,6 +679,265 @@ marking and its test program (the integration notes, Speed grade).
 Power. The virus power of the grade, its static drop and its decap are in
 the power grid document (Decoupling at 134.4 MHz) and in the release
 record of release 1.3.
+
+Derivative with 256 range bins
+------------------------------
+
+The derivative, ``humahuaca_256`` (release 1.4), is a second product for
+long spans. It sits on the same sensor board beside the same transceiver,
+which is set up for a range window of 256 bins at the same bin size, and
+forms the same 16 beams from 12 virtual channels over those 256 bins, so
+it tracks 4,096 range-angle cells. Its function is revision 2's apart from
+the range window and what follows from it. Clocks, modes, ports, pads and
+pad order, port budgets, the packet and every register not listed below
+are as revision 2. It has its own memories and a larger die. Where this
+section gives no figure, the rest of this specification holds for the
+derivative as written.
+
+.. list-table:: Data path
+   :header-rows: 1
+
+   * - item
+     - revision 2
+     - derivative
+   * - range bins
+     - r = 0 to 127
+     - r = 0 to 255
+   * - slot
+     - header and 512 samples; sample n is receiver n div 128, bin n mod 128
+     - header and 1,024 samples; sample n is receiver n div 256, bin n
+       mod 256
+   * - frame
+     - 3 x 513 = 1,539 words, 40.08 us at the port rate
+     - 3 x 1,025 = 3,075 words, 80.08 us at the port rate
+   * - cube banks
+     - six ``RM_IHPSG13_1P_256x32_c2_bm_bist``; channel c, bin r at bank
+       c div 2, address 128 x (c mod 2) + r (8 bits)
+     - six ``RM_IHPSG13_1P_512x32_c2_bm_bist``; bank c div 2, address
+       256 x (c mod 2) + r (9 bits)
+   * - state banks
+     - four ``RM_IHPSG13_1P_512x64_c2_bm_bist``; cell (a, r) at bank a mod
+       4, address 128 x (a div 4) + r (9 bits)
+     - four ``RM_IHPSG13_1P_1024x64_c2_bm_bist``; bank a mod 4, address
+       256 x (a div 4) + r (10 bits)
+   * - upper neighbor estimate
+     - r < 127
+     - r < 255
+   * - pass
+     - 12 x 128 = 1,536 cycles
+     - 12 x 256 = 3,072 cycles
+   * - frame_cycles, four lanes
+     - 4 x 1,536 + 160, at most 6,304
+     - 4 x 3,072 + 160, at most 12,448
+   * - frame_cycles, three lanes
+     - 6 x 1,536 + 160, at most 9,376
+     - 6 x 3,072 + 160, at most 18,592
+
+Cells are unwrapped in pass order over bins 0 to 255. Bin 127 is an inner
+bin here, so its upper estimate comes from the stored word of bin 128, and
+bin 255 has none. The state word, the arithmetic and the cycle counts of
+the sample path (5 cycles) and the state path (6 cycles) are revision 2's.
+
+Frame timing and throughput
+~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The rules of the section Throughput apply with the derivative's frame and
+pass, and ``clk`` still runs at exactly three times the word rate.
+
+.. list-table:: Throughput at four lanes
+   :header-rows: 1
+
+   * - figure
+     - revision 2
+     - derivative
+   * - frame arrives
+     - 1,539 ``rx_clk`` cycles, 4,617 ``clk`` cycles
+     - 3,075 ``rx_clk`` cycles, 9,225 ``clk`` cycles
+   * - passes
+     - 4 x 1,536 = 6,144
+     - 4 x 3,072 = 12,288
+   * - sustained frame period
+     - 10,921 ``clk`` cycles (94.8 us)
+     - 9,225 + 12,288 + 160 = 21,673 ``clk`` cycles (188.1 us, 5.3 kHz)
+   * - shortest spacing that is always accepted
+     - 3,641 ``rx_clk`` cycles (10,923 ``clk`` cycles)
+     - 7,225 ``rx_clk`` cycles (21,675 ``clk`` cycles, 188.2 us)
+   * - passes in the power virus
+     - 56%
+     - 12,288 of every 21,675 cycles, 57%
+   * - back-to-back input
+     - one frame in three, gap 3
+     - one frame in three, gap 3
+
+The shortest spacing that is always accepted is the frame's words in
+``rx_clk`` cycles plus the bound on frame_cycles rounded up to whole
+``rx_clk`` cycles, which for revision 2 is 1,539 + ceil(6,304 / 3) = 3,641.
+For the derivative:
+
+* the frame's words: 3,075 ``rx_clk`` cycles (9,225 ``clk`` cycles)
+* the passes and the fill: 12,448 ``clk`` cycles, 4,149.3 ``rx_clk``
+  cycles, rounded up to 4,150
+* the spacing: 3,075 + 4,150 = 7,225 ``rx_clk`` cycles, the same as the
+  sustained period of 21,673 ``clk`` cycles rounded up to whole ``rx_clk``
+  cycles (21,675 ``clk`` cycles)
+
+A slot-0 header that comes 7,225 ``rx_clk`` cycles or more after the
+previous accepted slot-0 header is accepted, given the enable and no BIST.
+The testbench's workload and ``gap`` runs compute their spacing by the
+same rule. At the shortest spacing the passes take 12,288 of every 21,675
+cycles (57%; 56.7% of the sustained period as well). The power virus runs
+at that spacing and marks its pass window.
+
+Back-to-back input at the port rate has slot-0 headers every 9,225
+``clk`` cycles. The last sample of an accepted frame comes 9,222 cycles
+after its header and the passes take 12,288 more, so they end no sooner
+than 21,510 cycles after it. The next two headers, at 9,225 and 18,450
+cycles, find the data path busy and count as overruns. The third, at
+27,675 cycles, comes after the 21,673 within which the data path is idle
+again and is accepted. One frame in three is accepted, with a gap of 3.
+
+At three lanes the passes take 6 x 3,072 = 18,432 cycles, the sustained
+period is 9,225 + 18,432 + 160 = 27,817 cycles (241.5 us) and the
+shortest accepted spacing is 3,075 + ceil(18,592 / 3) = 3,075 + 6,198 =
+9,273 ``rx_clk`` cycles.
+
+Registers and marks
+~~~~~~~~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - register
+     - revision 2
+     - derivative
+   * - 0x00 ``ID``
+     - 16'h4855
+     - 16'h4856
+   * - 0x0A ``REVISION``
+     - 16'h0002
+     - 16'h0100
+   * - 0x20 to 0x3F ``SEL0`` to ``SEL31``
+     - [15] enable, [10:7] angle, [6:0] bin; [14:11] read 0
+     - [15] enable, [11:8] angle, [7:0] bin; [14:12] read 0
+   * - 0x40 to 0x43 ``REF0`` to ``REF3``
+     - as ``SEL``
+     - as ``SEL``
+   * - TAP ``IDCODE``
+     - 32'h24855001 (version 2, part 16'h4855)
+     - 32'h14856001 (version 1, part 16'h4856, manufacturer code 0,
+       bit 0 = 1)
+
+``REVISION`` is a constant, so it reads 16'h0100 from the first cycle
+after any reset, and a write to it is ignored. Packet byte 2 carries n as
+in revision 2.
+
+A ``SEL`` or ``REF`` word laid out for one part names another valid cell
+on the other, and nothing at the pins shows it (interface notes, section
+Derivative with 256 range bins). Host software therefore reads ``ID``
+before it writes any ``SEL`` or ``REF`` word and uses the layout above
+only when ``ID`` reads 16'h4856. Every release of humahuaca, the 134.4 MHz
+grade included, reads 16'h4855 there. A host that takes ``REVISION`` as
+16'h0002 before it uses bits [6:4] of byte 2 must accept 16'h0100 as
+well. The test program shifts ``IDCODE`` after ``trst_n``, before any SPI
+access or BIST, and runs the derivative's program when the part number
+(bits [27:12]) reads 16'h4856.
+
+Memory BIST at 256 bins
+~~~~~~~~~~~~~~~~~~~~~~~
+
+March C- runs as the section Memory BIST gives it, on all ten banks at
+once and on each over its own depth. The address sweep covers the 1,024
+words of the state banks. The cube banks take part where the target
+address is below 512 and hold their memory enables low for the rest of
+each element, as the cube banks of revision 2 take part below 256 of 512.
+A run performs 10 x 1,024 = 10,240 operations on each state bank and
+5,120 on each cube bank.
+
+.. list-table:: BIST run in ``clk`` cycles
+   :header-rows: 1
+
+   * - step
+     - revision 2
+     - derivative
+   * - start taken after the synchronizer's first flop samples the toggle
+     - 3
+     - 3
+   * - wait with frames refused, after BIST begins
+     - 4
+     - 4
+   * - March operations, one a cycle
+     - 10 x 512 = 5,120
+     - 10 x 1,024 = 10,240
+   * - enables low after the last operation
+     - 3
+     - 3
+   * - from the beginning of BIST to the data-path reset
+     - 5,128
+     - 10,248
+   * - from the first flop's sample of an abort toggle to the reset
+     - 5
+     - 5
+
+The abort path does not depend on the depth, so an abort at any of the
+10,240 operations starts the reset 5 cycles after the synchronizer's first
+flop samples the toggle, with the enables low in the cycle before and
+after ``A_BIST_EN`` falls. As in revision 2, a run (10,248 cycles) outlasts
+a frame at the port rate (9,225 cycles), and the receive port sees the
+reset as the section Clocks, resets and modes describes.
+
+SPI at 256 bins
+~~~~~~~~~~~~~~~
+
+``spi_sclk`` must stay high and low for at least 5 ``clk`` cycles each,
+43.4 ns (at most 11.5 MHz). The rated 10 MHz, a 50 ns half period, meets
+it. MISO loads at most three ``clk`` edges after ``spi_sclk`` falls, and
+its pad path is given two ``clk`` periods, so the host's next rising edge
+comes no sooner than two periods after the MISO register loads. The
+larger die lengthens the clock tree, and that path kept only 0.12 ns of
+one period on the 2,324.70 um die of release 1.0.
+
+Timing that does not change
+~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+No other figure depends on the frame or bank length. The clocks, the reset
+table (``rst_n`` 100 ns, ``trst_n`` 50 ns, the issued resets 16 ``clk``
+cycles or 138.9 ns), the receive port's timing after an issued reset and
+after BIST, the 8-word FIFO at one word every 3 ``clk`` cycles, the
+``MON_CTRL`` window of W x 256 ``clk`` cycles (2.222 us a unit), ``tx_clk``
+at 28.8 MHz and the packet of at most 132 bytes are as revision 2.
+
+Floorplan at 256 bins
+~~~~~~~~~~~~~~~~~~~~~
+
+The die is square and its core is sized by the rule of the section
+Floorplan: the routed standard cells take 53% of the area left free by
+the macros, their halos and the monitor corner, counted from the
+netlist's cell area with the growth of the scan flops and then 12.4%, so
+the placed design sits at about 50.5%. The larger macros add 636,768 um2
+and their halos about 29,000 um2 to the fixed area of release 1.1. With
+release 1.1's cell area this gives an estimated core of about 1,807 um
+and a die of about 2,521 um. The outline is derived from the derivative's
+own netlist and frozen at its RTL freeze.
+
+* The six cube banks (416.64 by 191.34 um) stand in one column near the
+  west edge, above the monitor corner, in R0 and MX pairs that face a
+  60 um channel: 3 x (2 x 191.34 + 60) + 2 x 20 = 1,368 um, about
+  1,670 um with the corner and its halo.
+* The four state banks (784.48 by 336.46 um) stand in one column flush
+  with the east edge, in R0 and MX pairs: 2 x (2 x 336.46 + 60) + 20 =
+  1,486 um, which leaves about 300 um south of the column.
+* One middle strip, about 480 um wide and the core's full height, lies
+  between the columns. The corrector and the lanes take its west side,
+  and the CORDIC and the unwrapper its east side at the mouths of the
+  state channels. The tracker, select buffer and output port take the
+  block south of the state column, with the output port in the southeast
+  corner, and the TAP, SPI and BIST controller the north end of the strip.
+* The 59 pads keep their sides and order, spread over the longer edges
+  with fillers.
+
+The power grid has revision 2's structure, with its pitches derived again
+for the larger core and this level's virus power. The static drop limit
+is 1.6% at the virus power, as in the section Power grid.
 
 Clocks, resets and modes
 ------------------------
