@@ -13,15 +13,28 @@ set lef_files [string map $macro_names $lef_files]
 set slow_libs [string map $macro_names $slow_libs]
 
 # FLOORPLAN
-# No fixed core: the floorplan sizes a square core from this netlist by the
-# release's rule, the routed cells (scan flops, then 12.4%) at 53% of the
-# free area (budget notes, Derivative with 256 range bins).
+# The core that the release's rule gave for the trial netlist, the routed
+# cells (scan flops, then 12.4%) at 53% of the free area, frozen so that
+# later netlists keep the die (budget notes, Derivative with 256 range bins,
+# section Outline): die 2,521.26 um.
+set fixed_core {1809.60 1810.62}
 
 # MACROS
-# The release's halos, receive strip and 60 um pin channels. The cube banks
-# stand in one column of R0/MX pairs above the monitor corner and the state
-# banks in one column flush with the east and north edges, as the macro stage
-# builds them for any bank size.
+# The release's halos and receive strip. The cube banks stand in one column
+# of R0/MX pairs above the monitor corner and the state banks in one column
+# flush with the east and north edges, as the macro stage builds them for
+# any bank size. The pin channels are 72 um instead of 60: with each bank's
+# read registers at its pins the 60 um state channels had four rows, which
+# the registers filled, and the banks' tie cells then stood at the channels'
+# mouths with their wires along the whole bank (budget notes, Derivative
+# with 256 range bins, section Pin channels).
+set macro_channel 72.0
+
+# READ REGISTERS
+# The flops on each bank's A_DOUT pins stay in the two rows of the channel
+# next to the pins, in boxes of two pins each.
+set read_register_rows 2
+set read_register_bits 2
 
 # POWER GRID
 # The derivative's virus power estimate: release 1.1's sign-off power, its
