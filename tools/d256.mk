@@ -149,13 +149,15 @@ $(D256_IR)/ir_estimate.rpt $(D256_IR)/VDD.voltage.csv $(D256_IR)/VSS.voltage.csv
 	  || { tail -30 $(D256_IR)/ir_estimate.log; exit 1; }
 	cat $(D256_IR)/ir_estimate.rpt
 
-doc/figures/power_grid_d256_first_vdd.png: scripts/ir_map.py $(D256_IR)/VDD.voltage.csv
+# The maps of the first macro arrangement, with 60 um pin channels
+# (power_grid_d256_first_*.png), are kept as they were and not rebuilt.
+doc/figures/power_grid_d256_frozen_vdd.png: scripts/ir_map.py $(D256_IR)/VDD.voltage.csv
 	python3 scripts/ir_map.py $(D256_IR)/VDD.voltage.csv $@ --net VDD --source 1.2 --limit-mv 19.2 \
-	  --area $(d256_core) --title "humahuaca_256 trial, first grid, placed, virus estimate"
+	  --area $(d256_core) --title "humahuaca_256 trial, frozen outline, placed, virus estimate"
 
-doc/figures/power_grid_d256_first_vss.png: scripts/ir_map.py $(D256_IR)/VSS.voltage.csv
+doc/figures/power_grid_d256_frozen_vss.png: scripts/ir_map.py $(D256_IR)/VSS.voltage.csv
 	python3 scripts/ir_map.py $(D256_IR)/VSS.voltage.csv $@ --net VSS --source 0 --limit-mv 19.2 \
-	  --area $(d256_core) --title "humahuaca_256 trial, first grid, placed, virus estimate"
+	  --area $(d256_core) --title "humahuaca_256 trial, frozen outline, placed, virus estimate"
 
 # TARGET CHECK
 # The release's target check on the derivative's placed DEF, with its
@@ -189,4 +191,4 @@ d256-groute: $(D256_BACKEND)/cts.odb $(D256_BACKEND)/congestion.csv
 
 d256-pictures: doc/figures/layout_d256_place.png $(D256_LAYOUT)/place_density.png doc/figures/congestion_d256.png
 
-d256-ir: doc/figures/power_grid_d256_first_vdd.png doc/figures/power_grid_d256_first_vss.png
+d256-ir: doc/figures/power_grid_d256_frozen_vdd.png doc/figures/power_grid_d256_frozen_vss.png
