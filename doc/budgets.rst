@@ -841,6 +841,325 @@ The constraint carries the multicycle with that reason, and the assertion
 no rising ``spi_sclk`` comes within two ``clk`` cycles of a change of
 MISO.
 
+Derivative with 256 range bins
+------------------------------
+
+The derivative (level ``humahuaca_256``) holds revision 2's function with
+a range window of 256 bins. Its cube banks are six
+``RM_IHPSG13_1P_512x32_c2_bm_bist`` (416.64 x 191.34 um) and its state
+banks four ``RM_IHPSG13_1P_1024x64_c2_bm_bist`` (784.48 x 336.46 um).
+It keeps the pad list, the monitor corner, the halos and the channels of
+release 1.1 and gets a square die of its own. The layout stages are the
+release's, with the derivative's settings (``flow/derivative_256.tcl``)
+read last, and ``make d256-place`` builds them in ``build/d256/layout``.
+
+Outline
+~~~~~~~
+
+The core is sized by release 1.1's rule. The routed cells, not the placed
+ones, take 53% of the free area, because the trees, the hold buffers and
+the ECO round add about 5% of cell area after placement. The floorplan
+stage counts the netlist's standard cells, adds the growth of the plain
+flops into their scan twins and then the 12.4% that release 1.1 grew from
+the scan netlist to its routed cells:
+
+.. list-table:: Outline of the derivative (floorplan stage, trial netlist)
+   :header-rows: 1
+
+   * - item
+     - value
+   * - standard cells of the netlist
+     - 31,677 cells, 570,531 um2 (release 1.1: 31,445, 564,872 um2)
+   * - growth of the scan flops
+     - 95,278 um2
+   * - routed cells, 12.4% over the scan netlist
+     - 748,369 um2
+   * - free area for them at 53%
+     - 1,412,017 um2
+   * - six 512x32 cube banks
+     - 478,319 um2
+   * - four 1024x64 state banks
+     - 1,055,784 um2
+   * - halos, the union of each column's halo boxes within the core
+     - 260,704 um2
+   * - monitor corner, 249.60 x 249.48 um and a 10 um margin
+     - 67,361 um2
+   * - core needed
+     - 3,274,186 um2
+   * - core, whole sites across and whole rows up
+     - 1,809.60 x 1,810.62 um at (353.28, 355.32)
+   * - die, square, with the release's margins
+     - 2,521.26 um (the pads need 2,255 um)
+
+Against release 1.1 the macros add 636,763 um2 and the halos 29,024 um2,
+while the standard cells grow by 1.0%. The pads need less than the core
+on every side, so the pad cells are spread over the edges with fillers.
+
+The target check measures the placed design on the built layout, where
+the free area is the core less the union of the halo boxes and the
+monitor corner (1,408,415 um2). The placed cells, the scan enable and
+reset trees, the 35 spare groups and placement's repairs included, take
+713,520 um2 there, 50.7% against the 50.5% that leaves room for the
+growth after placement. The floorplan's routed estimate comes to 53.1%
+of the same area.
+
+Cells and area by unit
+~~~~~~~~~~~~~~~~~~~~~~
+
+The area by unit comes from the synthesis build that keeps the hierarchy
+(``make d256-units``), which holds about 1.4% more cells than the flat
+netlist. The banks and the monitor are taken out of their units.
+
+.. list-table:: Standard cells by unit (synthesis with hierarchy kept)
+   :header-rows: 1
+
+   * - unit
+     - derivative cells
+     - derivative um2
+     - release 1.1 cells
+     - release 1.1 um2
+   * - ``u_cordic``
+     - 6,993
+     - 101,511
+     - 7,031
+     - 101,336
+   * - ``u_corrector``
+     - 6,075
+     - 81,842
+     - 6,065
+     - 81,618
+   * - ``u_regs``
+     - 2,398
+     - 77,963
+     - 2,301
+     - 74,120
+   * - ``u_unwrap`` (less its banks)
+     - 3,659
+     - 68,391
+     - 3,590
+     - 67,272
+   * - ``u_select``
+     - 1,971
+     - 62,604
+     - 1,961
+     - 62,423
+   * - ``g_lane[0]`` to ``g_lane[3]``
+     - 2,978
+     - 51,126
+     - 2,959
+     - 50,950
+   * - ``u_rx_port``
+     - 1,783
+     - 37,371
+     - 1,777
+     - 37,202
+   * - ``u_cube`` (less its banks)
+     - 732
+     - 17,678
+     - 728
+     - 17,432
+   * - ``u_ingest``
+     - 582
+     - 11,156
+     - 578
+     - 11,003
+   * - ``u_mbist``
+     - 792
+     - 10,668
+     - 778
+     - 10,427
+   * - ``u_tracker``
+     - 701
+     - 9,926
+     - 686
+     - 9,759
+   * - ``u_mon_count``, ``u_tap``, ``u_spi_slave``, ``u_tx_port``,
+       ``u_sequencer``, ``u_resets``
+     - 1,240
+     - 22,068
+     - 1,218
+     - 21,949
+   * - core glue (less the monitor)
+     - 2,713
+     - 26,634
+     - 2,744
+     - 26,807
+   * - total
+     - 32,617
+     - 578,938
+     - 32,416
+     - 572,298
+
+The flat netlist has 31,747 cells, 6,636 of them registers. Revision 2's
+changes and the wider bin fields and addresses add a little in most units,
+and the register file grows most, by 3,843 um2.
+
+Macros and strips
+~~~~~~~~~~~~~~~~~
+
+The macro stage places the banks by query, as for the release. The cube
+banks stand in one column of R0/MX pairs 80 um from the core's west edge,
+centred in the height above the monitor corner. Each pair faces a shared
+pin channel, which the row grid widens to 61.92 um. The state banks stand in
+one column flush with the core's east and north edges, in the same pairs
+stacked downward, with channels of 60.44 um.
+
+.. list-table:: Macro positions (``build/d256/layout/macros.rpt``, um)
+   :header-rows: 1
+
+   * - instance
+     - x1
+     - y1
+     - x2
+     - y2
+     - orientation
+   * - ``u_process_monitor``
+     - 353.28
+     - 355.32
+     - 602.88
+     - 604.80
+     - R0
+   * - ``u_cube.g_bank[0]``
+     - 432.96
+     - 706.86
+     - 849.60
+     - 898.20
+     - MX
+   * - ``u_cube.g_bank[1]``
+     - 432.96
+     - 960.12
+     - 849.60
+     - 1,151.46
+     - R0
+   * - ``u_cube.g_bank[2]``
+     - 432.96
+     - 1,171.80
+     - 849.60
+     - 1,363.14
+     - MX
+   * - ``u_cube.g_bank[3]``
+     - 432.96
+     - 1,425.06
+     - 849.60
+     - 1,616.40
+     - R0
+   * - ``u_cube.g_bank[4]``
+     - 432.96
+     - 1,636.74
+     - 849.60
+     - 1,828.08
+     - MX
+   * - ``u_cube.g_bank[5]``
+     - 432.96
+     - 1,890.00
+     - 849.60
+     - 2,081.34
+     - R0
+   * - ``u_unwrap.g_bank[0]``
+     - 1,378.08
+     - 1,825.74
+     - 2,162.56
+     - 2,162.20
+     - R0
+   * - ``u_unwrap.g_bank[1]``
+     - 1,378.08
+     - 1,428.84
+     - 2,162.56
+     - 1,765.30
+     - MX
+   * - ``u_unwrap.g_bank[2]``
+     - 1,378.08
+     - 1,069.74
+     - 2,162.56
+     - 1,406.20
+     - R0
+   * - ``u_unwrap.g_bank[3]``
+     - 1,378.08
+     - 672.84
+     - 2,162.56
+     - 1,009.30
+     - MX
+
+The cube column is 1,374.48 um tall and the state column 1,489.36 um.
+That leaves these strips for the logic:
+
+* The receive strip, 79.68 um between the core's west edge and the cube
+  banks, 59.68 um of it rows.
+* The middle strip between the columns, 528.48 um wide, of which
+  488.48 um are rows between the two columns' halos, over the core's full
+  height east of the monitor corner.
+* The block south of the state column, 317.52 um high (297.52 um of rows),
+  from the middle strip to the east edge.
+
+The placement needs no regions. The lanes and the corrector settle in the
+middle strip, the CORDIC and the unwrapper's shared stages on its east
+side at the mouths of the state channels, and each bank's read and write
+registers (``u_unwrap.g_bank[k]``) in the channel of their own bank. The
+select buffer fills the block south of the state column. The TAP, the SPI
+slave, the register file and the BIST controller sit at the north end of
+the core, below their pads. The output pads are spread along the east
+edge, so the registers of ``tx_data[3]`` to ``tx_data[7]`` stand at the
+east ends of the state channels, as they did in release 1.1.
+
+.. list-table:: Density by region after placement (``place_density.rpt``)
+   :header-rows: 1
+
+   * - region
+     - cells (um2)
+     - rows (um2)
+     - density
+   * - middle strip
+     - 463,028
+     - 899,494
+     - 51.5%
+   * - south of the state column
+     - 118,792
+     - 231,390
+     - 51.3%
+   * - around the monitor corner
+     - 45,405
+     - 91,152
+     - 49.8%
+   * - receive strip
+     - 39,928
+     - 89,283
+     - 44.7%
+   * - cube channels
+     - 16,584
+     - 23,623
+     - 70.2%
+   * - state channels
+     - 20,427
+     - 23,732
+     - 86.1%
+   * - north of the cubes
+     - 9,578
+     - 33,104
+     - 28.9%
+
+The state channels are the densest place, as in both released layouts
+(72.8% and 82.7%), because they hold the banks' read registers and, at
+their east ends, five output registers.
+
+.. figure:: figures/layout_d256_place.png
+
+   The derivative's placed layout (``make d256-pictures``, trial netlist).
+
+The clock stage's global route with every track counted (Metal2 to
+Metal5) had no overflow: no gcell edge over capacity, and three edges
+without capacity where a wire enters a bank's pin. The fullest gcells lie
+at the west mouth of the lower state channel, between banks 2 and 3,
+where both banks' pins leave for the middle strip and reach full use of
+a layer without going over. In the middle strip the fullest layer of a
+gcell carries 0.36 of its tracks on average.
+
+.. figure:: figures/congestion_d256.png
+
+   Global route after the clock stage, the fullest layer of each 7.2 um
+   gcell, usage over capacity, from 0 (blue) to 1 (red); gcells that touch
+   a macro are grey (``scripts/congestion_map.tcl`` and
+   ``scripts/picture.py``, ``make d256-pictures``, trial netlist).
+
 Open items
 ----------
 

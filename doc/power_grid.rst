@@ -628,6 +628,229 @@ release 1.1's 1,025 pF. The routing stage places it with the same
 weighting by virus power (``grade_decap_target_pf`` in the grade's
 settings), and ``make decap-g134`` reports it on the grade's final DEF.
 
+Derivative with 256 range bins
+------------------------------
+
+The derivative (``humahuaca_256``) keeps the release's grid structure, and
+the grid stage sizes it on the derivative's core of 1,809.60 by
+1,810.62 um at (353.28, 355.32). Only the power that the pitches are
+derived from is the derivative's own (``core_power_w`` in
+``flow/derivative_256.tcl``).
+
+Virus power estimate
+~~~~~~~~~~~~~~~~~~~~
+
+No workload has run on the derivative's netlist yet, so its virus power is
+release 1.1's sign-off figure scaled. The logic, register and clock share
+follows the standard-cell area of the netlist, and the SRAM share follows
+the access energy of the deeper banks in a pass (one cube read a cycle,
+and a read and a write of each state bank every 12 cycles, from the
+kit's typical Liberty):
+
+.. list-table:: Virus power of the derivative (estimate)
+   :header-rows: 1
+
+   * - part
+     - release 1.1
+     - derivative
+     - scaled by
+   * - cells, registers and clock tree
+     - 41.83 mW
+     - 42.25 mW
+     - 570,531 / 564,872 um2 of netlist cells (1.010)
+   * - SRAMs
+     - 3.51 mW
+     - 4.81 mW
+     - 103.6 / 75.6 pJ a cycle (36.0 + 4 x 202.7 / 12 against
+       26.0 + 4 x 148.9 / 12)
+   * - total
+     - 45.34 mW
+     - 47.1 mW
+     -
+
+The SRAM share is release 1.0's sign-off figure, on the same netlist and
+banks as release 1.1. Scaling the whole of 45.34 mW by the cell growth
+alone would give 45.8 mW.
+
+Pitches
+~~~~~~~
+
+.. list-table:: Grid of the derivative (grid stage log, ``build/d256/layout/pdn.log``)
+   :header-rows: 1
+
+   * - layer
+     - width (um)
+     - pitch of a VDD and VSS pair (um)
+     - derived from
+   * - TopMetal1, vertical
+     - 10
+     - 120, and edge straps (VSS at x 883.28 and 1,333.28, VDD at 898.28)
+     - the monitor's TopMetal1 pins
+   * - TopMetal2, horizontal
+     - 10
+     - 120
+     - 39.3 mA at 47.1 mW allow a mesh sheet of 1.072 ohm/sq, so up to
+       3,146 um; capped at the TopMetal1 pitch
+   * - Metal5 over logic
+     - 2.2
+     - 52.92 (14 rows, 14 of 126 tracks)
+     - an eighth of the tracks
+   * - Metal5 over SRAMs
+     - 2.2
+     - 20
+     - the banks' Metal4 pins
+   * - Metal1 rails
+     - 0.44
+     - 7.56 (the rows)
+     - the cells' supply pins
+
+The shape factor of the mesh is 0.228 on this core (0.0737 and
+ln(1,809.6 / 160) / (5 pi)). At the derivative's power the pitches are
+set by the monitor's pins and the Metal5 track share, not by the drop
+budget, so they are the release's. The edge straps stand at the row ends
+beside the cube column (VSS and VDD) and beside the state column (VSS,
+where a regular VDD strap already lies within 15 um). No Metal5 strap
+enters the monitor corner: the target check finds no supply wire below
+TopMetal1 over the monitor.
+
+Feed points
+~~~~~~~~~~~
+
+The larger die moves every feed point. They are the sign-off's
+``power.sources`` for the derivative's floorplan:
+
+.. list-table:: Feed points of the derivative (``build/d256/layout/pdn_feeds.rpt``)
+   :header-rows: 1
+
+   * - net
+     - pad
+     - layer
+     - x (um)
+     - y (um)
+     - stub width (um)
+   * - VDD
+     - ``u_pad_east_vdd_0``
+     - TopMetal2
+     - 2232.00
+     - 1086.41
+     - 62.18
+   * - VDD
+     - ``u_pad_east_vdd_1``
+     - TopMetal2
+     - 2232.00
+     - 1983.91
+     - 22.82
+   * - VSS
+     - ``u_pad_east_vss_0``
+     - TopMetal1
+     - 2212.00
+     - 1195.32
+     - 40.00
+   * - VSS
+     - ``u_pad_east_vss_1``
+     - TopMetal1
+     - 2212.00
+     - 2097.66
+     - 35.32
+   * - VDD
+     - ``u_pad_north_vdd_0``
+     - TopMetal2
+     - 1036.00
+     - 2232.00
+     - 65.00
+   * - VDD
+     - ``u_pad_north_vdd_1``
+     - TopMetal2
+     - 1674.89
+     - 2232.00
+     - 46.78
+   * - VSS
+     - ``u_pad_north_vss_0``
+     - TopMetal1
+     - 1138.28
+     - 2212.00
+     - 40.00
+   * - VSS
+     - ``u_pad_north_vss_1``
+     - TopMetal1
+     - 1798.28
+     - 2212.00
+     - 40.00
+   * - VDD
+     - ``u_pad_south_vdd_0``
+     - TopMetal2
+     - 1135.39
+     - 289.00
+     - 34.22
+   * - VSS
+     - ``u_pad_south_vss_0``
+     - TopMetal1
+     - 1678.28
+     - 309.00
+     - 40.00
+
+The stubs of ``u_pad_east_vdd_1`` and ``u_pad_south_vdd_0`` are narrower
+than their pins because a strap end or the other net's shapes lie in the
+way, as on the release's north pads.
+
+First static drop
+~~~~~~~~~~~~~~~~~
+
+``scripts/ir_estimate.tcl`` ran on the placed trial layout
+(``make d256-ir``) with the release's virus pattern (data path 0.5, the
+rest 0.02, banks enabled one cycle in six, the load of nets with more than
+32 loads spread over them), scaled to 47.1 mW. The pattern gave 103.9 mW
+before scaling (the release's 94.7 mW).
+
+.. list-table:: Worst static drop of the derivative's first grid (estimate, placed, typical corner)
+   :header-rows: 1
+
+   * - place
+     - VDD (mV)
+     - VSS (mV)
+   * - whole core
+     - 4.63 (0.39%) at (1767, 1795)
+     - 5.15 (0.43%) at (411, 1066)
+   * - middle strip
+     - 3.56
+     - 3.79
+   * - state channels
+     - 4.63
+     - 4.62
+   * - cube channels
+     - 4.37
+     - 5.07
+   * - receive strip
+     - 3.53
+     - 5.15
+   * - mean over the pins
+     - 2.10
+     - 2.33
+
+The limit is 19.2 mV (1.6%) at the virus power. The worst points lie where
+they lay in release 1.1: VDD at the read registers in the upper state
+channel, farthest from the east VDD pads along the column, and VSS in the
+receive strip, which only the west side of the ring feeds. The middle
+strip, which is cut off from the ring on Metal1 to Metal4 by the taller
+columns, reads lower than both, because its rows reach TopMetal1 at every
+strap. Static drop is linear in current: at 150 mW, the power that
+release 1.1's estimate used, this grid would read about 14.7 and 16.4 mV,
+against 13.02 and 15.21 mV for the release's grid.
+
+.. figure:: figures/power_grid_d256_first_vss.png
+
+   VSS drop of the derivative's first grid at 47.1 mW (placed trial
+   layout, ``make d256-ir``: ``scripts/ir_estimate.tcl`` and
+   ``scripts/ir_map.py``). Worst 5.2 mV in the receive strip.
+
+.. figure:: figures/power_grid_d256_first_vdd.png
+
+   VDD drop of the derivative's first grid at 47.1 mW (same run). Worst
+   4.6 mV in the upper state channel.
+
+These figures rest on an activity estimate before the clock tree. The
+virus run on the derivative's netlist and the sign-off drop replace them.
+
 Not yet covered
 ---------------
 
