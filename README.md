@@ -51,6 +51,18 @@ Releases: 1.3 is commit 9fdc859 (`runs/release_1_3.rst`), 1.2 commit
 e507d2b (`runs/release_1_2.rst`), 1.1 commit 80c85ad
 (`runs/release_1_1.rst`), 1.0 commit 1c9d729 (`runs/release_1_0.rst`).
 
+## Derivative with 256 range bins (in trial)
+
+Level `humahuaca_256` is revision 2's function over 256 range bins, with
+six 512x32 cube banks and four 1024x64 state banks, as patches
+`d256/rtl.patch` and `d256/bench.patch` on revision 2's copy. It is in its
+trial (`runs/d256_trial.rst`, commits 0fff5b9 to c69e04b): its bench
+passes at 256 bins with its five named mutants caught, the placed design
+meets the 5% bound (clk +0.366 ns at slow) and global routing has no
+overflow, and its RTL is frozen with a 2,521.26 um die. Routing, closure
+and sign-off are open until the full pass. The released figures below
+are unchanged.
+
 ## Targets and results
 
 The grade's figures are from the `humahuaca_134` sign-off of the release
