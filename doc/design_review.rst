@@ -413,8 +413,9 @@ and the flow's stages.
        about 2,521 um.
      - the outline derivation in the run record Derivative trial, the
        ``die_area_um2`` goal added to the derivative's limits at its RTL
-       freeze, and the own utilization check on its final layout; none has
-       run yet, and the check stays open until the full pass
+       freeze, and the own utilization check on its final layout; the
+       derivation is recorded (placed 50.4%), the goal and the final
+       check follow in the full pass
    * - D2
      - Two columns of three cube banks leave no middle strip: the 80 um
        receive strip, two 416.64 um cube columns, 60 um of halos and the
@@ -431,4 +432,4 @@ and the flow's stages.
        the core, with one middle strip of about 480 um between them.
      - the derivative's placed trial: macro positions and the middle
        strip's width in the run record Derivative trial and its layout
-       picture; still to run
+       picture (middle strip 528.48 um)
