@@ -43,6 +43,12 @@ set read_register_bits 2
 # bins). The grid stage derives the TopMetal2 pitch from it.
 set core_power_w 0.0471
 
+# DECOUPLING
+# Derived for the derivative's virus power estimate in the power grid notes
+# (Derivative with 256 range bins, section Decoupling). The routing stage
+# reads the target under the speed grade's name.
+set grade_decap_target_pf 1099.0
+
 # STATE BANK CLOCKS
 # The 1024x64 read needs up to 8.41 ns of the 8.68 ns cycle at the slow
 # corner, so the banks' clock pins take an earlier branch of the tree, as
