@@ -898,10 +898,32 @@ on every side, so the pad cells are spread over the edges with fillers.
 The target check measures the placed design on the built layout, where
 the free area is the core less the union of the halo boxes and the
 monitor corner (1,408,415 um2). The placed cells, the scan enable and
-reset trees, the 35 spare groups and placement's repairs included, take
-713,520 um2 there, 50.7% against the 50.5% that leaves room for the
+reset trees, the 40 spare groups and placement's repairs included, take
+709,949 um2 there, 50.4% against the 50.5% that leaves room for the
 growth after placement. The floorplan's routed estimate comes to 53.1%
-of the same area.
+of the same area (748,369 um2).
+
+The outline is frozen at this core. The derivative's settings give it as
+a fixed core, so a later netlist changes the utilization but not the die.
+The wider pin channels (Pin channels below) move banks within their
+columns and leave the union of the halo boxes, and so the free area, as
+it was. The frozen figures are:
+
+.. list-table:: Frozen outline of the derivative
+   :header-rows: 1
+
+   * - item
+     - value
+   * - core
+     - 1,809.60 x 1,810.62 um at (353.28, 355.32)
+   * - die
+     - 2,521.26 x 2,521.26 um, 6,356,752 um2 (the goal on ``die_area_um2``)
+   * - free area
+     - 1,408,415 um2
+   * - placed cells (trial netlist)
+     - 709,949 um2, 50.4%
+   * - routed cells, estimate
+     - 748,369 um2, 53.1%
 
 Cells and area by unit
 ~~~~~~~~~~~~~~~~~~~~~~
@@ -1000,9 +1022,10 @@ Macros and strips
 The macro stage places the banks by query, as for the release. The cube
 banks stand in one column of R0/MX pairs 80 um from the core's west edge,
 centred in the height above the monitor corner. Each pair faces a shared
-pin channel, which the row grid widens to 61.92 um. The state banks stand in
-one column flush with the core's east and north edges, in the same pairs
-stacked downward, with channels of 60.44 um.
+pin channel of 72 um (60 um in the release, see Pin channels below),
+which the row grid widens to 73.26 um. The state banks stand in one
+column flush with the core's east and north edges, in the same pairs
+stacked downward, with channels of 75.56 um.
 
 .. list-table:: Macro positions (``build/d256/layout/macros.rpt``, um)
    :header-rows: 1
@@ -1021,39 +1044,39 @@ stacked downward, with channels of 60.44 um.
      - R0
    * - ``u_cube.g_bank[0]``
      - 432.96
-     - 706.86
+     - 691.74
      - 849.60
-     - 898.20
+     - 883.08
      - MX
    * - ``u_cube.g_bank[1]``
      - 432.96
-     - 960.12
+     - 956.34
      - 849.60
-     - 1,151.46
+     - 1,147.68
      - R0
    * - ``u_cube.g_bank[2]``
      - 432.96
-     - 1,171.80
+     - 1,168.02
      - 849.60
-     - 1,363.14
+     - 1,359.36
      - MX
    * - ``u_cube.g_bank[3]``
      - 432.96
-     - 1,425.06
+     - 1,432.62
      - 849.60
-     - 1,616.40
+     - 1,623.96
      - R0
    * - ``u_cube.g_bank[4]``
      - 432.96
-     - 1,636.74
+     - 1,644.30
      - 849.60
-     - 1,828.08
+     - 1,835.64
      - MX
    * - ``u_cube.g_bank[5]``
      - 432.96
-     - 1,890.00
+     - 1,908.90
      - 849.60
-     - 2,081.34
+     - 2,100.24
      - R0
    * - ``u_unwrap.g_bank[0]``
      - 1,378.08
@@ -1063,24 +1086,24 @@ stacked downward, with channels of 60.44 um.
      - R0
    * - ``u_unwrap.g_bank[1]``
      - 1,378.08
-     - 1,428.84
+     - 1,413.72
      - 2,162.56
-     - 1,765.30
+     - 1,750.18
      - MX
    * - ``u_unwrap.g_bank[2]``
      - 1,378.08
-     - 1,069.74
+     - 1,054.62
      - 2,162.56
-     - 1,406.20
+     - 1,391.08
      - R0
    * - ``u_unwrap.g_bank[3]``
      - 1,378.08
-     - 672.84
+     - 642.60
      - 2,162.56
-     - 1,009.30
+     - 979.06
      - MX
 
-The cube column is 1,374.48 um tall and the state column 1,489.36 um.
+The cube column is 1,408.50 um tall and the state column 1,519.60 um.
 That leaves these strips for the logic:
 
 * The receive strip, 79.68 um between the core's west edge and the cube
@@ -1088,77 +1111,266 @@ That leaves these strips for the logic:
 * The middle strip between the columns, 528.48 um wide, of which
   488.48 um are rows between the two columns' halos, over the core's full
   height east of the monitor corner.
-* The block south of the state column, 317.52 um high (297.52 um of rows),
+* The block south of the state column, 287.28 um high (267.28 um of rows),
   from the middle strip to the east edge.
 
-The placement needs no regions. The lanes and the corrector settle in the
+The units need no regions. The lanes and the corrector settle in the
 middle strip, the CORDIC and the unwrapper's shared stages on its east
-side at the mouths of the state channels, and each bank's read and write
-registers (``u_unwrap.g_bank[k]``) in the channel of their own bank. The
-select buffer fills the block south of the state column. The TAP, the SPI
-slave, the register file and the BIST controller sit at the north end of
-the core, below their pads. The output pads are spread along the east
-edge, so the registers of ``tx_data[3]`` to ``tx_data[7]`` stand at the
-east ends of the state channels, as they did in release 1.1.
+side at the mouths of the state channels. The select buffer fills the
+block south of the state column. The TAP, the SPI slave, the register file
+and the BIST controller sit at the north end of the core, below their
+pads. The output pads are spread along the east edge, so the registers of
+``tx_data[3]`` to ``tx_data[7]`` stand at the east ends of the state
+channels, as they did in release 1.1. Only the banks' read registers are
+held in place, as described next.
+
+Read registers
+~~~~~~~~~~~~~~
+
+Every SRAM output is registered by a flop at its pin, with no logic
+between. The state bank read needs up to 8.41 ns of the 8.68 ns cycle at
+the slow corner, which leaves no room for a buffer on the read. Left to
+itself, the placer put the 448 read flops 78 to 456 um from their pins on
+average, up to 931 um, because a flop anywhere between its pin and the
+loads of its Q gives the same wire length. Placement's repair then
+buffered up to 44 read nets of a bank.
+
+The global placement stage therefore holds them. Where a level's settings
+give ``read_register_rows`` and ``read_register_bits``, the flop on each
+``A_DOUT`` pin, found through the pin's net, joins a group whose region
+covers the rows of the pin channel nearest to the bank's pins and the
+width of that many adjacent pins, split halfway between pins. The
+derivative takes two rows and two pins (a box of 22.48 by 7.56 um for two
+flops of 16.8 um), so the ten banks get 224 regions. A box per bank
+still left flops up to 405 um along the bank and 12 read nets buffered,
+and boxes of eight and four pins allowed 113 and 77 um. The release and
+the grade set neither value and get the same databases and DEFs as
+before. The regions stay with the database, and the clock stage holds
+every load of a macro output in place.
+
+.. list-table:: Read flops against their pins after placement (mean and
+   largest distance from the pin to the flop's centre, um, and read nets
+   with a buffer)
+   :header-rows: 1
+
+   * - bank
+     - 60 um channels, no regions
+     - buffered
+     - regions of two pins
+     - buffered
+   * - cube 0
+     - 78, 140
+     - 0
+     - 30, 58
+     - 0
+   * - cube 1
+     - 86, 144
+     - 0
+     - 32, 45
+     - 0
+   * - cube 2
+     - 151, 334
+     - 8
+     - 29, 47
+     - 0
+   * - cube 3
+     - 106, 186
+     - 0
+     - 32, 60
+     - 0
+   * - cube 4
+     - 236, 565
+     - 14
+     - 29, 58
+     - 0
+   * - cube 5
+     - 456, 931
+     - 19
+     - 33, 57
+     - 0
+   * - state 0
+     - 241, 519
+     - 44
+     - 33, 63
+     - 0
+   * - state 1
+     - 245, 472
+     - 39
+     - 33, 60
+     - 0
+   * - state 2
+     - 114, 304
+     - 15
+     - 32, 64
+     - 0
+   * - state 3
+     - 195, 497
+     - 34
+     - 32, 60
+     - 0
+
+About 22 to 30 um of each distance is the halo and the rows across it;
+along the bank a flop now stands at most 36 um from its pin. The placed
+read slack (slow corner, ideal clocks, ``scripts/d256_trial_timing.tcl``)
+gains the wire and the buffers, the same in the functional and the BIST
+mode:
+
+.. list-table:: Worst read slack after placement (ns)
+   :header-rows: 1
+
+   * - banks
+     - 60 um channels, no regions
+     - regions of two pins
+   * - cube 0 to 5
+     - 1.257, 1.255, 0.877, 1.237, 0.729, 0.496
+     - 1.309, 1.309, 1.308, 1.301, 1.302, 1.303
+   * - state 0 to 3
+     - 0.149, 0.142, 0.143, 0.152
+     - 0.367, 0.368, 0.366, 0.368
+
+The read nets now have 1 ps of wire and no buffer. The worst placed slack
+of ``clk`` rises from 0.142 to 0.366 ns and is still a state bank read,
+which the early branch of the banks' clock pins serves after the clock
+stage.
+
+Pin channels
+~~~~~~~~~~~~
+
+With the read flops at their pins, a 60 um state channel has four rows
+(11,862 um2), and the 128 read flops of its two banks take 8,128 um2 of
+them. Each state bank also has 129 tie cells on its constant pins
+(``A_BM``, ``A_BIST_BM`` and ``A_DLY``), which stood along the pins until
+then. They found no room, and 386 of the 516 moved west of the column, so
+their wires ran up to 780 um along the channels to the pins. The clock
+stage's global route then overflowed at the channels' west mouths, and
+the stage stopped. The cause is room in the channels, so the channels are
+widened, by the derivative's ``macro_channel``:
+
+.. list-table:: Pin channel width, with the read registers held (trial
+   netlist; overflow of the clock stage's global route with every track,
+   and the same route at the routing stage's reduced capacities)
+   :header-rows: 1
+
+   * - channel (um)
+     - state channel rows
+     - state channel density
+     - tie cells west of the column
+     - overflow, full capacity
+     - overflow edges, reduced capacity
+   * - 60
+     - 4
+     - 71.0%
+     - 386
+     - 7 edges, stage stops
+     - not run
+   * - 64
+     - 5
+     - 75.9%
+     - 296
+     - 1 edge, stage stops
+     - not run
+   * - 68
+     - 6
+     - 78.8%
+     - 79
+     - 0
+     - 1,955
+   * - 72
+     - 8
+     - 72.8%
+     - 0
+     - 0
+     - 264
+   * - 76
+     - 9
+     - 68.7%
+     - 0
+     - 0
+     - 268
+
+At 72 um each state channel has eight rows: two for each bank's read
+flops and four for the tie cells, the output registers at the east ends
+and the scan enable tree. The state channels then hold 72.8%, as in
+release 1.1 (72.8%), and every tie cell stands in the column. The cube
+channels, which share the setting, get eight rows too. Wider channels
+gained no more at the reduced capacities. The columns grow by 34 um
+(cube) and 30 um (state), the block south of the state column loses
+30 um, and the free area does not change.
 
 .. list-table:: Density by region after placement (``place_density.rpt``)
    :header-rows: 1
 
    * - region
+     - 60 um channels, no regions
      - cells (um2)
      - rows (um2)
      - density
    * - middle strip
-     - 463,028
-     - 899,494
      - 51.5%
+     - 464,726
+     - 899,494
+     - 51.7%
    * - south of the state column
-     - 118,792
-     - 231,390
      - 51.3%
-   * - around the monitor corner
-     - 45,405
-     - 91,152
+     - 103,441
+     - 207,658
      - 49.8%
+   * - around the monitor corner
+     - 49.8%
+     - 41,221
+     - 83,647
+     - 49.3%
    * - receive strip
-     - 39,928
-     - 89,283
      - 44.7%
+     - 34,196
+     - 90,488
+     - 37.8%
    * - cube channels
-     - 16,584
-     - 23,623
      - 70.2%
+     - 25,536
+     - 37,798
+     - 67.6%
    * - state channels
-     - 20,427
-     - 23,732
      - 86.1%
+     - 34,552
+     - 47,465
+     - 72.8%
    * - north of the cubes
-     - 9,578
-     - 33,104
      - 28.9%
-
-The state channels are the densest place, as in both released layouts
-(72.8% and 82.7%), because they hold the banks' read registers and, at
-their east ends, five output registers.
+     - 6,499
+     - 23,724
+     - 27.4%
 
 .. figure:: figures/layout_d256_place.png
 
-   The derivative's placed layout (``make d256-pictures``, trial netlist).
+   The derivative's placed layout (``make d256-pictures``, trial netlist,
+   72 um pin channels, read registers held).
+
+Routability
+~~~~~~~~~~~
 
 The clock stage's global route with every track counted (Metal2 to
-Metal5) had no overflow: no gcell edge over capacity, and three edges
-without capacity where a wire enters a bank's pin. The fullest gcells lie
-at the west mouth of the lower state channel, between banks 2 and 3,
-where both banks' pins leave for the middle strip and reach full use of
-a layer without going over. In the middle strip the fullest layer of a
-gcell carries 0.36 of its tracks on average.
+Metal5) has no overflow, and no edge without capacity at a bank's pin.
+606 gcells reach full use of a layer without going over (499 with the
+60 um channels), single gcells spread over the middle strip and the lower
+state channel. The hot spot of the first arrangement at the west mouth
+of the lower state channel, between banks 2 and 3, where a layer was in
+full use over a stretch of gcells, is gone.
+
+The same route at the routing stage's reduced capacities (Metal2 0.65,
+Metal3 0.5, Metal4 and Metal5 0.15) leaves 264 overflowing edges, against
+428 with the 60 um channels, 324 for release 1.1 and 779 for the grade,
+both of which routed clean. 246 of them lie in the western 210 um of the
+lower state channel and 17 at its mouth, about as many as there before
+(264). The 103 in the upper state channel and the 61 elsewhere are gone.
 
 .. figure:: figures/congestion_d256.png
 
    Global route after the clock stage, the fullest layer of each 7.2 um
    gcell, usage over capacity, from 0 (blue) to 1 (red); gcells that touch
    a macro are grey (``scripts/congestion_map.tcl`` and
-   ``scripts/picture.py``, ``make d256-pictures``, trial netlist).
+   ``scripts/picture.py``, ``make d256-pictures``, trial netlist, 72 um
+   pin channels).
 
 Open items
 ----------

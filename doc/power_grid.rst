@@ -633,8 +633,8 @@ Derivative with 256 range bins
 
 The derivative (``humahuaca_256``) keeps the release's grid structure, and
 the grid stage sizes it on the derivative's core of 1,809.60 by
-1,810.62 um at (353.28, 355.32). Only the power that the pitches are
-derived from is the derivative's own (``core_power_w`` in
+1,810.62 um at (353.28, 355.32), which is now frozen. Only the power that
+the pitches are derived from is the derivative's own (``core_power_w`` in
 ``flow/derivative_256.tcl``).
 
 Virus power estimate
@@ -793,11 +793,19 @@ The stubs of ``u_pad_east_vdd_1`` and ``u_pad_south_vdd_0`` are narrower
 than their pins because a strap end or the other net's shapes lie in the
 way, as on the release's north pads.
 
+The 72 um pin channels of the frozen arrangement (budget notes, Derivative
+with 256 range bins, section Pin channels) move banks only within their
+columns. The grid stage gives the same pitches and edge straps, and every
+feed point stays where it was. Only the banks' Metal5 grids and the rows'
+Metal1 rails in the channels follow the banks.
+
 First static drop
 ~~~~~~~~~~~~~~~~~
 
-``scripts/ir_estimate.tcl`` ran on the placed trial layout
-(``make d256-ir``) with the release's virus pattern (data path 0.5, the
+``scripts/ir_estimate.tcl`` ran on the placed trial layout of the first
+macro arrangement, with 60 um pin channels and the read registers left
+free (``make d256-ir`` at that arrangement), with the release's virus
+pattern (data path 0.5, the
 rest 0.02, banks enabled one cycle in six, the load of nets with more than
 32 loads spread over them), scaled to 47.1 mW. The pattern gave 103.9 mW
 before scaling (the release's 94.7 mW).
@@ -840,16 +848,146 @@ against 13.02 and 15.21 mV for the release's grid.
 .. figure:: figures/power_grid_d256_first_vss.png
 
    VSS drop of the derivative's first grid at 47.1 mW (placed trial
-   layout, ``make d256-ir``: ``scripts/ir_estimate.tcl`` and
-   ``scripts/ir_map.py``). Worst 5.2 mV in the receive strip.
+   layout of the first arrangement, ``make d256-ir`` at that arrangement:
+   ``scripts/ir_estimate.tcl`` and ``scripts/ir_map.py``). Worst 5.2 mV in
+   the receive strip.
 
 .. figure:: figures/power_grid_d256_first_vdd.png
 
    VDD drop of the derivative's first grid at 47.1 mW (same run). Worst
    4.6 mV in the upper state channel.
 
+Static drop on the frozen outline
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The same estimate on the placed layout of the frozen arrangement
+(``make d256-ir``) gave 102.7 mW before scaling:
+
+.. list-table:: Worst static drop of the first grid, first arrangement and
+   frozen outline (estimate, placed, typical corner, 47.1 mW)
+   :header-rows: 1
+
+   * - place
+     - VDD, first (mV)
+     - VDD, frozen (mV)
+     - VSS, first (mV)
+     - VSS, frozen (mV)
+   * - whole core
+     - 4.63
+     - 4.54 (0.38%) at (1643, 1781)
+     - 5.15
+     - 5.92 (0.49%) at (629, 1399)
+   * - middle strip
+     - 3.56
+     - 3.63
+     - 3.79
+     - 3.83
+   * - state channels
+     - 4.63
+     - 4.54
+     - 4.62
+     - 4.23
+   * - cube channels
+     - 4.37
+     - 4.54
+     - 5.07
+     - 5.92
+   * - receive strip
+     - 3.53
+     - 3.45
+     - 5.15
+     - 4.60
+   * - mean over the pins
+     - 2.10
+     - 2.12
+     - 2.33
+     - 2.34
+
+The worst VSS point has moved into the cube channel between banks 2 and 3,
+which now holds the read registers of both banks and is fed only through
+the banks' Metal5 grids and the column's edge straps. VDD is still worst
+in the upper state channel. Both are under a third of the 19.2 mV limit.
+
+.. figure:: figures/power_grid_d256_frozen_vss.png
+
+   VSS drop of the first grid on the frozen outline at 47.1 mW (placed
+   trial layout, 72 um pin channels, read registers held, ``make
+   d256-ir``). Worst 5.9 mV in the cube channel between banks 2 and 3.
+
+.. figure:: figures/power_grid_d256_frozen_vdd.png
+
+   VDD drop of the first grid on the frozen outline at 47.1 mW (same run).
+   Worst 4.5 mV in the upper state channel.
+
 These figures rest on an activity estimate before the clock tree. The
 virus run on the derivative's netlist and the sign-off drop replace them.
+
+Decoupling
+~~~~~~~~~~
+
+The derivative's decap is derived again by the method of the release
+(Decoupling), as for the 134.4 MHz grade. No sign-off power exists for
+the derivative yet, so the shares of the power are release 1.0's, scaled
+as the virus power estimate above scales them, and the layout figures are
+taken from the trial against the same stage of release 1.1:
+
+.. list-table:: Decap derivation of the derivative (estimate)
+   :header-rows: 1
+
+   * - quantity
+     - value
+     - from
+   * - virus power
+     - 47.1 mW
+     - the virus power estimate above
+   * - charge at each edge
+     - 244.3 pC
+     - the clock (8.88 mW), register (20.08 mW) and SRAM (4.81 mW) shares
+       over V f at 1.2 V and 115.2 MHz; the clock and register shares are
+       release 1.0's 8.79 and 19.88 mW scaled by the netlist's cell area
+       (1.010)
+   * - charge that the supply delivers meanwhile
+     - 67.0 pC
+     - the core's mean current, 36.27 mA (43.52 mW without the pads' own
+       3.58 mW), over the mean clock arrival at typical, 1.85 ns: release
+       1.0's 1.73 ns scaled by the mean arrival at the registers after the
+       clock stage at the slow corner (2.999 ns, release 1.1 2.809 ns)
+   * - charge from the die
+     - 177.3 pC
+     - the difference
+   * - allowed droop
+     - 109.5 mV
+     - 10% of VDD less the static drop of both rails (4.54 and 5.92 mV)
+   * - capacitance needed
+     - 1,618 pF
+     - charge over droop
+   * - logic cells at rest
+     - 407.3 pF
+     - release 1.0's 406.0 pF scaled by the placed cells (37,295 against
+       37,178 for release 1.1)
+   * - signal wires
+     - 396.5 pF
+     - release 1.0's 360.6 pF scaled by the wire length after the clock
+       stage (2.179 m against 1.982 m of half perimeter)
+   * - less the switched capacitance
+     - -283.9 pF
+     - P / (V\ :sup:`2` f) at 1.2 V and 115.2 MHz
+   * - decap to add
+     - 1,099 pF
+     - 1,618 - 519.8
+
+The charge at each edge is 5% over release 1.0's 232.8 pC, from the deeper
+banks and the larger netlist, and the longer tree gives the supply a
+little more time to deliver it. The larger die adds wire capacitance,
+which covers part of the rest. Release 1.1's own layout figures (411.0 and
+367.5 pF) in place of release 1.0's would give 1,086 pF, so the target
+takes the larger. As ``sg13g2_decap_8`` the 1,099 pF take about 393,000
+um2, 62% of the 637,000 um2 of rows that the routed cells leave at 53%.
+The routing stage reads the target from ``grade_decap_target_pf`` in the
+derivative's settings, the name under which the grade gives its own, and
+places it with the same weighting by virus power. The released levels
+never read the derivative's settings. The figure is derived again from the
+derivative's first sign-off power, as the grade's was.
 
 Not yet covered
 ---------------
@@ -865,6 +1003,9 @@ Not yet covered
   it.
 * The TopMetal1 straps stop 20 um short of the monitor's pins, so the
   corner has TopMetal1 only on the pins themselves.
+* The decap target rests on the virus power estimate and on release 1.0's
+  shares of it. The trial ends before the routing stage, so no decap has
+  been placed on the derivative yet.
 * The grid has not been through the kit's DRC deck. The stubs' TopVia2
   arrays were checked against the pads' own cuts (in the kit's GDS) only
   where they land in a pad.
