@@ -186,6 +186,6 @@ Not run or open
   trial; their sources did not change.
 - The derivative's bench runs take 42 to 55 s together, over the 40 s the
   sign-off advises for gate simulation and mutants.
-- Decap for the derivative is still release 1.1's 1,025 pF target; it is
-  to be derived for its virus power.
+- Decap: 1,099 pF derived for the derivative's virus estimate (power grid
+  notes), set but not yet placed, since the routing stage was not run.
 - The die area goal is not yet in the derivative's limits.
