@@ -15,7 +15,10 @@ def main(def_path, gds_path):
     kit = os.path.join(os.environ["PDK_ROOT"], "ihp-sg13g2")
     refs = os.path.join(kit, "libs.ref")
     platform = os.path.join(os.environ["FLOW_HOME"], "platforms", "ihp-sg13g2")
-    srams = ["RM_IHPSG13_1P_256x32_c2_bm_bist", "RM_IHPSG13_1P_512x64_c2_bm_bist"]
+    # The SRAM masters: the release's, or a level's own (GDS_SRAMS, names
+    # with spaces between them).
+    srams = os.environ.get("GDS_SRAMS", "").split() or [
+        "RM_IHPSG13_1P_256x32_c2_bm_bist", "RM_IHPSG13_1P_512x64_c2_bm_bist"]
 
     lef_files = [
         os.path.join(refs, "sg13g2_stdcell", "lef", "sg13g2_tech.lef"),
