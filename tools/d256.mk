@@ -107,6 +107,77 @@ $(D256_BACKEND)/place.odb: $(D256_LAYOUT)/place.odb
 
 $(eval $(call d256_stage,$(D256_BACKEND),cts,$(D256_BACKEND)/place.odb))
 
+# ROUTING, FINISH, ECO ROUND
+# The release's routing and finishing stages, then the ECO round on the
+# finished layout's extracted parasitics, with the derivative's named edits
+# if it has any (D256_ECO_EDITS).
+D256_ECO_EDITS ?= $(wildcard d256/eco_edits.tcl)
+D256_EXTRA_eco = $(D256_ECO_EDITS)
+D256_ECO_ENV = ECO_EDITS=$(if $(D256_ECO_EDITS),$(abspath $(D256_ECO_EDITS)))
+
+$(eval $(call d256_stage,$(D256_BACKEND),route,$(D256_BACKEND)/cts.odb))
+
+$(D256_BACKEND)/final.inputs: FORCE
+	$(call content_stamp,flow/finish.tcl $(D256_COMMON),{ laypnr --version; \
+	  echo '$(BACKEND_TOOL_SETTINGS) $(BACKEND_TOOL_ARGS)'; })
+
+$(D256_BACKEND)/final.odb: $(D256_BACKEND)/final.inputs $(D256_BACKEND)/route.odb
+	$(D256_ENV) LAYOUT_DIR=$(abspath $(D256_BACKEND)) $(PIN) laypnr -threads $(LAYOUT_THREADS) -no_splash -exit \
+	  flow/finish.tcl > $(D256_BACKEND)/finish.log 2>&1 || { tail -30 $(D256_BACKEND)/finish.log; exit 1; }
+	@if grep -E "$(UNMATCHED)" $(D256_BACKEND)/finish.log; then echo "finish: constraints match nothing"; exit 1; fi
+
+# PARASITICS AND TIMING
+# openroad extracts each corner from the DEF, and laypnr times one corner a
+# session, as for the release.
+$(foreach corner,$(EXTRACT_CORNERS),$(D256_BACKEND)/final_$(corner).spef) &: $(BACKEND_DIR)/extract.inputs \
+  $(D256_BACKEND)/final.odb
+	$(D256_ENV) LAYOUT_DIR=$(abspath $(D256_BACKEND)) EXTRACT_DEF=$(abspath $(D256_BACKEND)/final.def) \
+	  EXTRACT_PREFIX=$(abspath $(D256_BACKEND)/final) $(PIN) openroad -no_splash -no_init -exit \
+	  scripts/extract_corners.tcl > $(D256_BACKEND)/extract_final.log 2>&1 \
+	  || { tail -20 $(D256_BACKEND)/extract_final.log; exit 1; }
+
+$(D256_BACKEND)/eco.inputs: FORCE
+	$(call content_stamp,flow/eco.tcl $(D256_COMMON) $(D256_ECO_EDITS),{ laypnr --version; \
+	  echo '$(BACKEND_TOOL_SETTINGS) $(BACKEND_TOOL_ARGS)'; })
+
+$(D256_BACKEND)/eco.odb: $(D256_BACKEND)/eco.inputs $(D256_BACKEND)/final.odb \
+  $(foreach corner,$(EXTRACT_CORNERS),$(D256_BACKEND)/final_$(corner).spef)
+	$(D256_ENV) $(D256_ECO_ENV) LAYOUT_DIR=$(abspath $(D256_BACKEND)) $(PIN) laypnr -threads $(LAYOUT_THREADS) \
+	  -no_splash -exit flow/eco.tcl > $(D256_BACKEND)/eco.log 2>&1 || { tail -30 $(D256_BACKEND)/eco.log; exit 1; }
+	@if grep -E "$(UNMATCHED)" $(D256_BACKEND)/eco.log; then echo "eco: constraints match nothing"; exit 1; fi
+
+$(D256_BACKEND)/eco.def $(D256_BACKEND)/eco.v: $(D256_BACKEND)/eco.odb
+	test -f $@
+
+$(foreach corner,$(EXTRACT_CORNERS),$(D256_BACKEND)/eco_$(corner).spef) &: $(BACKEND_DIR)/extract.inputs \
+  $(D256_BACKEND)/eco.odb
+	$(D256_ENV) LAYOUT_DIR=$(abspath $(D256_BACKEND)) EXTRACT_DEF=$(abspath $(D256_BACKEND)/eco.def) \
+	  EXTRACT_PREFIX=$(abspath $(D256_BACKEND)/eco) $(PIN) openroad -no_splash -no_init -exit \
+	  scripts/extract_corners.tcl > $(D256_BACKEND)/extract_eco.log 2>&1 \
+	  || { tail -20 $(D256_BACKEND)/extract_eco.log; exit 1; }
+
+$(D256_BACKEND)/eco_timing_%.rpt: $(BACKEND_DIR)/timing.inputs $(D256_BACKEND)/eco_%.spef $(D256_BACKEND)/eco.odb
+	$(D256_ENV) LAYOUT_DIR=$(abspath $(D256_BACKEND)) TIMING_STAGE=eco TIMING_CORNER=$* $(PIN) \
+	  laypnr -threads $(BACKEND_THREADS) -no_splash -exit flow/timing.tcl > $(D256_BACKEND)/eco_timing_$*.log 2>&1 \
+	  || { tail -30 $(D256_BACKEND)/eco_timing_$*.log; exit 1; }
+	@if grep -E "$(UNMATCHED)" $(D256_BACKEND)/eco_timing_$*.log; then echo "timing: constraints match nothing"; exit 1; fi
+
+$(D256_BACKEND)/eco_timing.rpt: $(foreach corner,$(EXTRACT_CORNERS),$(D256_BACKEND)/eco_timing_$(corner).rpt)
+	cat $^ > $@
+
+# GDS
+# The release's merge with the derivative's SRAM layouts, then its seal
+# ring and fill.
+$(D256_BACKEND)/merged.gds: $(BACKEND_DIR)/gds.inputs $(D256_BACKEND)/eco.odb
+	GDS_SRAMS="$(D256_SRAMS)" $(D256_ENV) LAYOUT_DIR=$(abspath $(D256_BACKEND)) $(PIN) $(PYTHON_EXE) scripts/gds.py \
+	  $(D256_BACKEND)/eco.def $@ > $(D256_BACKEND)/gds.log 2>&1 || { tail -20 $(D256_BACKEND)/gds.log; exit 1; }
+
+$(D256_BACKEND)/final.gds: $(BACKEND_DIR)/fill.inputs $(D256_BACKEND)/merged.gds
+	$(D256_ENV) LAYOUT_DIR=$(abspath $(D256_BACKEND)) $(PIN) $(PYTHON_EXE) scripts/sealring_fill.py \
+	  $(D256_BACKEND)/eco.def $(D256_BACKEND)/merged.gds $@ > $(D256_BACKEND)/sealring_fill.log 2>&1 \
+	  || { tail -20 $(D256_BACKEND)/sealring_fill.log; exit 1; }
+	grep "^density" $(D256_BACKEND)/sealring_fill.log
+
 # The same route again on the clock stage's database, with the usage of
 # every gcell written out for the congestion map.
 $(D256_BACKEND)/congestion.inputs: FORCE
@@ -175,7 +246,8 @@ $(D256_LAYOUT)/targets.txt: scripts/check_targets.tcl $(D256_SIGNOFF_CONFIG) $(D
 	mv $(D256_LAYOUT)/targets.new $@
 
 # TARGETS
-.PHONY: d256-synth d256-units d256-place d256-check-targets d256-groute d256-pictures d256-ir
+.PHONY: d256-synth d256-units d256-place d256-check-targets d256-groute d256-pictures d256-ir d256-route \
+  d256-backend
 d256-synth: $(D256_NETLIST)
 
 d256-units: $(D256_UNITS)/cells_by_unit.txt
@@ -192,3 +264,9 @@ d256-groute: $(D256_BACKEND)/cts.odb $(D256_BACKEND)/congestion.csv
 d256-pictures: doc/figures/layout_d256_place.png $(D256_LAYOUT)/place_density.png doc/figures/congestion_d256.png
 
 d256-ir: doc/figures/power_grid_d256_frozen_vdd.png doc/figures/power_grid_d256_frozen_vss.png
+
+d256-route: $(D256_BACKEND)/route.odb
+	cat $(D256_BACKEND)/route.rpt
+
+d256-backend: $(D256_BACKEND)/eco.odb $(D256_BACKEND)/eco_timing.rpt $(D256_BACKEND)/final.gds
+	cat $(D256_BACKEND)/eco.rpt $(D256_BACKEND)/eco_timing.rpt
