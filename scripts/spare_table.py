@@ -22,15 +22,19 @@ class ParseError(Exception):
     pass
 
 
-def read_settings(path):
-    with open(path) as settings:
-        text = settings.read()
+def read_settings(paths):
+    # A level's own settings file comes after the release's and overrides it.
     values = {}
+    for path in paths:
+        with open(path) as settings:
+            text = settings.read()
+        for name in ("macro_halo", "monitor_margin", "cube_cell", "state_cell", "monitor_cell"):
+            match = re.search(r"^set %s (\S+)" % name, text, re.MULTILINE)
+            if match:
+                values[name] = match.group(1)
     for name in ("macro_halo", "monitor_margin", "cube_cell", "state_cell", "monitor_cell"):
-        match = re.search(r"^set %s (\S+)" % name, text, re.MULTILINE)
-        if not match:
-            raise ParseError(f"{path}: no {name}")
-        values[name] = match.group(1)
+        if name not in values:
+            raise ParseError(f"{', '.join(paths)}: no {name}")
     for name in ("macro_halo", "monitor_margin"):
         values[name] = float(values[name])
     return values
@@ -305,8 +309,9 @@ def main():
     parser.add_argument("--def", dest="design", required=True, help="final DEF of the chip")
     parser.add_argument("--lef", action="append", required=True,
                         help="LEF of the standard cells, the SRAMs and the monitor")
-    parser.add_argument("--settings", default=str(Path(__file__).resolve().parents[1] / "flow" / "settings.tcl"),
-                        help="layout settings with the halo, the monitor margin and the macro names")
+    parser.add_argument("--settings", action="append",
+                        help="layout settings with the halo, the monitor margin and the macro names; a later file "
+                             "overrides an earlier one (default flow/settings.tcl)")
     parser.add_argument("--distance", type=float, required=True, help="reach of a group centre (um)")
     parser.add_argument("--max-fanout", type=int, default=8,
                         help="fanout limit of a tie net, the kit's default_max_fanout")
@@ -318,7 +323,8 @@ def main():
         parser.error("--patch needs --used")
 
     try:
-        settings = read_settings(arguments.settings)
+        settings = read_settings(arguments.settings or
+                                 [str(Path(__file__).resolve().parents[1] / "flow" / "settings.tcl")])
         masters, sites = read_lefs(arguments.lef)
         units, rows, components, nets = read_def(arguments.design)
         core = row_extent(rows, sites, units)
