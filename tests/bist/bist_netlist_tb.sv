@@ -13,7 +13,7 @@ module bist_netlist_tb;
   real CLK_PERIOD = clk_period_arg();
   localparam real RX_PERIOD = 26.0417;
   localparam real TCK_PERIOD = 50.0;
-  localparam int DEEPEST_BANK = 512;
+  localparam int RELEASE_DEEPEST_BANK = 512;  // release 1.1 and revision 2
   localparam int MARCH_OPS_PER_WORD = 10;
   localparam realtime BIST_LIMIT_NS = 400_000.0;
 
@@ -75,6 +75,14 @@ module bist_netlist_tb;
 
   `include "jtag_tasks.svh"
 
+  // A level with deeper banks gives its own depth as +deepest_bank.
+  function automatic int deepest_bank_arg();
+    int depth = RELEASE_DEEPEST_BANK;
+    void'($value$plusargs("deepest_bank=%d", depth));
+    return depth;
+  endfunction
+  int DEEPEST_BANK = deepest_bank_arg();
+
   // RUN
   initial begin
     logic [31:0] idcode;
@@ -118,6 +126,10 @@ module bist_netlist_tb;
     end
     run_cycles = int'(($realtime - started) / CLK_PERIOD);
     $display("BIST_STATUS %h after %0d reads, %0d clk cycles after the start", status, polls, run_cycles);
+    if ($test$plusargs("deepest_bank=")) begin
+      $display("March C- on a deepest bank of %0d words: at least %0d clk cycles", DEEPEST_BANK,
+               DEEPEST_BANK * MARCH_OPS_PER_WORD);
+    end
 
     if (status[1:0] == 2'b00) begin
       fail($sformatf("BIST neither done nor aborted after %0.1f us", BIST_LIMIT_NS / 1000.0));
