@@ -270,3 +270,122 @@ d256-route: $(D256_BACKEND)/route.odb
 
 d256-backend: $(D256_BACKEND)/eco.odb $(D256_BACKEND)/eco_timing.rpt $(D256_BACKEND)/final.gds
 	cat $(D256_BACKEND)/eco.rpt $(D256_BACKEND)/eco_timing.rpt
+
+# PICTURES OF THE ROUTED LAYOUT
+# The README's picture of the derivative is its layout after the ECO round,
+# and the congestion map is the global route of the clock stage's database.
+doc/figures/layout_d256.png: flow/picture.tcl $(D256_BACKEND)/eco.odb
+	PICTURE_STAGE=eco PICTURE_WIDTH=400 PICTURE_FILE=$(abspath $@) QT_QPA_PLATFORM=offscreen $(D256_ENV) \
+	  LAYOUT_DIR=$(abspath $(D256_BACKEND)) $(PIN) openroad -no_splash -exit flow/picture.tcl \
+	  > $(D256_BACKEND)/picture_readme.log 2>&1 || { tail -20 $(D256_BACKEND)/picture_readme.log; exit 1; }
+
+# FINAL TARGET CHECK
+# The release's target check on the derivative's final DEF; the bad case is
+# the release's own (check-targets-case).
+D256_STA := $(D256_DIR)/sta
+
+.PHONY: check-targets-d256
+check-targets-d256: $(D256_BACKEND)/eco.def $(D256_LAYOUT)/pdn_feeds.rpt
+	mkdir -p $(D256_STA)
+	CHECK_DEF=$(D256_BACKEND)/eco.def CHECK_STAGE=final CHECK_FEEDS=$(D256_LAYOUT)/pdn_feeds.rpt \
+	  CHECK_CONFIG=$(D256_SIGNOFF_CONFIG) CHECK_REPORT=$(D256_STA)/targets.txt $(D256_ENV) \
+	  LAYOUT_DIR=$(abspath $(D256_LAYOUT)) $(PIN) openroad -exit -no_init -threads $(LAYOUT_THREADS) \
+	  scripts/check_targets.tcl > $(D256_STA)/targets.log 2>&1 \
+	  || { cat $(D256_STA)/targets.txt 2>/dev/null || tail -20 $(D256_STA)/targets.log; exit 1; }
+	cat $(D256_STA)/targets.txt
+
+# SPARES AND DECAP
+# The release's spare table and decap report on the derivative's final DEF,
+# with its own memories and decap target. Each bad case is the release's
+# input altered the same way, with a cube bank of the derivative.
+D256_SRAM_LEFS = $(foreach sram,$(D256_SRAMS),$(KIT_REF)/sg13g2_sram/lef/$(sram).lef)
+D256_SPARE_LEFS = $(subst 256x32_,512x32_,$(subst 512x64_,1024x64_,$(SPARE_TABLE)))
+D256_SPARE_TABLE = $(D256_SPARE_LEFS) --settings $(D256_SETTINGS)
+D256_DECAP_TARGET_PF = $(shell awk '$$2 == "grade_decap_target_pf" {print $$3}' $(D256_SETTINGS))
+D256_DECAP_ARGS = $(subst $(SRAM_LEFS),$(D256_SRAM_LEFS),$(subst --target-pf $(DECAP_TARGET_PF),--target-pf \
+  $(D256_DECAP_TARGET_PF),$(subst $(DECAP_SPEF),$(D256_BACKEND)/eco_typ_1p20V_25C.spef,$(DECAP_ARGS)))) \
+  --cube-cell $(word 1,$(D256_SRAMS)) --state-cell $(word 2,$(D256_SRAMS))
+
+.PHONY: spares-d256 spares-d256-case decap-d256 decap-d256-case
+spares-d256: $(D256_BACKEND)/eco.def
+	mkdir -p $(D256_STA)
+	$(D256_SPARE_TABLE) --def $(D256_BACKEND)/eco.def --out $(D256_STA)/spares.rst
+
+spares-d256-case: $(D256_BACKEND)/eco.def
+	mkdir -p $(D256_STA)/spares_case
+	bank=$$(awk '$$3 == "$(firstword $(D256_SRAMS))" {print $$7 - 10000, $$8; exit}' $<); \
+	test -n "$$bank"; \
+	sed -E -e "/^ *- spare_00_/ s/\( -?[0-9]+ -?[0-9]+ \)/( $$bank )/" \
+	  -e "s/^( *- spare_01_tie_0 )/\1( u_core.u_process_monitor enable ) /" $< > $(D256_STA)/spares_case/bad.def
+	if $(D256_SPARE_TABLE) --def $(D256_STA)/spares_case/bad.def --out $(D256_STA)/spares_case/spares.rst \
+	  > $(D256_STA)/spares_case/spares.log; then echo "the spare check passed a bad DEF"; exit 1; fi
+	grep "FAIL keepout" $(D256_STA)/spares_case/spares.log
+	grep "FAIL isolated" $(D256_STA)/spares_case/spares.log
+
+decap-d256: $(D256_BACKEND)/eco.def $(D256_BACKEND)/eco_typ_1p20V_25C.spef
+	mkdir -p $(D256_DIR)/decap
+	test -n "$(D256_DECAP_TARGET_PF)"
+	python3 scripts/decap_report.py --def $(D256_BACKEND)/eco.def $(D256_DECAP_ARGS) \
+	  --report $(D256_DIR)/decap/decap.txt --png $(D256_DIR)/decap/decap.png --cells $(D256_DIR)/decap/cells.csv \
+	  --work $(D256_DIR)/decap/spice
+	cp $(D256_DIR)/decap/decap.png doc/figures/decap_map_d256.png
+
+decap-d256-case: $(D256_LAYOUT)/place.def $(D256_BACKEND)/eco_typ_1p20V_25C.spef
+	mkdir -p $(D256_DIR)/decap/case
+	if python3 scripts/decap_report.py --def $(D256_LAYOUT)/place.def $(D256_DECAP_ARGS) \
+	  --report $(D256_DIR)/decap/case/decap.txt --png $(D256_DIR)/decap/case/decap.png \
+	  --cells $(D256_DIR)/decap/case/cells.csv --work $(D256_DIR)/decap/case/spice; \
+	  then echo "the decap report passed a layout without decap cells"; exit 1; fi
+	grep "^result FAIL decap 0.00 pF" $(D256_DIR)/decap/case/decap.txt
+
+# MISO ASSERTION
+# miso_two_periods, which stands behind the derivative's spi_miso
+# multicycle, must fire when the SCLK low time is under 5 clk cycles: poppy
+# runs the derivative's SPI test with the testbench's 50 ns half period
+# against a 12 ns clk (4.2 cycles), and the run must fail on that assertion.
+D256_ASSERT_DIR := $(D256_DIR)/miso_case
+.PHONY: d256-miso-case
+d256-miso-case: SIM_MODELS = $(D256_MUTANT_MODELS)
+d256-miso-case: $(D256_SRC)/design.json
+	mkdir -p $(D256_ASSERT_DIR)
+	printf '%s\n' +define+FUNCTIONAL +incdir+$(D256_SRC)/tb $(addprefix -v ,$(patsubst tb/%,$(D256_SRC)/tb/%,$(SIM_MODELS))) \
+	  $(D256_MUTANT_RTL) $(D256_MUTANT_BENCH) > $(D256_ASSERT_DIR)/files.f
+	if $(PIN) poppy sim -f $(D256_ASSERT_DIR)/files.f --top $(BENCH_TOP) --threads $(THREADS) \
+	  +test=spi +period_ns=12.0 > $(D256_ASSERT_DIR)/spi_12ns.log 2>&1; then \
+	  echo "d256-miso-case: the SPI run passed with SCLK low for 4.2 clk cycles"; exit 1; fi
+	grep -m1 "miso_two_periods" $(D256_ASSERT_DIR)/spi_12ns.log
+
+# STATIC DROP MAPS
+# The derivative's sign-off drop maps, drawn from its voltage files by the
+# release's script. The colour scale ends at the 1.6% limit.
+D256_SIGNOFF_DIR := $(BUILD)/signoff/$(TOP)_256
+doc/figures/signoff_ir_d256_vdd.png: scripts/ir_map.py $(D256_SIGNOFF_DIR)/ir/VDD.voltage.csv
+	python3 scripts/ir_map.py $(D256_SIGNOFF_DIR)/ir/VDD.voltage.csv $@ --net VDD --source 1.2 --limit-mv 19.2 \
+	  --area $(d256_core) --title "humahuaca_256 sign-off, virus power"
+
+doc/figures/signoff_ir_d256_vss.png: scripts/ir_map.py $(D256_SIGNOFF_DIR)/ir/VSS.voltage.csv
+	python3 scripts/ir_map.py $(D256_SIGNOFF_DIR)/ir/VSS.voltage.csv $@ --net VSS --source 0 --limit-mv 19.2 \
+	  --area $(d256_core) --title "humahuaca_256 sign-off, virus power"
+
+.PHONY: ir-maps-d256
+ir-maps-d256: doc/figures/signoff_ir_d256_vdd.png doc/figures/signoff_ir_d256_vss.png
+
+# HAND-OFF VIEWS
+# The release's views and read-back on the derivative's layout, with its
+# constraints and settings, its sign-off run and its drop maps.
+ifdef VIEWS_D256
+VIEWS_ENV = $(D256_ENV) LAYOUT_DIR=$(abspath $(D256_BACKEND))
+VIEWS_SDC = $(D256_SDCS)
+VIEWS_IR_MAPS = $(foreach net,vdd vss,$(VIEWS_DIR)/$(TOP)_ir_drop_$(net)_d256.png)
+endif
+$(D256_DIR)/views/$(TOP)_ir_drop_%_d256.png: doc/figures/signoff_ir_d256_%.png
+	mkdir -p $(@D)
+	cp $< $@
+
+D256_VIEWS = VIEWS_D256=1 VIEWS_DIR=$(D256_DIR)/views VIEWS_LAYOUT_ODB=$(D256_BACKEND)/eco.odb \
+  VIEWS_LAYOUT_DEF=$(D256_BACKEND)/eco.def VIEWS_LAYOUT_NETLIST=$(D256_BACKEND)/eco.v \
+  VIEWS_LAYOUT_SPEF=$(D256_BACKEND)/eco_%.spef VIEWS_LAYOUT_GDS=$(D256_BACKEND)/final.gds \
+  SIGNOFF_DIR=$(D256_SIGNOFF_DIR)
+.PHONY: views-d256
+views-d256:
+	$(MAKE) views views-check $(D256_VIEWS)

@@ -13,12 +13,13 @@ NETSIM_BAD_CHAIN ?= 3
 NETSIM_BAD_INDEX ?= 400
 NETSIM_KIT := $(PDK_ROOT)/ihp-sg13g2/libs.ref
 NETSIM_SRAM_CORE := $(NETSIM_KIT)/sg13g2_sram/verilog/RM_IHPSG13_1P_core_behavioral_bm_bist.v
+# The release's memories, unless NETSIM_SRAMS names a level's own.
+NETSIM_SRAMS ?= RM_IHPSG13_1P_256x32_c2_bm_bist RM_IHPSG13_1P_512x64_c2_bm_bist
 NETSIM_CELLS := \
   $(NETSIM_KIT)/sg13g2_stdcell/verilog/sg13g2_udp.v \
   $(NETSIM_KIT)/sg13g2_stdcell/verilog/sg13g2_stdcell.v \
   $(NETSIM_KIT)/sg13g2_io/verilog/sg13g2_io.v \
-  $(NETSIM_KIT)/sg13g2_sram/verilog/RM_IHPSG13_1P_256x32_c2_bm_bist.v \
-  $(NETSIM_KIT)/sg13g2_sram/verilog/RM_IHPSG13_1P_512x64_c2_bm_bist.v \
+  $(foreach sram,$(NETSIM_SRAMS),$(NETSIM_KIT)/sg13g2_sram/verilog/$(sram).v) \
   tb/process_monitor_model.sv
 NETSIM_OPTIONS := -nospecify --timescale 1ns/1ps --threads $(THREADS)
 
@@ -36,16 +37,26 @@ NETSIM_MARKS = $(if $(NETSIM_IDCODE),+idcode=$(NETSIM_IDCODE)) $(if $(NETSIM_REV
 # NETSIM_PERIOD names a speed grade's.
 NETSIM_PERIOD ?=
 
+# The BIST bench counts the march's operations against release 1.1's
+# deepest bank (512 words) unless NETSIM_BIST_DEPTH names a level's own.
+NETSIM_BIST_DEPTH ?=
+NETSIM_BIST_ARGS = $(if $(NETSIM_BIST_DEPTH),+deepest_bank=$(NETSIM_BIST_DEPTH))
+
 # The pads' bond pads, corners and fillers have no function and no model.
 NETSIM_PHYSICAL := bondpad_70x70 sg13g2_Corner sg13g2_Filler200 sg13g2_Filler400 sg13g2_Filler1000 \
   sg13g2_Filler2000 sg13g2_Filler4000 sg13g2_Filler10000
 
-$(NETSIM_NETLIST): $(NETSIM_DEF) $(LAYOUT_SETTINGS)
+# A level with macros of its own names its layout settings (NETSIM_SETTINGS),
+# which the release's settings source last, so that its LEFs are read.
+NETSIM_SETTINGS ?=
+
+$(NETSIM_NETLIST): $(NETSIM_DEF) $(LAYOUT_SETTINGS) $(NETSIM_SETTINGS)
 	mkdir -p $(NETSIM_DIR)
 	printf '%s\n' 'source flow/settings.tcl' 'read_lef $$tech_lef' \
 	  'foreach lef $$lef_files { read_lef $$lef }' 'read_def $$::env(NETSIM_DEF)' \
 	  'write_verilog -remove_cells {$(NETSIM_PHYSICAL)} $$::env(NETSIM_OUT)' > $(NETSIM_DIR)/netlist.tcl
-	$(LAYOUT_ENV) NETSIM_DEF=$(abspath $<) NETSIM_OUT=$(abspath $@) $(PIN) openroad -exit -no_init \
+	$(LAYOUT_ENV) $(if $(NETSIM_SETTINGS),LAYOUT_GRADE=$(abspath $(NETSIM_SETTINGS))) NETSIM_DEF=$(abspath $<) \
+	  NETSIM_OUT=$(abspath $@) $(PIN) openroad -exit -no_init \
 	  $(NETSIM_DIR)/netlist.tcl > $(NETSIM_DIR)/netlist.log 2>&1 || { tail -20 $(NETSIM_DIR)/netlist.log; exit 1; }
 
 $(NETSIM_DIR)/chains.svh: scripts/chains_to_sv.py $(NETSIM_CHAINS) $(NETSIM_STITCH_REPORT)
@@ -110,7 +121,7 @@ netsim-scan: $(NETSIM_NETLIST) $(NETSIM_DIR)/chains.svh
 
 netsim-bist: $(NETSIM_NETLIST)
 	$(call netsim_run,bist,bist_netlist_tb,tests/bist/bist_netlist_tb.sv,$(NETSIM_NETLIST),tb,$(NETSIM_SRAM_CORE),\
-	  $(NETSIM_MARKS))
+	  $(NETSIM_MARKS) $(NETSIM_BIST_ARGS))
 
 netsim-xcheck: $(NETSIM_NETLIST)
 	$(call netsim_run,xcheck,xcheck_tb,tests/xcheck/xcheck_tb.sv,$(NETSIM_NETLIST),tb,$(NETSIM_SRAM_CORE),\
@@ -122,7 +133,7 @@ netsim-scan-bad: $(NETSIM_DIR)/bad/$(TOP)_skip.v $(NETSIM_DIR)/chains.svh
 	$(call netsim_bad,scan_bad,scan_shift_tb,tests/scan/scan_shift_tb.sv,$<,$(NETSIM_DIR),$(NETSIM_SRAM_CORE),,chain $(NETSIM_BAD_CHAIN): .*observed delay)
 
 netsim-bist-bad: $(NETSIM_NETLIST) $(NETSIM_DIR)/bad/sram_core_stuck.v
-	$(call netsim_bad,bist_bad,bist_netlist_tb,tests/bist/bist_netlist_tb.sv,$<,tb,$(NETSIM_DIR)/bad/sram_core_stuck.v,$(NETSIM_MARKS),BIST_STATUS 0fd)
+	$(call netsim_bad,bist_bad,bist_netlist_tb,tests/bist/bist_netlist_tb.sv,$<,tb,$(NETSIM_DIR)/bad/sram_core_stuck.v,$(NETSIM_MARKS) $(NETSIM_BIST_ARGS),BIST_STATUS 0fd)
 
 netsim-xcheck-bad: $(NETSIM_NETLIST)
 	$(call netsim_bad,xcheck_no_reset,xcheck_tb,tests/xcheck/xcheck_tb.sv,$<,tb,$(NETSIM_SRAM_CORE),+inject=no_reset $(NETSIM_MARKS),reset release: tx_clk x)
