@@ -304,6 +304,44 @@ if {![info exists bank_clock_early_ns]} {
   foreach line $report_lines {
     puts $line
   }
+
+  # SECOND MEASURE
+  # Each group's lead is measured while the later groups' branches are not
+  # yet tapped, and a later tap can load the branch that clocks an earlier
+  # group's read flops. On the derivative the tap of bank 1 made bank 0's
+  # read flops 0.21 ns later, so bank 0 stood 0.91 ns ahead against its
+  # measured 0.71. A level's settings can ask for every lead to be measured
+  # again with all branches in place (bank_clock_second_measure), and trim
+  # buffers are then added where a lead lies above bank_clock_late_ns.
+  if {[info exists bank_clock_second_measure] && $bank_clock_second_measure} {
+    estimate_parasitics -placement
+    dict for {leaf_name banks} $bank_groups {
+      set buffer [[driver_of [[[lindex $banks 0] findITerm A_CLK] getNet]] getInst]
+      set early [expr {[read_arrival $banks] - [late_arrival [pin_of [lindex $banks 0] A_CLK]]}]
+      set added 0
+      while {$early > $bank_clock_late_ns && $added < 4} {
+        insert_buffer -buffer_cell $bank_trim_cell -load_pins [get_pins "[$buffer getName]/A"] \
+          -buffer_name state_bank_trim -net_name state_bank_trim
+        set trim [[driver_of [[$buffer findITerm A] getNet]] getInst]
+        estimate_parasitics -placement
+        set trimmed [expr {[read_arrival $banks] - [late_arrival [pin_of [lindex $banks 0] A_CLK]]}]
+        if {$trimmed < $bank_clock_early_ns} {
+          set trim_net [[$trim findITerm X] getNet]
+          set feed [[$trim findITerm A] getNet]
+          [$buffer findITerm A] disconnect
+          [$buffer findITerm A] connect $feed
+          odb::dbInst_destroy $trim
+          odb::dbNet_destroy $trim_net
+          estimate_parasitics -placement
+          break
+        }
+        set early $trimmed
+        incr added
+      }
+      puts [format "state bank clocks: %d banks of leaf %s measured again, %d more trim buffers, %.3f ns before their read flops (slow, placement)" \
+        [llength $banks] $leaf_name $added $early]
+    }
+  }
 }
 
 # CONSTRAINTS BEHIND THE TREE

@@ -36,6 +36,17 @@ set macro_channel 72.0
 set read_register_rows 2
 set read_register_bits 2
 
+# BUFFER TREES
+# The scan enable and reset trees are built again after global placement,
+# and a group spans at most 800 um in width plus height. The first routed
+# layout had two leaf buffers of the system reset at 337 fF against the
+# 300 fF limit of sg13g2_buf_1: their groups were made while the transmit
+# port's output flops stood beside block flops at the centre, and placement
+# then took those flops 950 um east to their pads. Their wire came to about
+# 0.18 fF for each um of span, so the bound keeps a leaf near 150 fF.
+set tree_rebuild 1
+set tree_span_um 800
+
 # POWER GRID
 # The derivative's virus power estimate: release 1.1's sign-off power, its
 # logic share scaled by the netlist's cell area and its SRAM share by the
@@ -44,10 +55,11 @@ set read_register_bits 2
 set core_power_w 0.0471
 
 # DECOUPLING
-# Derived for the derivative's virus power estimate in the power grid notes
-# (Derivative with 256 range bins, section Decoupling). The routing stage
-# reads the target under the speed grade's name.
-set grade_decap_target_pf 1099.0
+# Derived for the derivative's sign-off virus power, 46.50 mW, in the power
+# grid notes (Derivative with 256 range bins, section Decoupling); the
+# estimate of 47.1 mW before the first layout gave 1,099 pF. The routing
+# stage reads the target under the speed grade's name.
+set grade_decap_target_pf 1168.0
 
 # STATE BANK CLOCKS
 # The 1024x64 read needs up to 8.41 ns of the 8.68 ns cycle at the slow
@@ -58,3 +70,7 @@ set bank_clock_early_ns 0.6
 set bank_clock_late_ns 0.8
 set bank_buffer_cell sg13g2_buf_8
 set bank_trim_cell sg13g2_buf_2
+
+# The leads are measured again once every bank's branch is tapped, since
+# the tap of one bank loads the branch of another bank's read flops.
+set bank_clock_second_measure 1

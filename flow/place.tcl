@@ -18,6 +18,9 @@ source [file join [file dirname [info script]] trees.tcl]
 # The stitch added the shift paths, so the cells are spread again from
 # where they stand, this time for timing.
 global_placement -skip_initial_place -density $place_density {*}$place_timing_driven
+if {[info exists tree_rebuild] && $tree_rebuild} {
+  rebuild_trees
+}
 
 source [file join [file dirname [info script]] spares.tcl]
 

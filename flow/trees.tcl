@@ -16,16 +16,31 @@ set tree_fanout 8
 set tree_cells {sg13g2_buf_1 sg13g2_buf_2 sg13g2_buf_4}
 set tree_root_cell sg13g2_buf_8
 
+# A level's settings can bound the width plus height of a group
+# (tree_span_um). Without the bound a group of the fanout can mix sinks
+# across the die, which on the derivative's larger die loaded two leaf
+# buffers over their 300 fF limit.
+if {![info exists tree_span_um]} {
+  set tree_span_um 0
+}
+set tree_span [expr {round($tree_span_um * [[ord::get_db_block] getDbUnitsPerMicron])}]
+
 # Groups of at most size items, split at the median across the wider side.
 proc tree_groups {items size} {
   set groups [expr {([llength $items] + $size - 1) / $size}]
-  if {$groups <= 1} {
+  if {$groups <= 1 && $::tree_span == 0} {
     return [list $items]
   }
   set xs [lmap item $items {lindex $item 0}]
   set ys [lmap item $items {lindex $item 1}]
   set width [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]}]
   set height [expr {[tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
+  if {$groups <= 1} {
+    if {[llength $items] == 1 || $width + $height <= $::tree_span} {
+      return [list $items]
+    }
+    set groups 2
+  }
   set sorted [lsort -integer -index [expr {$width >= $height ? 0 : 1}] $items]
   set cut [expr {round(double([llength $items]) * ($groups / 2) / $groups)}]
   return [concat [tree_groups [lrange $sorted 0 [expr {$cut - 1}]] $size] \
@@ -156,4 +171,63 @@ foreach object $tree_objects {
 }
 foreach line $tree_report {
   puts "tree $line"
+}
+
+# REBUILD AFTER PLACEMENT
+# Global placement moves the sinks after the trees are built: on the
+# derivative it pulled the transmit port's output flops from the block's
+# centre to their east pads, and leaf buffers grouped with them drove 950 um
+# of wire. A level's settings can ask for the trees to be built again from
+# the placed sinks (tree_rebuild), which the placement stage does ahead of
+# its repairs.
+proc rebuild_trees {} {
+  set block [ord::get_db_block]
+  set ::tree_objects {}
+  set ::tree_report {}
+  foreach name {scan_en_rise_tree scan_en_fall_tree sys_reset_tree dp_reset_tree fifo_rd_reset_tree
+      fifo_wr_reset_tree} {
+    set root [$block findInst ${name}_root]
+    if {$root eq "NULL"} {
+      error "tree rebuild: no ${name}_root"
+    }
+    set net [[$root findITerm A] getNet]
+    set buffers [lsearch -all -inline -glob [lmap inst [$block getInsts] {$inst getName}] ${name}_*]
+    set sinks {}
+    foreach buffer_name $buffers {
+      set buffer [$block findInst $buffer_name]
+      set output [[$buffer findITerm X] getNet]
+      foreach iterm [$output getITerms] {
+        if {[$iterm isInputSignal] && ![string match ${name}_* [[$iterm getInst] getName]]} {
+          lappend sinks $iterm
+        }
+      }
+    }
+    foreach buffer_name $buffers {
+      set buffer [$block findInst $buffer_name]
+      $buffer setDoNotTouch 0
+      [[$buffer findITerm X] getNet] setDoNotTouch 0
+    }
+    foreach buffer_name $buffers {
+      set buffer [$block findInst $buffer_name]
+      set output [[$buffer findITerm X] getNet]
+      foreach iterm [$output getITerms] {
+        $iterm disconnect
+      }
+      [$buffer findITerm A] disconnect
+      odb::dbInst_destroy $buffer
+      odb::dbNet_destroy $output
+    }
+    foreach iterm $sinks {
+      $iterm connect $net
+    }
+    set count [build_tree $net $name [lmap iterm $sinks {pin_item $iterm}]]
+    lappend ::tree_report "$name rebuilt, sinks [llength $sinks] buffers $count"
+  }
+  global_connect
+  foreach object $::tree_objects {
+    $object setDoNotTouch 1
+  }
+  foreach line $::tree_report {
+    puts "tree $line"
+  }
 }

@@ -12,6 +12,11 @@ set corner_libs [lmap lib $slow_libs {
 }]
 if {$corner eq "slow"} {
   set corner_libs $slow_libs
+} elseif {$corner eq "typ"} {
+  set corner_libs [lmap lib $slow_libs {
+    string map {stdcell_slow_1p08V_125C stdcell_typ_1p20V_25C io_slow_1p08V_3p0V_125C io_typ_1p2V_3p3V_25C
+      bist_slow_1p08V_125C bist_typ_1p20V_25C monitor_slow_1p08V_125C.lib monitor.lib} $lib
+  }]
 }
 read_lef $tech_lef
 foreach lef $lef_files {
