@@ -53,8 +53,9 @@ help:
 	@echo "make decap          the decap report and map of the final DEF"
 	@echo "make ci             the whole CI sequence"
 	@echo "make signoff        the netlist and target checks on the final layout, then the full sign-off"
-	@echo "                    of release 1.1, revision 2 and the 134.4 MHz grade"
+	@echo "                    of release 1.1, revision 2, the 134.4 MHz grade and the derivative"
 	@echo "make g134-backend   the 134.4 MHz grade's layout to GDS in build/g134"
+	@echo "make d256-backend   the derivative with 256 range bins to GDS in build/d256"
 
 synth: $(SYNTH_NETLIST)
 
@@ -212,6 +213,20 @@ d256-sources: $(D256_SRC)/design.json
 bench-d256: $(D256_SRC)/design.json
 	signoff run signoff/$(TOP)_256.toml --only lock,design,bench --out $(BUILD)/sta/signoff_bench_d256
 
+# The derivative's own checks with their bad cases before its sign-off: the
+# netlist checks on its layout, the target check, the spare table, the
+# decap report, the MISO assertion, its five named mutants, and its clock
+# and bank skew reports.
+.PHONY: signoff-d256
+signoff-d256: $(D256_NETLIST) $(D256_BACKEND)/eco.def $(D256_BACKEND)/final.gds
+	$(MAKE) netsim-d256 netsim-d256-bad
+	$(MAKE) check-targets-d256 check-targets-case
+	$(MAKE) spares-d256 spares-d256-case decap-d256 decap-d256-case
+	$(MAKE) d256-miso-case
+	$(MAKE) d256-mutants d256-mutants-bad
+	$(MAKE) d256-clocks
+	signoff run signoff/$(TOP)_256.toml $(SIGNOFF_FLAGS) --out $(BUILD)/signoff/$(TOP)_256
+
 # STRICTER ANTENNA CHECK
 # The kit's antenna deck credits a gate with a diode that only a higher
 # metal joins. The copy in the build folder gives no such credit: each
@@ -283,3 +298,4 @@ signoff: $(SYNTH_NETLIST) $(FINAL_DEF) $(FINAL_GDS)
 	signoff run $(SIGNOFF_CONFIG) $(SIGNOFF_FLAGS) --out $(BUILD)/signoff/$(TOP)
 	$(MAKE) signoff-rev2
 	$(MAKE) signoff-g134
+	$(MAKE) signoff-d256
