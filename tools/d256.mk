@@ -389,3 +389,35 @@ D256_VIEWS = VIEWS_D256=1 VIEWS_DIR=$(D256_DIR)/views VIEWS_LAYOUT_ODB=$(D256_BA
 .PHONY: views-d256
 views-d256:
 	$(MAKE) views views-check $(D256_VIEWS)
+
+# CLOCK AND BANK SKEW REPORTS
+# openroad's clock report of the layout after the ECO round at each corner,
+# one a session, and laypnr's bank skew report on its extracted parasitics
+# at the slow and fast corners.
+define d256_clock_report
+$(D256_ENV) LAYOUT_DIR=$(abspath $(D256_BACKEND)) CLOCK_STAGE=eco CLOCK_CORNER=$(1) $(PIN) openroad -no_splash \
+  -no_init -exit scripts/clock_report.tcl > $(D256_BACKEND)/clock_eco_$(1).log 2>&1 \
+  || { tail -20 $(D256_BACKEND)/clock_eco_$(1).log; exit 1; }
+endef
+
+$(D256_BACKEND)/clock_eco.rpt: scripts/clock_report.tcl $(D256_BACKEND)/eco.odb
+	$(call d256_clock_report,slow)
+	$(call d256_clock_report,typ)
+	$(call d256_clock_report,fast)
+	cat $(D256_BACKEND)/clock_eco_slow.rpt $(D256_BACKEND)/clock_eco_typ.rpt $(D256_BACKEND)/clock_eco_fast.rpt > $@
+
+define d256_bank_skew
+$(D256_ENV) LAYOUT_DIR=$(abspath $(D256_BACKEND)) SKEW_CORNER=$(1) SKEW_REPORT=$(abspath $(D256_BACKEND))/bank_skew_$(1).rpt \
+  $(PIN) laypnr -threads $(LAYOUT_THREADS) -no_splash -exit scripts/bank_skew.tcl > $(D256_BACKEND)/bank_skew_$(1).log 2>&1 \
+  || { tail -20 $(D256_BACKEND)/bank_skew_$(1).log; exit 1; }
+endef
+
+$(D256_BACKEND)/bank_skew.rpt: scripts/bank_skew.tcl $(D256_BACKEND)/eco.odb \
+  $(D256_BACKEND)/eco_slow_1p08V_125C.spef $(D256_BACKEND)/eco_fast_1p32V_m40C.spef
+	$(call d256_bank_skew,slow_1p08V_125C)
+	$(call d256_bank_skew,fast_1p32V_m40C)
+	cat $(D256_BACKEND)/bank_skew_slow_1p08V_125C.rpt $(D256_BACKEND)/bank_skew_fast_1p32V_m40C.rpt > $@
+
+.PHONY: d256-clocks
+d256-clocks: $(D256_BACKEND)/clock_eco.rpt $(D256_BACKEND)/bank_skew.rpt
+	cat $^
