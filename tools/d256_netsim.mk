@@ -1,9 +1,10 @@
 # DERIVATIVE NETLIST SIMULATION (level humahuaca_256)
 # poppy runs the release's netlist checks on the derivative's final layout,
 # with its own chains and stitch report, its memories' models and layout
-# settings, its marks and the 1,024 words of its state banks. The other
-# release's marks are revision 2's, and the core clock is release 1.1's.
-# REVISION (16'h0100) goes to the four-state bench in decimal.
+# settings, its marks and the 1,024 words of its state banks, and the scan
+# capture test. The other release's marks are revision 2's, and the core
+# clock is release 1.1's. REVISION (16'h0100) goes to the four-state bench in
+# decimal.
 D256_NETSIM_DIR := $(D256_DIR)/netsim_final
 D256_NETSIM = NETSIM_DEF=$(D256_BACKEND)/eco.def NETSIM_DIR=$(D256_NETSIM_DIR) \
   NETSIM_CHAINS=$(D256_LAYOUT)/chains.txt NETSIM_STITCH_REPORT=$(D256_LAYOUT)/scan_stitch.rpt \
@@ -21,7 +22,7 @@ D256_DEPTH_FINDING = fewer than the $(shell expr $(NETSIM_BIST_DEPTH) \* 10) ope
 # The chain lengths are read from the scan bench's include, whose script
 # has checked the chain order against the stitch report.
 netsim-d256: $(D256_BACKEND)/eco.def
-	$(MAKE) netsim $(D256_NETSIM)
+	$(MAKE) netsim netsim-capture $(D256_NETSIM)
 	sed -n 's/^localparam int CHAIN_LENGTH .* = .{\(.*\)};$$/\1/p' $(D256_NETSIM_DIR)/chains.svh \
 	  | tr -d ' ' | tr ',' '\n' > $(D256_NETSIM_DIR)/chain_lengths.txt
 	@awk 'NR == 1 || $$1 > longest {longest = $$1} NR == 1 || $$1 < shortest {shortest = $$1} \
@@ -31,7 +32,7 @@ netsim-d256: $(D256_BACKEND)/eco.def
 	  $(D256_NETSIM_DIR)/chain_lengths.txt | tee $(D256_NETSIM_DIR)/chains.rpt
 
 netsim-d256-bad: $(D256_BACKEND)/eco.def $(FINAL_DEF)
-	$(MAKE) netsim-bad netsim-marks-bad $(D256_NETSIM)
+	$(MAKE) netsim-bad netsim-marks-bad netsim-capture-bad $(D256_NETSIM)
 	$(MAKE) netsim-depth-bad $(D256_NETSIM_SHALLOW)
 
 netsim-depth-bad: $$(NETSIM_NETLIST)

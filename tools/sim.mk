@@ -3,6 +3,7 @@
 # with the kit's cell, pad and SRAM models and no specify blocks: scan shift
 # through every chain, March C- from the TAP, and unknown outputs after the
 # shortest resets. Each check also runs once on a bad input and must fail.
+# A level can add the capture test (netsim-capture), which netsim leaves out.
 
 NETSIM_DIR := $(BUILD)/netsim
 NETSIM_DEF ?= $(PLACED_DEF)
@@ -63,21 +64,40 @@ $(NETSIM_DIR)/chains.svh: scripts/chains_to_sv.py $(NETSIM_CHAINS) $(NETSIM_STIT
 	mkdir -p $(NETSIM_DIR)
 	python3 scripts/chains_to_sv.py $(NETSIM_CHAINS) $(NETSIM_STITCH_REPORT) $@
 
+$(NETSIM_DIR)/capture_flops.svh: scripts/chains_to_capture.py scripts/chains_to_sv.py $(NETSIM_CHAINS)
+	mkdir -p $(NETSIM_DIR)
+	python3 scripts/chains_to_capture.py $(NETSIM_CHAINS) $@
+
 # Bad inputs: one flop bypassed in a copy of the netlist, and bit 0 of the
 # 32-bit SRAM model's read data stuck at 1 in a copy of the kit's model.
 $(NETSIM_DIR)/bad/$(TOP)_skip.v: scripts/skip_scan_flop.py $(NETSIM_NETLIST) $(NETSIM_CHAINS)
 	mkdir -p $(@D)
 	python3 scripts/skip_scan_flop.py $(NETSIM_NETLIST) $(NETSIM_CHAINS) $(NETSIM_BAD_CHAIN) $(NETSIM_BAD_INDEX) $@
 
+# The capture test's bad input: one flop's scan enable tied high, so that it
+# takes its scan input at the capture edge. The flop must be clocked at that
+# edge and its D must differ from its scan input under the bench's pattern.
+NETSIM_CAPTURE_BAD_CHAIN ?= $(NETSIM_BAD_CHAIN)
+NETSIM_CAPTURE_BAD_INDEX ?= $(NETSIM_BAD_INDEX)
+
+$(NETSIM_DIR)/bad/$(TOP)_scan_enable.v: scripts/tie_scan_enable.py scripts/skip_scan_flop.py $(NETSIM_NETLIST) \
+  $(NETSIM_CHAINS)
+	mkdir -p $(@D)
+	python3 scripts/tie_scan_enable.py $(NETSIM_NETLIST) $(NETSIM_CHAINS) $(NETSIM_CAPTURE_BAD_CHAIN) \
+	  $(NETSIM_CAPTURE_BAD_INDEX) $@
+
 $(NETSIM_DIR)/bad/sram_core_stuck.v: $(NETSIM_SRAM_CORE)
 	mkdir -p $(@D)
 	sed 's/^assign A_DOUT=  dr_r;/assign A_DOUT = dr_r | (P_DATA_WIDTH == 32);/' $< > $@
 	grep -q 'P_DATA_WIDTH == 32' $@
 
-# Arguments of both runs: name, top, testbench, netlist, include folder, SRAM
+# Arguments of both runs: name, top, testbench, netlist, include folders, SRAM
 # core model, plusargs. A good run passes only on exit 0 with its PASS line.
+# The capture targets set their own verdict word and summary lines.
+NETSIM_VERDICTS = SCAN|BIST|XCHECK
+NETSIM_SUMMARY = chain|BIST_STATUS|IDCODE|outputs checked|ERROR
 define netsim_files
-printf '%s\n' +define+FUNCTIONAL +incdir+$(5) $(addprefix -v ,$(NETSIM_CELLS)) -v $(6) $(4) $(3) \
+printf '%s\n' +define+FUNCTIONAL $(addprefix +incdir+,$(5)) $(addprefix -v ,$(NETSIM_CELLS)) -v $(6) $(4) $(3) \
   > $(NETSIM_DIR)/$(1).f
 endef
 
@@ -88,9 +108,9 @@ $(call netsim_files,$(1),$(2),$(3),$(4),$(5),$(6))
 $(PIN) poppy sim -f $(NETSIM_DIR)/$(1).f --top $(2) $(NETSIM_OPTIONS) $(7) > $(NETSIM_DIR)/$(1).log 2>&1 || status=$$?; \
 seconds=$$(echo "$$(date +%s.%N) - $$start" | awk '{ printf "%.1f", $$1 - $$3 }'); \
 echo "run time $$seconds s, exit $$status" >> $(NETSIM_DIR)/$(1).log; \
-grep -E '^(chain|BIST_STATUS|IDCODE|outputs checked|ERROR)|PASS|FAIL' $(NETSIM_DIR)/$(1).log | head -40 || true; \
+grep -E '^($(NETSIM_SUMMARY))|PASS|FAIL' $(NETSIM_DIR)/$(1).log | head -40 || true; \
 echo "$(1): exit $$status in $$seconds s"; \
-test $$status -eq 0 && grep -qxE '(SCAN|BIST|XCHECK) PASS' $(NETSIM_DIR)/$(1).log
+test $$status -eq 0 && grep -qxE '($(NETSIM_VERDICTS)) PASS' $(NETSIM_DIR)/$(1).log
 endef
 
 # netsim_bad: as netsim_run, but the run must end in its FAIL line and its
@@ -103,7 +123,7 @@ $(PIN) poppy sim -f $(NETSIM_DIR)/$(1).f --top $(2) $(NETSIM_OPTIONS) $(7) > $(N
 seconds=$$(echo "$$(date +%s.%N) - $$start" | awk '{ printf "%.1f", $$1 - $$3 }'); \
 echo "run time $$seconds s, exit $$status" >> $(NETSIM_DIR)/$(1).log; \
 grep -E '^(BIST_STATUS|outputs checked|ERROR)|FAIL|PASS' $(NETSIM_DIR)/$(1).log | head -6 || true; \
-if [ $$status -eq 0 ] || ! grep -qE '^(SCAN|BIST|XCHECK) FAIL' $(NETSIM_DIR)/$(1).log; then \
+if [ $$status -eq 0 ] || ! grep -qE '^($(NETSIM_VERDICTS)) FAIL' $(NETSIM_DIR)/$(1).log; then \
   echo "$(1): the check did not fail on its bad input"; exit 1; fi; \
 if ! grep -qE '$(8)' $(NETSIM_DIR)/$(1).log; then \
   echo "$(1): failed, but without the finding '$(8)'"; exit 1; fi; \
@@ -111,7 +131,7 @@ echo "$(1): failed as it must, exit $$status in $$seconds s"
 endef
 
 .PHONY: netsim netsim-scan netsim-bist netsim-xcheck netsim-bad netsim-scan-bad netsim-bist-bad \
-  netsim-xcheck-bad netsim-marks-bad
+  netsim-xcheck-bad netsim-marks-bad netsim-capture netsim-capture-bad
 
 netsim: netsim-scan netsim-bist netsim-xcheck
 
@@ -138,6 +158,33 @@ netsim-bist-bad: $(NETSIM_NETLIST) $(NETSIM_DIR)/bad/sram_core_stuck.v
 netsim-xcheck-bad: $(NETSIM_NETLIST)
 	$(call netsim_bad,xcheck_no_reset,xcheck_tb,tests/xcheck/xcheck_tb.sv,$<,tb,$(NETSIM_SRAM_CORE),+inject=no_reset $(NETSIM_MARKS),reset release: tx_clk x)
 	$(call netsim_bad,xcheck_x_output,xcheck_tb,tests/xcheck/xcheck_tb.sv,$<,tb,$(NETSIM_SRAM_CORE),+inject=x_tx_valid $(NETSIM_MARKS),tx_valid x)
+
+# SCAN CAPTURE
+# One pattern through every chain, one capture edge and the unload, with the
+# banks set to 0 by March C- from the TAP beforehand. The bench takes the TAP
+# tasks from tb/. The bad run must name the flop whose scan enable is tied,
+# and find no other mismatch.
+NETSIM_CAPTURE_INCLUDES = $(NETSIM_DIR) tb
+netsim-capture netsim-capture-bad: NETSIM_VERDICTS = CAPTURE
+netsim-capture: NETSIM_SUMMARY = chain|memory initialization|scan flops unknown|flops compared|ERROR
+NETSIM_CAPTURE_FINDING := ^CAPTURE FAIL: mismatches 1, unknown 0, load errors 0, other errors 0
+NETSIM_CAPTURE_FLOP = $(shell awk -v chain=$(NETSIM_CAPTURE_BAD_CHAIN) -v wanted=$(NETSIM_CAPTURE_BAD_INDEX) \
+  '$$1 == "chain" {current = $$2; position = -1; next} current == chain && NF {position++; \
+  if (position == wanted) print $$1}' $(NETSIM_CHAINS))
+
+netsim-capture: $(NETSIM_NETLIST) $(NETSIM_DIR)/chains.svh $(NETSIM_DIR)/capture_flops.svh
+	$(call netsim_run,capture,scan_capture_tb,tests/scan/scan_capture_tb.sv,$(NETSIM_NETLIST),\
+	  $(NETSIM_CAPTURE_INCLUDES),$(NETSIM_SRAM_CORE))
+
+netsim-capture-bad: $(NETSIM_DIR)/bad/$(TOP)_scan_enable.v $(NETSIM_DIR)/chains.svh $(NETSIM_DIR)/capture_flops.svh
+	$(call netsim_bad,capture_bad,scan_capture_tb,tests/scan/scan_capture_tb.sv,$<,$(NETSIM_CAPTURE_INCLUDES),\
+	  $(NETSIM_SRAM_CORE),,$(NETSIM_CAPTURE_FINDING))
+	@flop='$(NETSIM_CAPTURE_FLOP)'; \
+	if [ -z "$$flop" ] || ! grep -qF "mismatch: chain $(NETSIM_CAPTURE_BAD_CHAIN) position $(NETSIM_CAPTURE_BAD_INDEX) $$flop " \
+	  $(NETSIM_DIR)/capture_bad.log; then \
+	  echo "capture_bad: the mismatch does not name $${flop:-the flop at chain $(NETSIM_CAPTURE_BAD_CHAIN) position $(NETSIM_CAPTURE_BAD_INDEX)}"; \
+	  exit 1; fi; \
+	echo "capture_bad: names $$flop"
 
 # The marks checked against the other release's values must fail: IDCODE in
 # the BIST bench and REVISION in the four-state bench.
