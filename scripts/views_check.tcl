@@ -113,6 +113,24 @@ proc report_worst {file} {
 }
 
 # The sign-off's run must be of the layout that the views are written from.
+# Its export writes the members of a placement group in another order, so
+# the members of each group are compared as sets.
+proc sorted_groups {text} {
+  set start [string first "\nGROUPS " $text]
+  set end [string first "\nEND GROUPS" $text]
+  if {$start < 0 || $end < 0} {
+    return $text
+  }
+  set statements [lmap statement [split [string range $text $start $end] ";"] {
+    set statement [regsub -all {\s+} [string trim $statement] " "]
+    if {[regexp {^- (\S+) ([^+]*) (\+ .*)$} $statement -> name members tail]} {
+      set statement "- $name [lsort $members] $tail"
+    }
+    set statement
+  }]
+  return "[string range $text 0 [expr {$start - 1}]][join $statements ";"][string range $text $end end]"
+}
+
 proc signoff_layout_same {} {
   global layout_def
   set signoff_def $::env(SIGNOFF_DIR)/layout/final.def
@@ -123,9 +141,12 @@ proc signoff_layout_same {} {
   set signoff_text [read $handle]
   close $handle
   set handle [open $layout_def]
-  set same [expr {$signoff_text eq [read $handle]}]
+  set layout_text [read $handle]
   close $handle
-  return $same
+  if {$signoff_text eq $layout_text} {
+    return 1
+  }
+  return [expr {[sorted_groups $signoff_text] eq [sorted_groups $layout_text]}]
 }
 
 # Worst path through each port, by delay, as {slack pin}, the pin being the
