@@ -92,6 +92,12 @@ BONDPAD_LEF = $(FLOW_HOME)/platforms/ihp-sg13g2/lef/bondpad_70x70.lef
 pinout: $(BACKEND_DIR)/eco.odb
 	python3 scripts/pinout.py --def $(FINAL_DEF) --lef $(BONDPAD_LEF) --settings flow/settings.tcl --out doc/pinout.rst
 
+# The derivative's bond pads, in the same order on its larger die.
+.PHONY: pinout-d256
+pinout-d256: $(D256_BACKEND)/eco.def
+	python3 scripts/pinout.py --def $(D256_BACKEND)/eco.def --lef $(BONDPAD_LEF) --settings flow/settings.tcl \
+	  --target pinout-d256 --out doc/pinout_d256.rst
+
 # SPARE CELLS
 # The table of the integration notes is read off the final DEF, and the same
 # script checks the groups' mix, keep-outs, ties and reach.
