@@ -1372,6 +1372,49 @@ lower state channel and 17 at its mouth, about as many as there before
    ``scripts/picture.py``, ``make d256-pictures``, trial netlist, 72 um
    pin channels).
 
+Routed layout
+~~~~~~~~~~~~~
+
+The full pass (release 1.4 record) kept the frozen outline and the macro
+arrangement, and its final layout gives these figures:
+
+.. list-table:: The derivative's routed layout (sign-off run 2 and the own checks, release 1.4 record)
+   :header-rows: 1
+
+   * - figure
+     - trial (placed)
+     - routed
+   * - standard cells, spares included
+     - 709,949 um2 (748,369 um2 routed estimate)
+     - 40,347 cells, 750,986 um2
+   * - utilization of the free area (1,408,415 um2)
+     - 50.4%
+     - 53.3% (spares as cells, decap as fill)
+   * - worst setup, slow, func and mbist
+     - +0.366 ns (ideal clocks)
+     - +0.723 ns (a prediction step of the unwrapper)
+   * - worst hold, fast
+     - not timed
+     - +0.078 ns
+   * - state read, cube read, state bank inputs (slow)
+     - +0.366, +1.30, +3.99 ns
+     - +0.939, +1.148, +2.818 ns
+   * - state banks' lead over their read flops (slow, extracted)
+     - 0.6 to 0.8 ns aimed
+     - 0.719 to 0.778 ns
+   * - core clock latency and skew (sign-off, slow)
+     - none
+     - 2.02 ns, 0.57 ns
+   * - wire length
+     - 2.18 m (half perimeter)
+     - 2.53 m routed
+
+The routing stage's reduced-capacity global route still shows its
+overflow in the lower state channel (167 edges), and detailed routing
+leaves no violation there, so the 72 um channels stand. The cells grew
+5.8% from the trial's placement to the routed layout and came within
+0.4% of the floorplan's routed estimate, so the utilization is 53.3%.
+
 Open items
 ----------
 

@@ -7,7 +7,7 @@ over SPI, and sends the displacement packets to the host on an 8-bit port
 with a forwarded clock. It is tested through full scan and a JTAG TAP,
 which also starts the memory BIST and reads the process monitor at wafer
 sort. These notes give chip integration and the package, board and test
-teams what they need for releases 1.2 and 1.3. The specification defines the
+teams what they need for releases 1.2, 1.3 and 1.4. The specification defines the
 behavior, the interface notes give the timing at each pin, and the budget
 notes derive the margins that these notes rely on.
 
@@ -117,6 +117,80 @@ take parts of the 134.4 MHz marking; a 115.2 MHz part is only specified at
 Power. The virus power and static drop of the grade are in the release
 record of release 1.3 and the power grid document (Decoupling at 134.4
 MHz); the supplies and their pads are those of release 1.1.
+
+Derivative with 256 range bins
+------------------------------
+
+Release 1.4 adds the derivative ``humahuaca_256``, revision 2's function
+over a range window of 256 bins, for long spans (specification, section
+Derivative with 256 range bins). It is a new layout on a larger die with
+the same 59 pads in the same order, so it needs a package and a board
+footprint of its own, while the board's signals, supplies and loads are
+those of release 1.2.
+
+.. list-table:: Derivative against release 1.2
+   :header-rows: 1
+
+   * - item
+     - release 1.2
+     - derivative
+   * - die
+     - 2,324.70 um square
+     - 2,521.26 um square (6,356,752 um2)
+   * - core
+     - 1,610.40 x 1,614.06 um at (353.28, 355.32)
+     - 1,809.60 x 1,810.62 um at (353.28, 355.32)
+   * - bond pads
+     - table ``doc/pinout.rst``
+     - same order, on the larger ring: ``doc/pinout_d256.rst`` (``make
+       pinout-d256``)
+   * - cube banks
+     - six ``RM_IHPSG13_1P_256x32_c2_bm_bist``
+     - six ``RM_IHPSG13_1P_512x32_c2_bm_bist``, one west column of R0/MX
+       pairs at x 432.96 to 849.60 um, y 691.74 to 2,100.24 um
+   * - state banks
+     - four ``RM_IHPSG13_1P_512x64_c2_bm_bist``
+     - four ``RM_IHPSG13_1P_1024x64_c2_bm_bist``, one column flush with
+       the east and north core edges at x 1,378.08 to 2,162.56 um, y
+       642.60 to 2,162.20 um
+   * - process monitor
+     - southwest core corner
+     - the same corner, (353.28, 355.32) to (602.88, 604.80)
+   * - ``IDCODE``, ``REVISION``, ``ID``
+     - 32'h24855001, 16'h0002, 16'h4855
+     - 32'h14856001, 16'h0100, 16'h4856
+   * - ``SEL`` and ``REF`` fields
+     - [15] enable, [10:7] angle, [6:0] bin
+     - [15] enable, [11:8] angle, [7:0] bin
+   * - frame from the transceiver
+     - 3 x 513 words, slot-0 headers at least 3,641 ``rx_clk`` cycles
+       apart
+     - 3 x 1,025 words, at least 7,225 ``rx_clk`` cycles apart (188.2 us)
+   * - ``spi_sclk``
+     - high and low for at least 4 ``clk`` cycles (at most 14.4 MHz)
+     - at least 5 ``clk`` cycles (43.4 ns, at most 11.5 MHz; 10 MHz rated)
+   * - virus power, static drop
+     - 45.35 mW; 0.29% and 0.33%
+     - 46.55 mW; 0.30% (VDD) and 0.36% (VSS) against 1.6%
+   * - memory BIST
+     - 5,128 ``clk`` cycles from begin to the data-path reset
+     - 10,248 cycles, the state banks' 1,024 words; the cube banks
+       take part below address 512
+   * - scan
+     - eight chains of 806 and 807 flops
+     - eight chains of 820 and 821 flops (6,564 scan flops)
+
+The clocks and their pads are release 1.2's (``clk`` 115.2 MHz, ``rx_clk``
+38.4 MHz, ``tck`` up to 20 MHz, ``tx_clk`` at ``clk`` / 4), and so are the
+port budgets at the pins (section Board loads and port budgets). Inside
+the chip the state banks' clock pins take an earlier branch of the tree,
+0.72 to 0.78 ns before their read flops at slow, which the host never
+sees. Host software reads ``ID`` or ``REVISION`` to tell the derivative
+from release 1.2, and a test program the version and part fields of
+``IDCODE``. A frame takes 80.08 us at the port rate, and the host receives
+a packet about every 188 us at the shortest spacing, against 95 us. The
+test program's BIST time doubles, and a scan pattern takes 821 shift
+cycles.
 
 Pads
 ----
@@ -652,6 +726,18 @@ For the 134.4 MHz grade (release 1.3), besides the two rows above:
   an abort that reaches BIST in its 4 waiting cycles is not taken at this
   clock by any run.
 
+For the derivative (release 1.4), besides the two rows above, which hold
+for its pads and loads unchanged:
+
+* The scan capture run on its final netlist holds 47% of the flops behind
+  closed clock gates, which it checks only for keeping their bit.
+* Its decap was derived from the first routed layout's figures (1,168 pF);
+  the final layout's give 1,216 pF, 4.1% more.
+* Its bench takes 59 s in the sign-off, over the 40 s that the sign-off
+  advises for gate simulation and mutants; no run timed out.
+* Its package and bond pad table are its own (``doc/pinout_d256.rst``);
+  no package drawing is part of these notes.
+
 Hand-off views
 --------------
 
@@ -865,3 +951,10 @@ output folder of its own, for example
 The drop maps are copied from the documents' figures whatever the layout.
 ``make views-check-case`` keeps its bad inputs on release 1.1's back end,
 among them the netlist of the layout before the ECO round.
+
+``make views-d256`` builds the derivative's views in ``build/d256/views``
+from its layout after the ECO round, with its constraints, its sign-off
+run (``build/signoff/humahuaca_256``) and its drop maps. The read-back
+compares the DEF with the sign-off's copy with the members of each
+placement group taken as a set, since the sign-off's export writes the
+derivative's 224 read-register groups in another order.

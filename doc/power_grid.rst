@@ -922,72 +922,115 @@ in the upper state channel. Both are under a third of the 19.2 mV limit.
 These figures rest on an activity estimate before the clock tree. The
 virus run on the derivative's netlist and the sign-off drop replace them.
 
+Sign-off drop
+~~~~~~~~~~~~~
+
+The first routed layout (release 1.4 record, layout run 1) and the final
+one (run 3) were both signed off on this grid. The virus run on the routed
+netlist gave 46.50 and 46.55 mW, 1% under the estimate, and the drop stayed
+under a quarter of the limit, so the grid was not changed:
+
+.. list-table:: Static drop of the derivative at its virus power (sign-off ir)
+   :header-rows: 1
+
+   * - layout
+     - VDD (mV)
+     - VSS (mV)
+   * - first routed layout, 46.50 mW, decap 1,099 pF
+     - 4.39 (0.37%) at (1017, 563)
+     - 4.28 (0.36%) at (625, 530)
+   * - final layout, 46.55 mW, decap 1,168 pF
+     - 3.58 (0.30%) at (1061, 600)
+     - 4.33 (0.36%) at (625, 515)
+
+The limit is 19.2 mV (1.6%). The worst VSS point lies just east of the
+monitor corner, where no Metal5 strap runs, and the worst VDD point in the
+south block under the middle strip. The placed estimate had put them in
+the cube channel and the upper state channel, and it read 27 to 37% high.
+
+.. figure:: figures/signoff_ir_d256_first_vss.png
+
+   VSS drop of the first routed layout at 46.50 mW (sign-off run 1 of the
+   release 1.4 record, drawn by ``scripts/ir_map.py`` from that run's
+   voltage file, not rebuilt by make).
+
+.. figure:: figures/signoff_ir_d256_first_vdd.png
+
+   VDD drop of the first routed layout (same run).
+
+.. figure:: figures/signoff_ir_d256_vss.png
+
+   VSS drop of the final layout at 46.55 mW with spares and decap
+   (``make ir-maps-d256``, sign-off run 2 of the release 1.4 record).
+
+.. figure:: figures/signoff_ir_d256_vdd.png
+
+   VDD drop of the final layout (same run).
+
 Decoupling
 ~~~~~~~~~~
 
-The derivative's decap is derived again by the method of the release
-(Decoupling), as for the 134.4 MHz grade. No sign-off power exists for
-the derivative yet, so the shares of the power are release 1.0's, scaled
-as the virus power estimate above scales them, and the layout figures are
-taken from the trial against the same stage of release 1.1:
+The derivative's decap is derived by the method of the release
+(Decoupling), as for the 134.4 MHz grade. Before the first layout its
+virus power estimate gave 1,099 pF. The first routed layout's sign-off
+then gave the figures below, and the final layout carries what they give:
 
-.. list-table:: Decap derivation of the derivative (estimate)
+.. list-table:: Decap derivation of the derivative
    :header-rows: 1
 
    * - quantity
      - value
      - from
    * - virus power
-     - 47.1 mW
-     - the virus power estimate above
+     - 46.50 mW
+     - the first routed layout's sign-off power (test ``workload``)
    * - charge at each edge
-     - 244.3 pC
-     - the clock (8.88 mW), register (20.08 mW) and SRAM (4.81 mW) shares
-       over V f at 1.2 V and 115.2 MHz; the clock and register shares are
-       release 1.0's 8.79 and 19.88 mW scaled by the netlist's cell area
-       (1.010)
+     - 241.0 pC
+     - the clock tree (8.56 mW), the flops, latches and clock gates
+       (20.38 mW) and the SRAMs (4.38 mW) from the sign-off's power of
+       each instance, over V f at 1.2 V and 115.2 MHz
    * - charge that the supply delivers meanwhile
-     - 67.0 pC
-     - the core's mean current, 36.27 mA (43.52 mW without the pads' own
-       3.58 mW), over the mean clock arrival at typical, 1.85 ns: release
-       1.0's 1.73 ns scaled by the mean arrival at the registers after the
-       clock stage at the slow corner (2.999 ns, release 1.1 2.809 ns)
+     - 55.4 pC
+     - the core's mean current, 35.77 mA (42.93 mW without the pads' own
+       3.57 mW), over a mean clock arrival at typical of 1.549 ns: release
+       1.0's 1.73 ns scaled by the clock report's typical means of the
+       derivative and of release 1.1 (0.943 and 1.053 ns)
    * - charge from the die
-     - 177.3 pC
+     - 185.6 pC
      - the difference
    * - allowed droop
-     - 109.5 mV
-     - 10% of VDD less the static drop of both rails (4.54 and 5.92 mV)
+     - 111.3 mV
+     - 10% of VDD less the static drop of both rails (4.39 and 4.28 mV)
    * - capacitance needed
-     - 1,618 pF
+     - 1,667 pF
      - charge over droop
    * - logic cells at rest
-     - 407.3 pF
-     - release 1.0's 406.0 pF scaled by the placed cells (37,295 against
-       37,178 for release 1.1)
+     - 405.4 pF
+     - release 1.1's 406.0 pF scaled by the placed cells (40,579 against
+       40,637)
    * - signal wires
-     - 396.5 pF
-     - release 1.0's 360.6 pF scaled by the wire length after the clock
-       stage (2.179 m against 1.982 m of half perimeter)
+     - 374.0 pF
+     - release 1.1's 360.6 pF scaled by the wire length (2.528 m against
+       2.437 m)
    * - less the switched capacitance
-     - -283.9 pF
+     - -280.3 pF
      - P / (V\ :sup:`2` f) at 1.2 V and 115.2 MHz
    * - decap to add
-     - 1,099 pF
-     - 1,618 - 519.8
+     - 1,168 pF
+     - 1,667 - 499.1
 
-The charge at each edge is 5% over release 1.0's 232.8 pC, from the deeper
-banks and the larger netlist, and the longer tree gives the supply a
-little more time to deliver it. The larger die adds wire capacitance,
-which covers part of the rest. Release 1.1's own layout figures (411.0 and
-367.5 pF) in place of release 1.0's would give 1,086 pF, so the target
-takes the larger. As ``sg13g2_decap_8`` the 1,099 pF take about 393,000
-um2, 62% of the 637,000 um2 of rows that the routed cells leave at 53%.
-The routing stage reads the target from ``grade_decap_target_pf`` in the
-derivative's settings, the name under which the grade gives its own, and
-places it with the same weighting by virus power. The released levels
-never read the derivative's settings. The figure is derived again from the
-derivative's first sign-off power, as the grade's was.
+The routing stage places it with the release's weighting by virus power
+(``grade_decap_target_pf`` in the derivative's settings), and ``make
+decap-d256`` reports 1,168.09 pF on the final DEF, 66.8% of the rows that
+the routed cells leave free. The final DEF itself reads 415.2 pF of cells
+at rest and 375.8 pF of wire, close to the scaled figures.
+
+Two figures were taken otherwise than the grade took them. The sign-off's
+own mean arrival at typical on that layout is 1.579 ns, which gives
+1,161 pF. The final layout's clock tree is 0.3 ns shorter at typical
+(1.285 ns), and with its figures the derivation gives 1,216 pF, 4.1% above
+what is placed and inside the decap report's 5%. The target was not moved
+again, since a new target moves the layout.
 
 Not yet covered
 ---------------
@@ -998,15 +1041,10 @@ Not yet covered
   powers it solves), for reasons not yet found, so that path is not
   usable. OpenROAD also gives tie cells endless power, which the script
   takes as none.
-* No clock tree, routing or real workload yet: the power pattern is an
-  activity estimate, not the virus run's, and the sign-off's map replaces
-  it.
 * The TopMetal1 straps stop 20 um short of the monitor's pins, so the
   corner has TopMetal1 only on the pins themselves.
-* The decap target rests on the virus power estimate and on release 1.0's
-  shares of it. The trial ends before the routing stage, so no decap has
-  been placed on the derivative yet.
-* The grid has not been through the kit's DRC deck. The stubs' TopVia2
-  arrays were checked against the pads' own cuts (in the kit's GDS) only
-  where they land in a pad.
+* The sign-off's DRC passes on the final GDS, grid and stubs included.
 * Current density is not judged.
+* The derivative's decap is sized by the same charge model as the
+  release's, from its first routed layout's figures, not by a simulated
+  droop.
