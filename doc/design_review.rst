@@ -411,11 +411,10 @@ and the flow's stages.
        placed design sits at about 50.5%. With release 1.1's areas that is
        about 1,400,200 um2 free, a core of about 1,807 um and a die of
        about 2,521 um.
-     - the outline derivation in the run record Derivative trial, the
-       ``die_area_um2`` goal added to the derivative's limits at its RTL
-       freeze, and the own utilization check on its final layout; the
-       derivation is recorded (placed 50.4%), the goal and the final
-       check follow in the full pass
+     - the outline derivation in the run record Derivative trial (placed
+       50.4%), then the release 1.4 record: the ``die_area_um2`` goal
+       passes in the derivative's sign-off, and the own utilization check
+       on its final layout reads 53.3% (``make check-targets-d256``)
    * - D2
      - Two columns of three cube banks leave no middle strip: the 80 um
        receive strip, two 416.64 um cube columns, 60 um of halos and the
@@ -430,6 +429,7 @@ and the flow's stages.
        (about 1,670 um with the monitor corner), and the state column of
        R0/MX pairs is 2 x (2 x 336.46 + 60) + 20 = 1,486 um, both within
        the core, with one middle strip of about 480 um between them.
-     - the derivative's placed trial: macro positions and the middle
-       strip's width in the run record Derivative trial and its layout
-       picture (middle strip 528.48 um)
+     - the derivative's placed trial (run record Derivative trial, middle
+       strip 528.48 um), then the release 1.4 record: the routed layout
+       with the same macro positions, signed off on every check but
+       release 1.1's two rows
