@@ -11,60 +11,96 @@ one flat level with 59 pads, ten SRAM macros and a black-box process monitor
 in the southwest corner, configured over SPI and tested through eight scan
 chains and a JTAG TAP that starts a March C- memory BIST.
 
-This is **release 1.3.1** (commit 54cf5d0): the **134.4 MHz speed grade**
-of revision 2, for boards that clock the core at seven times the
-transceiver's 19.2 MHz sample rate, with its verification closed. The
-grade keeps revision 2's function bit for bit and cycle for cycle and
-release 1.1's die, pads, pin order and bond pads, so a board and its
-package take either grade; it is a new layout, level `humahuaca_134`.
-`make signoff` on a clean clone runs the sign-off of all three levels:
-`humahuaca` (release 1.1), `humahuaca_rev2` (revision 2, release 1.2) and
-`humahuaca_134` each end in SIGNOFF OPEN on release 1.1's two rows alone
-(below), so none is signed off while those rows stand. Release 1.3.1 changes the testbench, the specification's text on
-the receive port after a reset and how the timing views are written; the
-RTL, the constraints and the three layouts are those of release 1.3, with
-the same DEF digests. The run is recorded in `runs/release_1_3_1.rst`, the
-grade's layout in `runs/release_1_3.rst` and the trial before it in
-`runs/g134_trial.rst`. The grade's section of the specification gives its
-clocks, SPI limit, resets and frame spacings, and the integration notes
-how to tell the grades apart (they read the same `IDCODE` and
-`REVISION`).
+This is **release 1.4**: the **derivative `humahuaca_256`**, revision 2's
+function over a range window of 256 range bins for long spans, laid out,
+closed and signed off beside the three released levels. It has six 512x32
+cube banks and four 1024x64 state banks on a 2,521.26 um die with the same
+59 pads in the same order, and it reads `IDCODE` 32'h14856001, `ID`
+16'h4856 and `REVISION` 16'h0100. Its RTL is revision 2's patched copy
+with `d256/rtl.patch` and `d256/bench.patch`, frozen in its trial (commit
+0fff5b9) and unchanged since. `make signoff` on a clean clone runs the
+sign-off of all four levels: `humahuaca` (release 1.1), `humahuaca_rev2`
+(release 1.2), `humahuaca_134` (release 1.3) and `humahuaca_256` each end
+in SIGNOFF OPEN on release 1.1's two rows alone (below), so none is signed
+off while those rows stand. The released levels' sources, layouts and DEF
+digests are unchanged. The full pass and the release run are recorded in
+`runs/release_1_4.rst`, the trial in `runs/d256_trial.rst`; the
+specification's section Derivative with 256 range bins gives its function
+and figures, and the integration notes what differs for the board, the
+package and the test program.
 
-<img src="doc/figures/layout_g134.png" width="400" alt="routed layout of the 134.4 MHz grade">
+<img src="doc/figures/layout_d256.png" width="400" alt="routed layout of the derivative with 256 range bins">
 
-What the grade changes against revision 2:
+What the derivative changes against revision 2:
 
-- `clk` 7.4405 ns (134.4 MHz, 3.5 times `rx_clk`), `tx_clk` 33.6 MHz.
-- `spi_sclk` high and low for at least 5 `clk` cycles (at most 13.4 MHz;
-  10 MHz rated), which gives `spi_miso` two periods (design review F1).
-- One delay cell between the `tx_clk` divider and its pad, for the output
-  port's setup (F2). The grade's RTL is revision 2's patched copy with
-  `g134/rtl.patch`, which adds that cell and the assertion
-  `miso_two_periods`; no other RTL change was called for.
-- The state banks' clock pins take an earlier branch of the tree, 0.75 to
-  0.85 ns before their read flops at slow on placement, instead of the
-  read flops being delayed (F4).
-- Setup repair with 0.05 ns of margin, an ECO round that may buffer and
-  rebuild cones, 994 pF of decap derived for the grade's 53.05 mW.
+- Slots of 1,024 samples and frames of 3 x 1,025 words, 4,096 range-angle
+  cells, passes of 3,072 cycles, slot-0 headers at least 7,225 `rx_clk`
+  cycles apart (188.2 us).
+- `SEL` and `REF` take an 8-bit bin ([11:8] angle, [7:0] bin); BIST sweeps
+  the state banks' 1,024 words (10,248 cycles); `spi_sclk` high and low
+  for at least 5 `clk` cycles, which gives `spi_miso` two periods.
+- The state banks' clock pins take an earlier branch of the tree, 0.72 to
+  0.78 ns before their read flops at slow after routing, within the aim of
+  0.6 to 0.8 ns. The lead is now measured again once every bank's branch
+  is tapped, which closes the 0.15 ns that release 1.3 landed past its aim
+  (its cause is in the release 1.4 record).
+- The scan enable and reset trees are built again from the placed sinks,
+  decap of 1,168 pF is derived from its own 46.50 mW, and a scan capture
+  run joins the netlist checks.
 
-Releases: 1.3 is commit 9fdc859 (`runs/release_1_3.rst`), 1.2 commit
-e507d2b (`runs/release_1_2.rst`), 1.1 commit 80c85ad
-(`runs/release_1_1.rst`), 1.0 commit 1c9d729 (`runs/release_1_0.rst`).
+Releases: 1.3.1 is commit 54cf5d0 (`runs/release_1_3_1.rst`), 1.3 commit
+9fdc859 (`runs/release_1_3.rst`), 1.2 commit e507d2b
+(`runs/release_1_2.rst`), 1.1 commit 80c85ad (`runs/release_1_1.rst`), 1.0
+commit 1c9d729 (`runs/release_1_0.rst`).
 
-## Derivative with 256 range bins (in trial)
+## Derivative: targets and results
 
-Level `humahuaca_256` is revision 2's function over 256 range bins, with
-six 512x32 cube banks and four 1024x64 state banks, as patches
-`d256/rtl.patch` and `d256/bench.patch` on revision 2's copy. It is in its
-trial (`runs/d256_trial.rst`, commits 0fff5b9 to c69e04b): its bench
-passes at 256 bins with its five named mutants caught, the placed design
-meets the 5% bound (clk +0.366 ns at slow) and global routing has no
-overflow, and its RTL is frozen with a 2,521.26 um die. Routing, closure
-and sign-off are open until the full pass. The released figures below
-are unchanged.
+The figures are from the `humahuaca_256` sign-off of the release 1.4 run
+on a clean clone at commit c381460 (the layout's last input; later commits
+change documents, the views read-back and the bond pad table), at the
+slow, typical and fast corners in func, shift and mbist, and from the own
+checks of the same run.
 
-## Targets and results
+| target | specification | derivative | source | status |
+|---|---|---|---|---|
+| core clock, all modes | 8.6806 ns, 1.08 V, 125 C, 5% OCV, 0.3 ns setup uncertainty | +0.723 ns (func, mbist; an unwrapper prediction step), +1.178 ns (shift) | sign-off slack | met |
+| hold | every corner, at least +0.05 ns | +0.078 ns (fast) | sign-off slack | met |
+| state and cube reads | within the cycle | +0.939 ns (state bank 2), +1.148 ns (cube); bank inputs +2.818 ns | sign-off slack | met |
+| state banks' lead | 0.6 to 0.8 ns at slow, aimed before the pass | 0.719 to 0.778 ns (fast 0.280 to 0.315 ns) | `make d256-clocks` | met |
+| output port | 14 ns against tx_clk, 10 pF, propagated forwarded clock | +3.503 ns (slow), +3.078 ns (fast) | sign-off slack | met |
+| `spi_miso` | two periods with 5-cycle SCLK, 10 pF | met; `miso_two_periods` fires at 4.2 cycles | sign-off slack; `make d256-miso-case` | met |
+| board load of `tdo` | 10 pF | 10.25 pF seen | sign-off electrical | open (as release 1.1) |
+| throughput | fill at most 160 cycles, 3 to 5 lanes | 4 lanes, 12,361 cycles, fill 73 | sign-off goals | met |
+| die | 2,521.26 um square, 6,290,000 to 6,420,000 um2 | 6,356,752 um2 | sign-off goals | met |
+| utilization | 53% of the free area within one point | 53.3% (750,986 um2, spares as cells, decap as fill) | own target check | met |
+| spares | 1 to 2% near every unit | 720 cells in 40 groups (1.8%), every named cell within 193.9 um | `make spares-d256` | met |
+| decap | derived for the virus power | 1,168.09 pF for 46.50 mW | `make decap-d256` | met |
+| static IR drop | 1.6% per rail at the virus power | 0.30% (VDD), 0.36% (VSS) at 46.55 mW | sign-off ir, power | met |
+| layers | signals on Metal1 to Metal5 | ports are bond pads on TopMetal2 | sign-off routing; own `signal_layers` | open (tool) |
+| DRC, LVS, antenna | clean, with fill | clean | sign-off | met |
+| bench | every run passes | 12 of 12 at 256 bins (59 s in all) | sign-off bench | met |
+| coverage, mutants | 90% lines and branches; mutants caught | 100%; 30 of 30 and 19 of 20; five named mutants caught in both simulators | sign-off; `make d256-mutants` | met |
+| gate simulation, equivalence | netlists equal the RTL | 24 of 24; equiv and rtl pass | sign-off | met |
+| scan, capture, BIST, four-state on the netlist | pass, each failing on a bad input | eight chains of 820 and 821 flops; capture 6,564 flops; March C- over 1,024 words in 10,426 cycles | `make netsim-d256`, `netsim-d256-bad` | met |
+| hand-off views | read back by a consumer's tool | 44 steps pass | `make views-d256` | met |
 
+Known weaknesses of the derivative: the capture run holds 47% of the flops
+behind closed clock gates and checks them only for keeping their bit; the
+final layout's figures would ask for 1,216 pF of decap, 4.1% above what
+is placed (inside the 5% of the decap check); the bench takes 59 s in the
+sign-off, over its 40 s advice; the routing stage's reduced-capacity
+global route still shows 167 edges over in the lower state channel, which
+detailed routing routes clean. The open rows, the surviving control
+mutant and the equivalence at `scan_en` and `test_mode` 0 are release
+1.1's, below.
+
+## Released levels: targets and results
+
+Release 1.3.1 is the 134.4 MHz speed grade of revision 2 (level
+`humahuaca_134`, `g134/rtl.patch`, settings `flow/grade_134.tcl`) on
+release 1.1's die and pads, release 1.2 is revision 2 as a metal-only
+change of release 1.1, and release 1.1 the base layers. These are release
+1.3.1's figures, which the release 1.4 run gives again.
 The grade's figures are from the `humahuaca_134` sign-off of the release
 1.3.1 run at the slow, typical and fast corners in func, shift and mbist;
 revision 2's from the `humahuaca_rev2` sign-off of the same run, on
@@ -121,7 +157,9 @@ Release 1.3.1 closed the grade's other open items (`runs/release_1_3_1.rst`):
   `rx_clk` cycles is tested (F5).
 
 Known weaknesses of the grade: the banks' skew is aimed on placement
-parasitics and lands 0.15 ns past the aim after routing (0.91 to 0.96 ns);
+parasitics and lands 0.15 ns past the aim after routing (0.91 to 0.96 ns),
+by the measuring order that the release 1.4 record finds and closes for
+the derivative, while the grade's layout stays as released;
 the grade's coverage misses an abort in BIST's 4 waiting cycles, which no
 run takes at 7.4405 ns; utilization is 53.6%, 5,600 um2 short of the
 bound's edge.
@@ -183,8 +221,8 @@ coverage and mutants through the sign-off command, synthesis, the layout
 through global placement, the equivalence proof of the placed netlist
 against the RTL, the early sign-off of the placed design, the floorplan
 and scan target check (with its bad-input case), and the lock, design and
-bench checks of revision 2 and of the 134.4 MHz grade on their patched
-copies.
+bench checks of revision 2, of the 134.4 MHz grade and of the derivative
+on their patched copies.
 
 | command | does |
 |---|---|
@@ -213,9 +251,13 @@ copies.
 | `make bench-random-g134` | the reset runs from random starts at 7.4405 ns (`make bench-random-g134-bad`) |
 | `make views-g134` | the grade's hand-off views and their read-back |
 | `make fifo-mutants` | the `bist` run on two receive FIFO mutants in both simulators at both clocks (`make fifo-mutants-bad` shows the check failing on the unchanged FIFO) |
+| `make d256-backend` | the derivative from its patched copy to GDS in `build/d256` (`make d256-place`, `d256-groute`, `d256-route` stop earlier) |
+| `make signoff-d256` | the derivative's own checks with their bad cases (netlist checks with scan capture, targets, spares, decap, the MISO assertion, its five named mutants, clock and bank skew reports), then its sign-off |
+| `make views-d256` | the derivative's hand-off views and their read-back |
+| `make pinout-d256` | the derivative's bond pad table `doc/pinout_d256.rst` from its final DEF |
 | `make antenna-strict` | the kit's antenna deck without credit for a diode that only a higher metal joins (`ANTENNA_GDS=...`) |
-| `make ci` | the whole CI sequence, with the benches of revision 2 and the grade |
-| `make signoff` | the layouts where they are missing or out of date, the own checks, then the full sign-off of release 1.1, revision 2 and the grade (`SIGNOFF_FLAGS=--record` writes `runs/signoff.csv`) |
+| `make ci` | the whole CI sequence, with the benches of revision 2, the grade and the derivative |
+| `make signoff` | the layouts where they are missing or out of date, the own checks, then the full sign-off of release 1.1, revision 2, the grade and the derivative (`SIGNOFF_FLAGS=--record` writes `runs/signoff.csv`) |
 
 A stage is redone when the content of its inputs changes. The project needs
 the installed sign-off command `signoff` (only its SIGNOFF PASS is a
@@ -229,12 +271,13 @@ versions and steps.
 |---|---|
 | `rtl/` | the RTL, one module per file |
 | `tb/` | the testbench and the reference model |
-| `tests/` | the netlist checks (scan, BIST, four-state) and bad inputs for the own checks |
-| `constraints/` | the SDC of the modes func, shift and mbist; `constraints/g134/` those of the 134.4 MHz grade |
+| `tests/` | the netlist checks (scan shift and capture, BIST, four-state) and bad inputs for the own checks |
+| `constraints/` | the SDC of the modes func, shift and mbist; `constraints/g134/` those of the 134.4 MHz grade, `constraints/d256/` those of the derivative |
 | `flow/` | the layout stages and settings |
 | `views/` | the process monitor's LEF and Liberty |
-| `signoff/` | the sign-off configurations of the three levels, the locked limits and the open items |
+| `signoff/` | the sign-off configurations of the four levels, the locked limits and the open items |
 | `g134/` | the 134.4 MHz grade: its RTL and bench patch and its ECO edits (its settings are `flow/grade_134.tcl`) |
+| `d256/` | the derivative with 256 range bins: its RTL and bench patches (its settings are `flow/derivative_256.tcl`) |
 | `eco/rev2/` | revision 2: its RTL and testbench patches, the patch on the spares, the ECO scripts and release 1.1's digests |
 | `scripts/` | the project's own checks, the GDS steps and the budget scripts |
 | `tools/` | tool-specific make includes, the synthesis script and the equivalence job |
