@@ -935,6 +935,11 @@ own netlist and frozen at its RTL freeze.
 * The 59 pads keep their sides and order, spread over the longer edges
   with fillers.
 
+The layout of release 1.4 widens each pin channel to 72 um, since the
+read registers held beside the banks' pins fill two rows of it, and its
+frozen core is 1,809.60 by 1,810.62 um in a 2,521.26 um die (budget
+notes, Derivative with 256 range bins).
+
 The power grid has revision 2's structure, with its pitches derived again
 for the larger core and this level's virus power. The static drop limit
 is 1.6% at the virus power, as in the section Power grid.
