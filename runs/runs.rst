@@ -278,3 +278,33 @@ standard-cell area.
      - 0
      - 750,519 (grade)
      - release_1_3_1
+   * - derivative, layout run 1, sign-off run 1 (working build)
+     - cd1bd74
+     - GDS; sign-off without record
+     - +0.480
+     - 0
+     - +0.076
+     - none
+     - 0
+     - 754,921
+     - release_1_4
+   * - derivative, layout run 2, tree span bound alone (scratch build)
+     - before 1200a82
+     - GDS; flow timing only
+     - +0.303 (flow)
+     - 0
+     - +0.075 (flow)
+     - none
+     - 0 (router)
+     - not measured
+     - release_1_4
+   * - derivative, layout run 3, sign-off run 2 (working build)
+     - 1200a82
+     - GDS; sign-off without record; views
+     - +0.723
+     - 0
+     - +0.078
+     - none
+     - 0
+     - 750,986
+     - release_1_4
