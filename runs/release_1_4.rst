@@ -272,6 +272,10 @@ Closure
      - FAIL
      - FAIL, on the record entry besides the two pending rows
 
+The stricter antenna deck (``make antenna-strict
+ANTENNA_GDS=build/d256/backend/final.gds``, working build) finds no
+marker in the final GDS.
+
 The ECO round of run 3 found 4 hold endpoints (+0.056 ns before) and no
 setup endpoint, touched 7 nets and left the router and antenna checks
 clean. The two open rows hold for this level exactly as for release 1.1:

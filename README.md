@@ -77,7 +77,7 @@ checks of the same run.
 | decap | derived for the virus power | 1,168.09 pF for 46.50 mW | `make decap-d256` | met |
 | static IR drop | 1.6% per rail at the virus power | 0.30% (VDD), 0.36% (VSS) at 46.55 mW | sign-off ir, power | met |
 | layers | signals on Metal1 to Metal5 | ports are bond pads on TopMetal2 | sign-off routing; own `signal_layers` | open (tool) |
-| DRC, LVS, antenna | clean, with fill | clean | sign-off | met |
+| DRC, LVS, antenna | clean, with fill | clean; stricter antenna deck 0 markers | sign-off, `make antenna-strict` | met |
 | bench | every run passes | 12 of 12 at 256 bins (59 s in all) | sign-off bench | met |
 | coverage, mutants | 90% lines and branches; mutants caught | 100%; 30 of 30 and 19 of 20; five named mutants caught in both simulators | sign-off; `make d256-mutants` | met |
 | gate simulation, equivalence | netlists equal the RTL | 24 of 24; equiv and rtl pass | sign-off | met |
