@@ -733,7 +733,7 @@ for its pads and loads unchanged:
   closed clock gates, which it checks only for keeping their bit.
 * Its decap was derived from the first routed layout's figures (1,168 pF);
   the final layout's give 1,216 pF, 4.1% more.
-* Its bench takes 59 s in the sign-off, over the 40 s that the sign-off
+* Its bench takes 51 to 59 s in the sign-off, over the 40 s that the sign-off
   advises for gate simulation and mutants; no run timed out.
 * Its package and bond pad table are its own (``doc/pinout_d256.rst``);
   no package drawing is part of these notes.

@@ -320,8 +320,8 @@ simulators (``make d256-mutants``), and the unchanged files fail the
 check. ``make d256-miso-case`` fires ``miso_two_periods`` at a 4.2-cycle
 SCLK low time.
 
-The bench runs took 59 s together in the sign-off (``rtl_simulation_s``),
-over the 40 s that it advises, and no gate or mutant run timed out, so no
+The bench runs took 51 s together in the release run's sign-off (59 s in
+the working build), over the 40 s that it advises, and no gate or mutant run timed out, so no
 run was shortened.
 
 Hand-off views
@@ -340,7 +340,70 @@ ports reads 3.8876 ns in the view and 3.8875 ns flat, hold at ``tdi``
 Release run
 -----------
 
-Pending: the clean clone's ``make signoff`` of the four levels.
+``make signoff SIGNOFF_FLAGS=--record THREADS=4`` ran on a clean clone of
+commit c381460, the last commit that changes an input of a layout, in 105
+minutes. Every level was built from committed files. Later commits change
+documents, the views read-back (which ``make signoff`` does not run) and
+the bond pad table. The four sign-offs end as follows:
+
+::
+
+    SIGNOFF OPEN humahuaca (not signed off): 26 passed; open: routing, electrical
+    SIGNOFF OPEN humahuaca_rev2 (not signed off): 27 passed; open: routing, electrical
+    SIGNOFF OPEN humahuaca_134 (not signed off): 26 passed; open: routing, electrical
+    SIGNOFF OPEN humahuaca_256 (not signed off): 26 passed; open: routing, electrical
+
+The derivative's run, excerpt:
+
+::
+
+    PASS  bench        17 of 17 items passed, 70 s
+    OPEN  electrical   19 of 28 items passed, 86 s
+    PASS  slack        63 of 63 items passed, 92 s
+    PASS  equiv        6 of 6 items passed, 96 s
+    PASS  gatesim      24 of 24 items passed, 394 s
+    PASS  power        5 of 5 items passed, 566 s
+    OPEN  routing      5 of 6 items passed, 593 s
+    PASS  ir           2 of 2 items passed, 681 s
+    PASS  rtl          7 of 7 items passed, 857 s
+    PASS  lvs          26 of 26 items passed, 1123 s
+    PASS  drc          3 of 3 items passed, 1276 s
+    PASS  goals        6 of 6 items passed, 0 s
+    figures: synth_cells=31718 die_area_um2=6.3568e+06 cell_area_um2=7.5099e+05
+      power_mw=46.547 setup_slack_ns=0.72312 hold_slack_ns=0.077554
+      bench_frame_cycles=12361 frame_fill_cycles=73
+
+The run wrote the derivative's 20 figures to ``runs/signoff.csv``, which
+is committed with this record. Its final DEF has the working build's
+sha256 (d6abc53b7a67...), and its figures, the own checks and the bank
+skew report equal the working build's sign-off run 2 and layout run 3,
+apart from the bench's run time (51 s against 59 s).
+
+.. list-table:: Released levels in the release run
+   :header-rows: 1
+
+   * - level
+     - final DEF sha256
+     - setup / hold (ns)
+     - power
+   * - ``humahuaca`` (release 1.1)
+     - 67b48671e7c5...
+     - +0.307 / +0.071
+     - 45.344 mW
+   * - ``humahuaca_rev2`` (release 1.2)
+     - 0519acb8768a...
+     - +0.307 / +0.069
+     - 45.352 mW
+   * - ``humahuaca_134`` (release 1.3)
+     - 413bfc5701f1...
+     - +0.137 / +0.074
+     - 53.047 mW
+
+Each equals its release's digest and figures. The released levels' own
+checks (netlist checks, digests and mask list of revision 2, targets,
+spares, decap, MISO assertion and receive FIFO mutants of the grade) pass
+with their bad cases failing, as before. ``.ci/run`` passed on a clean
+clone with an empty HOME in 7 min 44 s.
 
 What failed, what is open, what was not checked
 -----------------------------------------------
@@ -354,7 +417,8 @@ What failed, what is open, what was not checked
   placed 1,168 pF and within the report's 5%.
 * The capture run holds 47% of the flops behind closed clock gates, which
   it checks only for keeping their bit.
-* The bench takes 59 s in the sign-off, over its 40 s advice.
+* The bench takes 51 s in the release run's sign-off (59 s in the working
+  build), over its 40 s advice.
 * The reduced-capacity global route still shows 167 edges over in the
   lower state channel; detailed routing is clean.
 * The grade's bank skew cause was not measured on the grade.

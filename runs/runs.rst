@@ -308,3 +308,13 @@ standard-cell area.
      - 0
      - 750,986
      - release_1_4
+   * - release 1.4, clean clone, four levels
+     - c381460
+     - GDS of each level (released DEF digests unchanged); sign-off with record
+     - +0.723 (derivative), +0.137 (grade), +0.307 (release 1.1 and revision 2)
+     - 0
+     - +0.078 (derivative), +0.074 (grade), +0.071 (release 1.1), +0.069 (revision 2)
+     - none
+     - 0
+     - 750,986 (derivative)
+     - release_1_4

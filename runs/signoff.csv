@@ -39,6 +39,26 @@ humahuaca_134,setup_slack_ns,0.136897
 humahuaca_134,synth_cells,32228
 humahuaca_134,timed_endpoints,58822
 humahuaca_134,wire_length_um,2.49077e+06
+humahuaca_256,bench_frame_cycles,12361
+humahuaca_256,bench_lanes,4
+humahuaca_256,bench_pass_end_ns,881807
+humahuaca_256,bench_pass_start_ns,775418
+humahuaca_256,cell_area_um2,750986
+humahuaca_256,core_area_um2,3.2765e+06
+humahuaca_256,die_area_um2,6.35675e+06
+humahuaca_256,die_squareness_um,0
+humahuaca_256,excepted_endpoints,1198
+humahuaca_256,exceptions,20
+humahuaca_256,frame_fill_cycles,73
+humahuaca_256,hold_slack_ns,0.077554
+humahuaca_256,max_delays_ns,8.68
+humahuaca_256,multicycles,6
+humahuaca_256,period_ns,8.68055
+humahuaca_256,power_mw,46.5465
+humahuaca_256,setup_slack_ns,0.723116
+humahuaca_256,synth_cells,31718
+humahuaca_256,timed_endpoints,59890
+humahuaca_256,wire_length_um,2.53221e+06
 humahuaca_rev2,bench_frame_cycles,6216
 humahuaca_rev2,bench_lanes,4
 humahuaca_rev2,bench_pass_end_ns,508470

@@ -78,7 +78,7 @@ checks of the same run.
 | static IR drop | 1.6% per rail at the virus power | 0.30% (VDD), 0.36% (VSS) at 46.55 mW | sign-off ir, power | met |
 | layers | signals on Metal1 to Metal5 | ports are bond pads on TopMetal2 | sign-off routing; own `signal_layers` | open (tool) |
 | DRC, LVS, antenna | clean, with fill | clean; stricter antenna deck 0 markers | sign-off, `make antenna-strict` | met |
-| bench | every run passes | 12 of 12 at 256 bins (59 s in all) | sign-off bench | met |
+| bench | every run passes | 12 of 12 at 256 bins (51 s in all in the release run) | sign-off bench | met |
 | coverage, mutants | 90% lines and branches; mutants caught | 100%; 30 of 30 and 19 of 20; five named mutants caught in both simulators | sign-off; `make d256-mutants` | met |
 | gate simulation, equivalence | netlists equal the RTL | 24 of 24; equiv and rtl pass | sign-off | met |
 | scan, capture, BIST, four-state on the netlist | pass, each failing on a bad input | eight chains of 820 and 821 flops; capture 6,564 flops; March C- over 1,024 words in 10,426 cycles | `make netsim-d256`, `netsim-d256-bad` | met |
@@ -87,7 +87,7 @@ checks of the same run.
 Known weaknesses of the derivative: the capture run holds 47% of the flops
 behind closed clock gates and checks them only for keeping their bit; the
 final layout's figures would ask for 1,216 pF of decap, 4.1% above what
-is placed (inside the 5% of the decap check); the bench takes 59 s in the
+is placed (inside the 5% of the decap check); the bench takes 51 s in the
 sign-off, over its 40 s advice; the routing stage's reduced-capacity
 global route still shows 167 edges over in the lower state channel, which
 detailed routing routes clean. The open rows, the surviving control
@@ -137,8 +137,9 @@ Open rows of each level's sign-off (`signoff/pending`), release 1.1's two:
 - `routing:top_layer`, a fault of the command listed with `tool:`: it
   judges the top layer on the chip's ports, which are the kit's bond pads
   on TopMetal2. It was run again with version 1.6d in the release 1.3.1
-  run and is unchanged. The own target check (`signal_layers` in `make
-  check-targets-g134`) stands in and finds no signal or clock wire above
+  and 1.4 runs, for all four levels, and is unchanged. The own target
+  check (`signal_layers` in `make check-targets-g134` and
+  `check-targets-d256`) stands in and finds no signal or clock wire above
   Metal5.
 
 Release 1.3.1 closed the grade's other open items (`runs/release_1_3_1.rst`):
