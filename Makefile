@@ -53,9 +53,14 @@ help:
 	@echo "make decap          the decap report and map of the final DEF"
 	@echo "make ci             the whole CI sequence"
 	@echo "make signoff        the netlist and target checks on the final layout, then the full sign-off"
-	@echo "                    of release 1.1, revision 2, the 134.4 MHz grade and the derivative"
+	@echo "                    of release 1.1, revision 2, the 134.4 MHz grade, the derivative and the"
+	@echo "                    low-power version"
 	@echo "make g134-backend   the 134.4 MHz grade's layout to GDS in build/g134"
 	@echo "make d256-backend   the derivative with 256 range bins to GDS in build/d256"
+	@echo "make lp-place       the low-power version through placement in build/lp"
+	@echo "make lp-groute      the low-power version through the clock stage and its global route"
+	@echo "make lp-backend     the low-power version to GDS, with its timing per corner"
+	@echo "make lp-clocks      its clock reports and its trees by level with every clock gate's subtree"
 
 synth: $(SYNTH_NETLIST)
 
@@ -233,6 +238,53 @@ signoff-d256: $(D256_NETLIST) $(D256_BACKEND)/eco.def $(D256_BACKEND)/final.gds
 	$(MAKE) d256-clocks
 	signoff run signoff/$(TOP)_256.toml $(SIGNOFF_FLAGS) --out $(BUILD)/signoff/$(TOP)_256
 
+# LOW-POWER VERSION
+# The level's RTL is its own patch on revision 2's copy, applied under
+# $(BUILD)/lp/src. The bench is revision 2's patched testbench, which the
+# copy holds, and $(BUILD)/lp/rev2ref holds revision 2's copy alone as the
+# reference that the level's RTL is compared with.
+LP_DIR := $(BUILD)/lp
+LP_SRC := $(LP_DIR)/src
+LP_REFERENCE := $(LP_DIR)/rev2ref
+LP_PATCHES := $(REV2_PATCHES) lp/rtl.patch
+LP_INPUTS := eco/rev2/copy_sources.py $(LP_PATCHES) design.json $(RTL_FILES) $(wildcard tb/*)
+
+$(LP_DIR)/copy.inputs: FORCE
+	$(call content_stamp,$(LP_INPUTS),patch --version | head -1)
+
+$(LP_SRC)/design.json $(LP_SRC)/sources.sha256 &: $(LP_DIR)/copy.inputs
+	python3 eco/rev2/copy_sources.py --out $(LP_SRC) $(addprefix --patch ,$(LP_PATCHES))
+
+$(LP_DIR)/reference.inputs: FORCE
+	$(call content_stamp,$(REV2_INPUTS),patch --version | head -1)
+
+$(LP_REFERENCE)/design.json $(LP_REFERENCE)/sources.sha256 &: $(LP_DIR)/reference.inputs
+	python3 eco/rev2/copy_sources.py --out $(LP_REFERENCE) $(addprefix --patch ,$(REV2_PATCHES))
+
+.PHONY: lp-sources lp-reference
+lp-sources: $(LP_SRC)/design.json
+
+lp-reference: $(LP_REFERENCE)/design.json
+
+.PHONY: bench-lp
+bench-lp: $(LP_SRC)/design.json
+	signoff run $(LP_SIGNOFF_CONFIG) --only lock,design,bench --out $(BUILD)/sta/signoff_bench_lp
+
+# The level's checks with their bad cases before its sign-off: the outline,
+# the target check, the spare table, the decap report, its clock reports
+# with the trees by level, the netlist checks on its layout with the
+# open-gate capture, the synchronizer check and the named gate mutants.
+.PHONY: signoff-lp
+signoff-lp: $(LP_NETLIST) $(LP_BACKEND)/eco.def $(LP_BACKEND)/final.gds
+	$(MAKE) lp-outline lp-outline-case
+	$(MAKE) check-targets-lp check-targets-case
+	$(MAKE) spares-lp spares-lp-case decap-lp decap-lp-case
+	$(MAKE) lp-clocks lp-levels-case
+	$(MAKE) netsim-lp netsim-lp-bad netsim-lp-open netsim-lp-open-bad
+	$(MAKE) sync-gates-lp sync-gates-lp-bad
+	$(MAKE) lp-mutants lp-mutants-bad
+	signoff run $(LP_SIGNOFF_CONFIG) $(SIGNOFF_FLAGS) --out $(LP_SIGNOFF_DIR)
+
 # STRICTER ANTENNA CHECK
 # The kit's antenna deck credits a gate with a diode that only a higher
 # metal joins. The copy in the build folder gives no such credit: each
@@ -293,6 +345,7 @@ ci:
 	$(MAKE) bench-rev2
 	$(MAKE) bench-g134
 	$(MAKE) bench-d256
+	$(MAKE) bench-lp
 
 # The own checks run on the final netlist and DEF first, then the sign-off.
 # SIGNOFF_FLAGS=--record writes the run's figures to runs/signoff.csv.
@@ -305,3 +358,4 @@ signoff: $(SYNTH_NETLIST) $(FINAL_DEF) $(FINAL_GDS)
 	$(MAKE) signoff-rev2
 	$(MAKE) signoff-g134
 	$(MAKE) signoff-d256
+	$(MAKE) signoff-lp

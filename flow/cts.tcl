@@ -79,15 +79,48 @@ foreach inst [$block getInsts] {
 # from trading skew for slack.
 set rx_mux [get_cells -hierarchical *u_rx_clock_mux.u_cell]
 set rx_net [get_full_name [get_nets -of_objects [get_pins -of_objects $rx_mux -filter "direction == output"]]]
+
+# GATED RECEIVE NETS
+# Given a list of nets, the tree builder builds no tree on a net behind a
+# clock gate unless that net is listed too. Left out, the receive FIFO's
+# words of the low-power version hung on their gates unbuffered, at 1.78 ns
+# of slew, until the core tree's run buffered them. The gates on the receive
+# clock are found by tracing its net through buffers, inverters and gates,
+# and each gate's output net joins the list, so that every gate roots its
+# own subtree.
+set rx_nets $rx_net
+set trace [list [get_nets -of_objects [get_pins -of_objects $rx_mux -filter "direction == output"]]]
+while {[llength $trace] > 0} {
+  set trace [lassign $trace net]
+  foreach pin [get_pins -quiet -of_objects $net -filter "direction == input"] {
+    set cell [get_cells -of_objects $pin]
+    set cell_type [get_property $cell ref_name]
+    set gate [expr {[string match *lgcp* $cell_type] && [get_property $pin lib_pin_name] eq "CLK"}]
+    if {!$gate && ![regexp {^sg13g2_(buf|inv)_} $cell_type]} {
+      continue
+    }
+    set output [get_nets -quiet -of_objects [get_pins -of_objects $cell -filter "direction == output"]]
+    if {[llength $output] == 0} {
+      continue
+    }
+    lappend trace $output
+    if {$gate} {
+      lappend rx_nets [get_full_name $output]
+    }
+  }
+}
+puts "receive clock nets [llength $rx_nets], [expr {[llength $rx_nets] - 1}] behind clock gates"
 estimate_parasitics -placement
-clock_tree_synthesis -clk_nets $rx_net -sink_clustering_size 8 {*}[tool_args clock_tree_synthesis]
+clock_tree_synthesis -clk_nets $rx_nets -sink_clustering_size 8 {*}[tool_args clock_tree_synthesis]
 
 # CORE AND TEST CLOCK TREES
 # The core tree takes the clock gates, the divider of the forwarded clock and
 # the SRAM clock pins as its sinks. The core clock reaches the receive tree
 # through the test input of the mux. A tree builder that copies gates must
 # not copy the receive tree's root buffer, or the mux drives the copies past
-# its fanout limit.
+# its fanout limit. Only the receive root is skipped: with the gated nets
+# below it skipped too, the low-power version's core tree came out 27 levels
+# deep with 797 ps of skew, against 18 levels and 335 ps.
 set_cts_config -skip_nets $rx_net
 clock_tree_synthesis -sink_clustering_size 8 {*}[tool_args clock_tree_synthesis]
 foreach inst $spare_flops {

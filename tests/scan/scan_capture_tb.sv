@@ -5,6 +5,20 @@ module scan_capture_tb;
 
   `include "chains.svh"
   `include "capture_flops.svh"
+`ifdef OPEN_GATES
+  `include "open_gates.svh"
+
+  int held_open = 0;                        // flops held behind an opened gate
+  int unopened = 0;                         // gates with a flop that did not capture
+
+  // A run can take one group alone with +open_group=N.
+  function automatic int only_group_arg();
+    int group = -1;
+    void'($value$plusargs("open_group=%d", group));
+    return group;
+  endfunction
+  int only_group = only_group_arg();
+`endif
 
   localparam real PERIOD = 50.0;
   localparam real CLK_PERIOD = 8.6806;
@@ -115,6 +129,8 @@ module scan_capture_tb;
   endfunction
 
   int errors = 0;
+  int rounds_failed = 0;                    // captures whose check failed
+  string kinds [CHAIN_COUNT][FLOP_LONGEST];  // how each flop took the capture edge
 
   function automatic void fail(input string message);
     errors++;
@@ -290,10 +306,25 @@ module scan_capture_tb;
     initialize_memories();
     unknown_before_load();
 
+`ifdef OPEN_GATES
+    for (int group = 0; group < OPEN_GROUPS; group++) begin
+      if (only_group >= 0 && group != only_group) begin
+        continue;
+      end
+      open_pattern(group);
+      for (int cycle = 0; cycle < CYCLES; cycle++) begin
+        scan_cycle(cycle, 1'b1);
+      end
+      check();
+      open_check(group);
+    end
+    open_verdict();
+`else
     for (int cycle = 0; cycle < CYCLES; cycle++) begin
       scan_cycle(cycle, 1'b1);
     end
     check();
+`endif
     $finish;
   end
 
@@ -328,6 +359,7 @@ module scan_capture_tb;
                clk_before_fall[chain][position], clk_after_fall[chain][position]};
         unloaded = observed[chain][CAPTURE + CHAIN_LENGTH[chain] - 1 - position];
         compared++;
+        kinds[chain][position] = "unknown";
 
         if (loaded[chain][position] !== load_value(chain, position)) begin
           load_errors++;
@@ -344,16 +376,19 @@ module scan_capture_tb;
         if (pin[3:2] == 2'b01 && pin[1:0] != 2'b01) begin
           rising++;
           kind = "rising";
+          kinds[chain][position] = kind;
           expected = d_rise[chain][position];
           scan_input = scan_rise[chain][position];
         end else if (pin[1:0] == 2'b01 && pin[3:2] != 2'b01) begin
           falling++;
           kind = "falling";
+          kinds[chain][position] = kind;
           expected = d_fall[chain][position];
           scan_input = scan_fall[chain][position];
         end else if (pin[3:2] != 2'b01 && pin[1:0] != 2'b01) begin
           held++;
           kind = "held";
+          kinds[chain][position] = kind;
           expected = loaded[chain][position];
           scan_input = scan_rise[chain][position];
         end else begin
@@ -394,9 +429,89 @@ module scan_capture_tb;
     if (mismatches == 0 && unknown == 0 && load_errors == 0 && changed > 0 && errors == 0) begin
       $display("CAPTURE PASS");
     end else begin
+      rounds_failed++;
       $display("CAPTURE FAIL: mismatches %0d, unknown %0d, load errors %0d, other errors %0d", mismatches,
                unknown, load_errors, errors);
     end
   endtask
+
+`ifdef OPEN_GATES
+  // OPEN GATES
+  // Each group's loads open the functional enables of its clock gates, so
+  // every flop behind them must take its D at the capture edge. A flop that
+  // holds its loaded bit there sat behind a gate that stayed closed.
+  task automatic open_pattern(input int group);
+    int lag;
+    for (int cycle = 0; cycle < CYCLES; cycle++) begin
+      for (int chain = 0; chain < CHAIN_COUNT; chain++) begin
+        stream[chain] = xorshift(stream[chain]);
+        applied[chain][cycle] = stream[chain][0];
+      end
+    end
+    for (int load = 0; load < OPEN_LOADS; load++) begin
+      if (OPEN_LOAD_GROUP[load] == group) begin
+        lag = CHAIN_DELAY[OPEN_LOAD_CHAIN[load]] - (CHAIN_LENGTH[OPEN_LOAD_CHAIN[load]] - 1);
+        applied[OPEN_LOAD_CHAIN[load]][LOAD - 1 - OPEN_LOAD_POSITION[load] - lag] = OPEN_LOAD_VALUE[load];
+      end
+    end
+  endtask
+
+  task automatic open_check(input int group);
+    int behind [OPEN_GATE_COUNT];
+    int captured [OPEN_GATE_COUNT];
+    int changed [OPEN_GATE_COUNT];
+    for (int gate = 0; gate < OPEN_GATE_COUNT; gate++) begin
+      behind[gate] = 0;
+      captured[gate] = 0;
+      changed[gate] = 0;
+    end
+    for (int flop = 0; flop < GATED_FLOPS; flop++) begin
+      int gate;
+      int chain;
+      int position;
+      logic d;
+      gate = GATED_GATE[flop];
+      chain = GATED_CHAIN[flop];
+      position = GATED_POSITION[flop];
+      if (OPEN_GATE_GROUP[gate] != group) begin
+        continue;
+      end
+      behind[gate]++;
+      if (kinds[chain][position] == "rising" || kinds[chain][position] == "falling") begin
+        captured[gate]++;
+        d = (kinds[chain][position] == "rising") ? d_rise[chain][position] : d_fall[chain][position];
+        if (d !== loaded[chain][position]) begin
+          changed[gate]++;
+        end
+      end else begin
+        held_open++;
+        $error("held: chain %0d position %0d %s (%s) behind %s, whose enable group %0d opens", chain, position,
+               flop_name(chain, position), kinds[chain][position], open_gate_name(gate), group);
+      end
+    end
+    for (int gate = 0; gate < OPEN_GATE_COUNT; gate++) begin
+      if (OPEN_GATE_GROUP[gate] != group) begin
+        continue;
+      end
+      $display("open group %0d gate %s: %0d flops, %0d captured, %0d changed", group, open_gate_name(gate),
+               behind[gate], captured[gate], changed[gate]);
+      if (captured[gate] != OPEN_GATE_FLOPS[gate]) begin
+        unopened++;
+      end
+    end
+  endtask
+
+  task automatic open_verdict();
+    $display("open gates: %0d gates in %0d groups, %0d flops behind them, %0d held, %0d gates not open%s",
+             OPEN_GATE_COUNT, OPEN_GROUPS, GATED_FLOPS, held_open, unopened,
+             only_group >= 0 ? $sformatf(", group %0d alone", only_group) : "");
+    if (rounds_failed == 0 && held_open == 0 && unopened == 0 && errors == 0) begin
+      $display("OPEN CAPTURE PASS");
+    end else begin
+      $display("OPEN CAPTURE FAIL: captures failed %0d, held behind open gates %0d, gates not open %0d, other errors %0d",
+               rounds_failed, held_open, unopened, errors);
+    end
+  endtask
+`endif
 
 endmodule

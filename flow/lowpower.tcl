@@ -1,0 +1,40 @@
+# LOW-POWER VERSION
+# Settings of humahuaca_lp that differ from the release's. The level's make
+# include names this file, and the release's settings source it last.
+
+# FLOORPLAN
+# Release 1.1's die, pad ring and core, so that a board and its package
+# take this version in place of revision 2 (release 1.1's floorplan report:
+# core 1610.40 x 1614.06 um at 353.28, 355.32, die 2324.70 um). The rule
+# that sizes the core from the netlist stands only in the report.
+set fixed_core {1610.40 1614.06}
+
+# POWER GRID
+# The level's virus power from the first routed layout's sign-off, 36.33 mW.
+# The grid stage derives the TopMetal2 pitch from it, and at this power the
+# pitch stays at the TopMetal1 pitch of 120 um, as in release 1.1.
+set core_power_w 0.0363
+
+# DECOUPLING
+# Derived again for the level's virus power in the power grid notes
+# (Low-power version, section Decoupling). The routing stage reads the
+# target under the speed grade's name.
+set grade_decap_target_pf 470.0
+
+# REPAIR MARGINS
+# On the first routed layout the BIST compare of state bank 0 read -0.19 ns
+# at the clock stage's global route and -1.29 ns once extracted: its cells
+# stood 250 um apart in weak sizes, and the estimate missed most of their
+# wire load. The clock and routing stages therefore repair setup to 0.3 ns.
+set grade_setup_margin_cts 0.3
+set grade_setup_margin_route 0.3
+
+# BUFFER TREES
+# The scan enable and reset trees are built again after global placement,
+# and a group spans at most 800 um in width plus height, as on the
+# derivative. The first routed layout of this level had one leaf of the
+# system reset at 322 fF against the 300 fF limit of sg13g2_buf_1: its group
+# was made before global placement, which then took the transmit port's
+# output flops along the east pads over 1,250 um.
+set tree_rebuild 1
+set tree_span_um 800
