@@ -37,6 +37,7 @@ FORCE:
 include tools/synth.mk
 include $(filter-out tools/synth.mk,$(sort $(wildcard tools/*.mk)))
 include eco/rev2/rules.mk
+include lp/equiv/rules.mk
 
 # MAIN TARGETS
 .PHONY: help synth sim ci signoff bench early check-targets check-targets-case pinout spares spares-case decap decap-case \
@@ -273,7 +274,8 @@ bench-lp: $(LP_SRC)/design.json
 # The level's checks with their bad cases before its sign-off: the outline,
 # the target check, the spare table, the decap report, its clock reports
 # with the trees by level, the netlist checks on its layout with the
-# open-gate capture, the synchronizer check and the named gate mutants.
+# open-gate capture, the synchronizer check, the named gate mutants and
+# the comparison of revision 2's RTL with the level's RTL.
 .PHONY: signoff-lp
 signoff-lp: $(LP_NETLIST) $(LP_BACKEND)/eco.def $(LP_BACKEND)/final.gds
 	$(MAKE) lp-outline lp-outline-case
@@ -283,6 +285,7 @@ signoff-lp: $(LP_NETLIST) $(LP_BACKEND)/eco.def $(LP_BACKEND)/final.gds
 	$(MAKE) netsim-lp netsim-lp-bad netsim-lp-open netsim-lp-open-bad
 	$(MAKE) sync-gates-lp sync-gates-lp-bad
 	$(MAKE) lp-mutants lp-mutants-bad
+	$(MAKE) lp-equiv lp-equiv-case
 	signoff run $(LP_SIGNOFF_CONFIG) $(SIGNOFF_FLAGS) --out $(LP_SIGNOFF_DIR)
 
 # STRICTER ANTENNA CHECK

@@ -1,0 +1,1 @@
+/STATE MACHINE/,/always_ff/s/posedge clk /posedge word_clk /
