@@ -195,6 +195,37 @@ if {![info exists bank_clock_early_ns]} {
       -net_name state_read_clock
   }
   puts "state bank read registers $read_registers behind [dict size $read_nets] buffers"
+
+  # COMPARE REGISTERS
+  # A level's settings can name registers whose data come from the read
+  # registers above through long compare logic. They are moved behind
+  # buffers of the same kind, compare_skew_stages deep, so that the compare
+  # starts and ends on clocks that are late by about the same amount.
+  if {[info exists compare_skew_registers]} {
+    set compare_nets {}
+    foreach inst [$block getInsts] {
+      set name [$inst getName]
+      if {[$inst findITerm CLK] eq "NULL"} {
+        continue
+      }
+      foreach pattern $compare_skew_registers {
+        if {[string match $pattern $name]} {
+          set clock_net [[$inst findITerm CLK] getNet]
+          dict lappend compare_nets [$clock_net getName] [string map {[ \\[ ] \\]} $name]/CLK
+        }
+      }
+    }
+    if {[dict size $compare_nets] == 0} {
+      error "compare registers: no register matches $compare_skew_registers"
+    }
+    dict for {net pins} $compare_nets {
+      for {set stage 0} {$stage < $compare_skew_stages} {incr stage} {
+        insert_buffer -buffer_cell sg13g2_buf_2 -load_pins [get_pins $pins] -buffer_name compare_skew \
+          -net_name compare_clock
+      }
+    }
+    puts "compare registers [llength [concat {*}[dict values $compare_nets]]] behind $compare_skew_stages buffers on [dict size $compare_nets] nets"
+  }
 } else {
   # STATE BANK CLOCKS
   # Each group of state banks on one leaf net gets a buffer of its own. Its

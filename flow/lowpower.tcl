@@ -19,7 +19,19 @@ set core_power_w 0.0363
 # Derived again for the level's virus power in the power grid notes
 # (Low-power version, section Decoupling). The routing stage reads the
 # target under the speed grade's name.
-set grade_decap_target_pf 470.0
+set grade_decap_target_pf 415.0
+
+# BIST COMPARE
+# The BIST compare of each state bank runs from the bank's read registers,
+# which the clock stage clocks one buffer late for the bank's read, to the
+# four mismatch registers at the tree's mean latency. On the first routed
+# layouts its cells stood in the pin channels on both sides of a bank, and
+# it read -1.3 to -1.6 ns once extracted, against -0.2 ns at the clock
+# stage. The mismatch registers are clocked two such buffers late, which
+# gives the compare about 0.4 ns and leaves their own paths to the fail
+# flags, a single OR, short.
+set compare_skew_registers {u_core.u_mbist.mismatch_state*}
+set compare_skew_stages 2
 
 # REPAIR MARGINS
 # On the first routed layout the BIST compare of state bank 0 read -0.19 ns
