@@ -199,7 +199,7 @@ signoff-rev2: $(REV2_DIGEST_OK) $(REV2_NETLIST) $(REV2_ECO_DIR)/cones_final.txt 
 	$(MAKE) rev2-digest-case rev2-stamp-case rev2-masks rev2-masks-case
 	$(MAKE) netsim-rev2 netsim-rev2-bad
 	$(MAKE) spares-rev2 spares-rev2-case
-	signoff run $(REV2_SIGNOFF_CONFIG) $(SIGNOFF_FLAGS) --out $(BUILD)/signoff/$(TOP)_rev2
+	$(if $(SIGNOFF_RUN),$(MAKE) signoff-run-rev2)
 
 # DERIVATIVE WITH 256 RANGE BINS
 # The derivative's RTL, model and testbench are its own patches on revision
@@ -237,7 +237,7 @@ signoff-d256: $(D256_NETLIST) $(D256_BACKEND)/eco.def $(D256_BACKEND)/final.gds
 	$(MAKE) d256-miso-case
 	$(MAKE) d256-mutants d256-mutants-bad
 	$(MAKE) d256-clocks
-	signoff run signoff/$(TOP)_256.toml $(SIGNOFF_FLAGS) --out $(BUILD)/signoff/$(TOP)_256
+	$(if $(SIGNOFF_RUN),$(MAKE) signoff-run-d256)
 
 # LOW-POWER VERSION
 # The level's RTL is its own patch on revision 2's copy, applied under
@@ -286,7 +286,7 @@ signoff-lp: $(LP_NETLIST) $(LP_BACKEND)/eco.def $(LP_BACKEND)/final.gds
 	$(MAKE) sync-gates-lp sync-gates-lp-bad
 	$(MAKE) lp-mutants lp-mutants-bad
 	$(MAKE) lp-equiv lp-equiv-case
-	signoff run $(LP_SIGNOFF_CONFIG) $(SIGNOFF_FLAGS) --out $(LP_SIGNOFF_DIR)
+	$(if $(SIGNOFF_RUN),$(MAKE) signoff-run-lp)
 
 # STRICTER ANTENNA CHECK
 # The kit's antenna deck credits a gate with a diode that only a higher
@@ -335,7 +335,7 @@ signoff-g134: $(G134_NETLIST) $(G134_BACKEND)/eco.def $(G134_BACKEND)/final.gds
 	$(MAKE) spares-g134 spares-g134-case decap-g134 decap-g134-case
 	$(MAKE) g134-miso-case
 	$(MAKE) fifo-mutants fifo-mutants-bad
-	signoff run $(G134_SIGNOFF_CONFIG) $(SIGNOFF_FLAGS) --out $(G134_SIGNOFF_DIR)
+	$(if $(SIGNOFF_RUN),$(MAKE) signoff-run-g134)
 
 ci:
 	$(MAKE) bench
@@ -353,12 +353,44 @@ ci:
 # The own checks run on the final netlist and DEF first, then the sign-off.
 # SIGNOFF_FLAGS=--record writes the run's figures to runs/signoff.csv.
 SIGNOFF_FLAGS ?=
-signoff: $(SYNTH_NETLIST) $(FINAL_DEF) $(FINAL_GDS)
+# The five layouts are built first, SIGNOFF_JOBS at a time, then every
+# level's own checks one level after another, and then the five sign-off
+# runs, SIGNOFF_JOBS at a time. Each run writes only its own folder, and
+# runs/signoff.csv only with --record, which is therefore given to one level
+# at a time (make signoff-run-NAME SIGNOFF_FLAGS=--record).
+SIGNOFF_RUN ?= 1
+SIGNOFF_JOBS ?= 2
+SIGNOFF_LAYOUTS = $(SYNTH_NETLIST) $(FINAL_DEF) $(FINAL_GDS) $(REV2_BACKEND)/final.gds $(G134_BACKEND)/final.gds \
+  $(D256_BACKEND)/final.gds $(LP_BACKEND)/final.gds
+
+.PHONY: signoff-layouts signoff-release signoff-runs signoff-run-release signoff-run-rev2 signoff-run-g134 \
+  signoff-run-d256 signoff-run-lp
+signoff-layouts: $(SIGNOFF_LAYOUTS)
+
+signoff-release: $(SYNTH_NETLIST) $(FINAL_DEF) $(FINAL_GDS)
 	$(MAKE) netsim netsim-bad NETSIM_DEF=$(FINAL_DEF) NETSIM_DIR=$(BUILD)/netsim_final
 	$(MAKE) check-targets CHECK_DEF=$(FINAL_DEF) CHECK_STAGE=final
 	$(MAKE) spares spares-case decap decap-case
+	$(if $(SIGNOFF_RUN),$(MAKE) signoff-run-release)
+
+signoff-run-release:
 	signoff run $(SIGNOFF_CONFIG) $(SIGNOFF_FLAGS) --out $(BUILD)/signoff/$(TOP)
-	$(MAKE) signoff-rev2
-	$(MAKE) signoff-g134
-	$(MAKE) signoff-d256
-	$(MAKE) signoff-lp
+
+signoff-run-rev2:
+	signoff run $(REV2_SIGNOFF_CONFIG) $(SIGNOFF_FLAGS) --out $(BUILD)/signoff/$(TOP)_rev2
+
+signoff-run-g134:
+	signoff run $(G134_SIGNOFF_CONFIG) $(SIGNOFF_FLAGS) --out $(G134_SIGNOFF_DIR)
+
+signoff-run-d256:
+	signoff run signoff/$(TOP)_256.toml $(SIGNOFF_FLAGS) --out $(BUILD)/signoff/$(TOP)_256
+
+signoff-run-lp:
+	signoff run $(LP_SIGNOFF_CONFIG) $(SIGNOFF_FLAGS) --out $(LP_SIGNOFF_DIR)
+
+signoff-runs: signoff-run-release signoff-run-rev2 signoff-run-g134 signoff-run-d256 signoff-run-lp
+
+signoff:
+	$(MAKE) -j$(SIGNOFF_JOBS) signoff-layouts
+	$(MAKE) -j1 signoff-release signoff-rev2 signoff-g134 signoff-d256 signoff-lp SIGNOFF_RUN=
+	$(MAKE) -j$(SIGNOFF_JOBS) signoff-runs
