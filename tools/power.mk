@@ -15,6 +15,13 @@ POWER_REPORT_INPUTS := scripts/power_report.tcl flow/settings.tcl $(POWER_REPORT
   $(MONITOR_LEF) views/process_monitor.lib
 POWER_REPORT_CORNER := typ_1p20V_25C
 
+# A placed layout, whose parasitics openroad estimates, is reported on one
+# thread. On four, the trial's clock buffers and flops came out between
+# 5 mW and 1e28 W each, different on every run, where one thread gives
+# 0.03 mW for the same buffer. Runs with a SPEF agree with the sign-off on
+# four.
+power_report_threads = $(if $(1),$(POWER_REPORT_THREADS),1)
+
 # Arguments: folder, DEF, SPEF (empty for a placed layout), activity file,
 # VCD, its scope.
 define power_report
@@ -22,8 +29,8 @@ define power_report
 $(LAYOUT_ENV) POWER_REPORT_OUT=$(abspath $(1)) POWER_REPORT_DEF=$(abspath $(2)) \
   POWER_REPORT_SPEF=$(if $(3),$(abspath $(3))) POWER_REPORT_ACTIVITY=$(if $(4),$(abspath $(4))) \
   POWER_REPORT_VCD=$(if $(5),$(abspath $(5))) POWER_REPORT_VCD_SCOPE=$(6) \
-  POWER_REPORT_SDC=$(abspath $(POWER_REPORT_SDC)) $(PIN) openroad -threads $(POWER_REPORT_THREADS) -no_splash \
-  -no_init -exit scripts/power_report.tcl > $(1)/report.log 2>&1 || { tail -20 $(1)/report.log; exit 1; }
+  POWER_REPORT_SDC=$(abspath $(POWER_REPORT_SDC)) $(PIN) openroad -threads $(call power_report_threads,$(3)) \
+  -no_splash -no_init -exit scripts/power_report.tcl > $(1)/report.log 2>&1 || { tail -20 $(1)/report.log; exit 1; }
 grep -qx "POWER REPORT DONE" $(1)/report.log
 endef
 
@@ -122,7 +129,7 @@ power_report_files = $(POWER_REPORT_DEF_$(1)) $(POWER_REPORT_SPEF_$(1)) $(POWER_
 # scripts/power_table.py does.
 $(POWER_REPORT_DIR)/%/inputs.sha256: $$(call power_report_files,$$*) FORCE
 	$(call content_stamp,$(POWER_REPORT_INPUTS) $(call power_report_files,$*),\
-	  { openroad -version; echo '$(POWER_REPORT_SCOPE_$*)'; })
+	  { openroad -version; echo '$(POWER_REPORT_SCOPE_$*)'; $(if $(POWER_REPORT_SPEF_$*),,echo 'one thread';) })
 
 $(POWER_REPORT_DIR)/%/label.txt: FORCE
 	@mkdir -p $(@D)
@@ -176,8 +183,10 @@ power-table: doc/power_table.rst
 
 # BAD CASES
 # The sign-off run's activity without the clock pins of the flops and clock
-# gates must fail on the pins of the clock network left without activity, and
-# the same report must fail against a reference 5% above the sign-off's.
+# gates must fail on the pins of the clock network left without activity, the
+# same report must fail against a reference 5% above the sign-off's, and a
+# copy of it with one flop at 5 mW, as the trial gave on four threads, must
+# fail on that flop.
 POWER_REPORT_CASE := $(POWER_REPORT_DIR)/case
 power-report-case: $(POWER_REPORT_DIR)/rev2_virus/summary.json
 	mkdir -p $(POWER_REPORT_CASE)
@@ -202,5 +211,14 @@ power-report-case: $(POWER_REPORT_DIR)/rev2_virus/summary.json
 	  echo "power-report-case: a reference 5% off passed"; exit 1; fi
 	cat $(POWER_REPORT_CASE)/reference.log
 	grep -q "from the reference" $(POWER_REPORT_CASE)/reference.log
+	rm -rf $(POWER_REPORT_CASE)/cell
+	cp -r $(POWER_REPORT_CASE)/reference $(POWER_REPORT_CASE)/cell
+	awk -F'\t' -v OFS='\t' '!done && $$2 == "sg13g2_sdfrbpq_1" {$$3 = 0.005; $$6 = 0.005; done = 1} {print}' \
+	  $(POWER_REPORT_CASE)/reference/instances.tsv > $(POWER_REPORT_CASE)/cell/instances.tsv
+	@if python3 scripts/power_table.py analyse $(POWER_REPORT_CASE)/cell --label "one flop at 5 mW" \
+	  > $(POWER_REPORT_CASE)/cell.log 2>&1; then \
+	  echo "power-report-case: a flop at 5 mW passed"; exit 1; fi
+	cat $(POWER_REPORT_CASE)/cell.log
+	grep -q "above the ceiling of 0.001 W for a standard cell" $(POWER_REPORT_CASE)/cell.log
 	rm $(POWER_REPORT_CASE)/no_clock_pins.tcl
-	@echo "power-report-case: failed as it must on both inputs"
+	@echo "power-report-case: failed as it must on all three inputs"
