@@ -3,6 +3,7 @@ import argparse
 import csv
 import hashlib
 import json
+import math
 import re
 import sys
 import textwrap
@@ -21,9 +22,16 @@ PAD_NAME = re.compile(r"(IO_BOND_|u_pad_|g_pad_)")
 PAD_CELL = re.compile(r"sg13g2_(IOPad|Corner|Filler\d)|bondpad_")
 TREE_CELL = re.compile(r"sg13g2_(buf|inv|dlygate|mux2)_")
 MUX_CELL = re.compile(r"sg13g2_mux2_")
+STANDARD_CELL = re.compile(r"sg13g2_(?!IOPad|Corner|Filler)")
 SYNTHESIS_SUFFIX = re.compile(r"\$_.*$")
 BIT_INDEX = re.compile(r"\[\d+\]$")
 RX_MUX = re.compile(r"u_rx_clock_mux\.u_cell$")
+
+# The largest standard cell, a clock buffer, draws about 0.06 mW at the
+# virus, so a standard cell above 1 mW is a fault of the report. Pads and
+# macros are not bounded, since an output pad with its board load draws
+# several mW.
+CELL_CEILING_W = 0.001
 
 # CANDIDATES
 # The plan's candidates for new clock gates, each a set of register groups
@@ -80,12 +88,20 @@ def read_run(run):
     cells = {}
     for row in read_table(run / "instances.tsv"):
         power = [float(row[key]) for key in ("internal_w", "switching_w", "leakage_w", "total_w")]
+        if not all(math.isfinite(value) for value in power):
+            raise Fault(f"{row['instance']} ({row['cell']}) has a power of {power}")
+        if STANDARD_CELL.match(row["cell"]) and power[3] > CELL_CEILING_W:
+            raise Fault(f"{row['instance']} ({row['cell']}) draws {power[3]:.4g} W, above the ceiling of "
+                        f"{CELL_CEILING_W} W for a standard cell")
         cells[row["instance"]] = {"cell": row["cell"], "power": power}
     clock_pins = {}
     for row in read_table(run / "clock_pins.tsv"):
         if row["instance"] not in cells:
             raise Fault(f"clock pass names {row['instance']}, which the first pass lacks")
         clock_pins[row["instance"]] = float(row["total_w"])
+        if not (math.isfinite(clock_pins[row["instance"]]) and clock_pins[row["instance"]] <= CELL_CEILING_W):
+            raise Fault(f"the clock pin of {row['instance']} draws {clock_pins[row['instance']]:.4g} W, above the "
+                        f"ceiling of {CELL_CEILING_W} W for a standard cell")
     if not clock_pins:
         raise Fault("the clock pass found no flops")
     nets = {}
@@ -745,8 +761,9 @@ def document(args):
     text += [paragraph(f"At idle the chip is configured as for the workload, clk and rx_clk run, no frame "
                        f"arrives and tck stays low, over a window of 20 us. The idle power goes from "
                        f"{before_idle['total_mw']:.2f} mW to {after_idle['total_mw']:.2f} mW, {ratio:.0%} of "
-                       f"revision 2's, where the specification aims at half or less. The pads draw about "
-                       f"{class_totals(after_idle)['pads']:.1f} mW of it whatever the gates do."), ""]
+                       f"revision 2's, {'within' if ratio <= 0.5 else 'above'} the specification's aim of half "
+                       f"or less. The pads draw about {class_totals(after_idle)['pads']:.1f} mW of it whatever the "
+                       f"gates do."), ""]
     text += table_block("Idle power by class in mW, our netlist runs at idle",
                         ["class", "revision 2", "humahuaca_lp", "difference"], compare_classes(before_idle, after_idle))
     text += table_block("Idle power by unit in mW, our netlist runs at idle",
@@ -860,18 +877,18 @@ def document(args):
 
     # GATES HELD OPEN
     text += ["New gates held open", "-------------------", ""]
-    text += [paragraph(f"A new gate's enable stuck at 1 should change no function, so only the power shows "
-                       f"it. We tie the enable of {open_report.get('gates open', 0)} of the "
-                       f"{open_report.get('gates open', 0) + open_report.get('new gates left', 0)} clock gates "
-                       f"that revision 2's final netlist lacks high in a copy of the level's final netlist, run "
-                       f"the workload and the idle stimulus on it, and report it on the same layout and "
-                       f"parasitics as the level's own netlist runs. The workload passes on the copy."), ""]
+    opened = open_report.get("gates open", 0)
     if left:
-        text += [paragraph(f"{len(left)} new gates stay as they are ({', '.join(sorted(left))}). Their "
-                           f"registers load with no "
-                           f"condition of their own, so that only the gate holds them, and with these gates "
-                           f"open the workload fails. This departs from the rule that an open gate gives "
-                           f"revision 2's next state."), ""]
+        tied = f"{opened} of the {opened + len(left)} clock gates"
+    else:
+        tied = f"all {opened} clock gates"
+    text += [paragraph(f"A new gate's enable stuck at 1 should change no function, so only the power shows "
+                       f"it. We tie the enable of {tied} that revision 2's final netlist lacks high in a copy of "
+                       f"the level's final netlist, run the workload and the idle stimulus on it, and report it "
+                       f"on the same layout and parasitics as the level's own netlist runs. The workload passes "
+                       f"on the copy."), ""]
+    if left:
+        text += [paragraph(f"The copy leaves {len(left)} new gates as they are: {', '.join(sorted(left))}."), ""]
     body = []
     units = sorted(unit_totals(netlist_after), key=lambda unit: -unit_totals(netlist_before).get(unit, 0.0))
     sums = [0.0] * 6
@@ -891,7 +908,8 @@ def document(args):
     buffers = [sum(row[1] for row in summary["clock_levels"]["clk"]) for summary in (before, after)]
     behind = [sum(row[5] for row in summary["clock_levels"]["clk"]) for summary in (before, after)]
     text += [paragraph(f"Held open, the units behind the new gates lose their saving at the virus and at idle, "
-                       f"and together draw {extra_open:.2f} mW more than in revision 2 at the virus. The level's "
+                       f"and together draw {abs(extra_open):.2f} mW {'more' if extra_open >= 0 else 'less'} than in "
+                       f"revision 2 at the virus. The level's "
                        f"core clock tree has {buffers[1]} buffers, {behind[1]} of them below a gate, where "
                        f"revision 2's has {buffers[0]}, {behind[0]} below a gate, and with the gates open every "
                        f"one of them runs on every edge."), ""]
@@ -903,8 +921,8 @@ def document(args):
     # TRIAL
     text += ["Trial on the placed layout", "--------------------------", ""]
     text += [paragraph(f"Before routing, the level's layout after the clock stage, with parasitics estimated "
-                       f"from the placement and our netlist run of its workload, gave {trial['total_mw']:.2f} mW "
-                       f"({trial['label']}), against {netlist_after['total_mw']:.2f} mW for our netlist run of "
+                       f"from the placement and our netlist run of its workload, gave {trial['total_mw']:.3f} mW "
+                       f"({trial['label']}), against {netlist_after['total_mw']:.3f} mW for our netlist run of "
                        f"the final layout with its extracted parasitics."), ""]
     text += table_block("Virus power by class in mW, trial and final layout of humahuaca_lp, our netlist runs",
                         ["class", "trial", "final", "difference"], compare_classes(trial, netlist_after))
