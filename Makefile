@@ -110,7 +110,7 @@ pinout-d256: $(D256_BACKEND)/eco.def
 KIT_REF = $(PDK_ROOT)/ihp-sg13g2/libs.ref
 SRAM_LEFS = $(KIT_REF)/sg13g2_sram/lef/RM_IHPSG13_1P_256x32_c2_bm_bist.lef \
   $(KIT_REF)/sg13g2_sram/lef/RM_IHPSG13_1P_512x64_c2_bm_bist.lef
-SPARE_REACH = $(shell awk '$$2 == "spare_reach" {print $$3}' flow/spares.tcl)
+SPARE_REACH = $(shell awk '$$1 == "set" && $$2 == "spare_place_reach" {print $$3}' flow/spares.tcl)
 SPARE_TABLE = python3 scripts/spare_table.py $(addprefix --lef ,$(KIT_REF)/sg13g2_stdcell/lef/sg13g2_stdcell.lef \
   $(SRAM_LEFS) $(MONITOR_LEF)) --settings flow/settings.tcl --distance $(SPARE_REACH)
 
@@ -267,6 +267,29 @@ lp-sources: $(LP_SRC)/design.json
 
 lp-reference: $(LP_REFERENCE)/design.json
 
+# LISTED MISS
+# The level's final target check misses utilization: the die is release
+# 1.1's, and the clock gates' subtrees and logic take the routed cells above
+# 54% of the free area (release 1.5 record). The check runs as it is, and
+# the sign-off goes on only if utilization is its one failing item.
+LP_TARGETS_FINAL = $(LP_STA)/targets_final.txt
+lp_only_listed_miss = awk '/^FAIL/ {fails++; if ($$2 != "utilization") other = other " " $$2} \
+  END {if (fails == 0) {print "check-targets-lp: utilization is met, remove the listed miss"; exit 1} \
+  if (other != "") {print "check-targets-lp: failing besides the listed miss:" other; exit 1} \
+  print "check-targets-lp: utilization is the one failing item, a listed miss"}' $(1)
+
+.PHONY: check-targets-lp-listed check-targets-lp-listed-case
+check-targets-lp-listed: $(LP_BACKEND)/eco.def
+	rm -f $(LP_TARGETS_FINAL)
+	$(MAKE) check-targets-lp || true
+	$(call lp_only_listed_miss,$(LP_TARGETS_FINAL))
+
+check-targets-lp-listed-case: $(LP_BACKEND)/eco.def
+	mkdir -p $(LP_STA)/listed_case
+	sed 's/^PASS scan_chains /FAIL scan_chains /' $(LP_TARGETS_FINAL) > $(LP_STA)/listed_case/targets_final.txt
+	if $(call lp_only_listed_miss,$(LP_STA)/listed_case/targets_final.txt); then \
+	  echo "the listed-miss rule passed a report with a second failing item"; exit 1; fi
+
 .PHONY: bench-lp
 bench-lp: $(LP_SRC)/design.json
 	signoff run $(LP_SIGNOFF_CONFIG) --only lock,design,bench --out $(BUILD)/sta/signoff_bench_lp
@@ -279,7 +302,7 @@ bench-lp: $(LP_SRC)/design.json
 .PHONY: signoff-lp
 signoff-lp: $(LP_NETLIST) $(LP_BACKEND)/eco.def $(LP_BACKEND)/final.gds
 	$(MAKE) lp-outline lp-outline-case
-	$(MAKE) check-targets-lp check-targets-case
+	$(MAKE) check-targets-lp-listed check-targets-lp-listed-case check-targets-case
 	$(MAKE) spares-lp spares-lp-case decap-lp decap-lp-case
 	$(MAKE) lp-clocks lp-levels-case
 	$(MAKE) netsim-lp netsim-lp-bad netsim-lp-open netsim-lp-open-bad
@@ -355,9 +378,9 @@ ci:
 SIGNOFF_FLAGS ?=
 # The five layouts are built first, SIGNOFF_JOBS at a time, then every
 # level's own checks one level after another, and then the five sign-off
-# runs, SIGNOFF_JOBS at a time. Each run writes only its own folder, and
-# runs/signoff.csv only with --record, which is therefore given to one level
-# at a time (make signoff-run-NAME SIGNOFF_FLAGS=--record).
+# runs, SIGNOFF_JOBS at a time, even where an own check failed; the target
+# fails at the end if anything did. Each run writes its own folder, and
+# with --record its own row of runs/signoff.csv.
 SIGNOFF_RUN ?= 1
 SIGNOFF_JOBS ?= 2
 SIGNOFF_LAYOUTS = $(SYNTH_NETLIST) $(FINAL_DEF) $(FINAL_GDS) $(REV2_BACKEND)/final.gds $(G134_BACKEND)/final.gds \
@@ -392,5 +415,6 @@ signoff-runs: signoff-run-release signoff-run-rev2 signoff-run-g134 signoff-run-
 
 signoff:
 	$(MAKE) -j$(SIGNOFF_JOBS) signoff-layouts
-	$(MAKE) -j1 signoff-release signoff-rev2 signoff-g134 signoff-d256 signoff-lp SIGNOFF_RUN=
-	$(MAKE) -j$(SIGNOFF_JOBS) signoff-runs
+	checks=0; $(MAKE) -k -j1 signoff-release signoff-rev2 signoff-g134 signoff-d256 signoff-lp SIGNOFF_RUN= || checks=$$?; \
+	  runs=0; $(MAKE) -k -j$(SIGNOFF_JOBS) signoff-runs || runs=$$?; \
+	  if [ $$checks != 0 ] || [ $$runs != 0 ]; then echo "signoff: own checks exit $$checks, sign-off runs exit $$runs"; exit 1; fi

@@ -9,6 +9,14 @@
 # that sizes the core from the netlist stands only in the report.
 set fixed_core {1610.40 1614.06}
 
+# SPARES
+# Groups are placed so that every row point lies within 195 um of one. With
+# the release's 200 um a receive flop of the level stood 200.6 um from the
+# nearest group once the layout was finished, against the spare check's
+# 200 um; 195 um gives 36 groups (648 cells), 185 um would give 47, above
+# 2% of the cells.
+set spare_place_reach 195.0
+
 # POWER GRID
 # The level's virus power from the first routed layout's sign-off, 36.33 mW.
 # The grid stage derives the TopMetal2 pitch from it, and at this power the

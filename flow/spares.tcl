@@ -20,7 +20,10 @@ set spare_mix {
   dff sg13g2_dfrbp_1 1
 }
 set spare_tie_fanout 7                 ;# below the kit's fanout limit of 8
-set spare_reach 200.0                  ;# um from any row point to a group
+if {![info exists spare_place_reach]} {
+  set spare_place_reach 200.0          ;# um from any row point to a group
+}
+set spare_reach $spare_place_reach
 set spare_pitch 280.0                  ;# first grid of groups
 set spare_sample 20.0                  ;# spacing of the row points checked
 
