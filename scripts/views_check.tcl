@@ -430,8 +430,9 @@ if {$step eq "timing"} {
   set sta_gated_clock_checks_enabled 1
 
   # Drivers without parasitics: those of the ports' own nets, which the SPEF
-  # leaves out as the sign-off's does, and outputs on no net (the spare
-  # cells') alone.
+  # leaves out as the sign-off's does, outputs on no net (the spare cells')
+  # and outputs on a net with no load, which has no wire to extract. The
+  # last are named, since such a cell is dead logic in the layout.
   with_output_to_variable annotation {report_parasitic_annotation -report_unannotated}
   if {![regexp {Found (\d+) unannotated drivers} $annotation -> unannotated]
       || ![regexp {Found (\d+) partially unannotated drivers} $annotation -> partial]} {
@@ -439,6 +440,7 @@ if {$step eq "timing"} {
   }
   set port_count [llength [get_ports -quiet *]]
   set open_outputs 0
+  set loadless {}
   set others {}
   foreach line [split $annotation "\n"] {
     if {![regexp {^ (\S+)$} $line -> name] || [llength [get_ports -quiet $name]] > 0} {
@@ -449,12 +451,15 @@ if {$step eq "timing"} {
       incr open_outputs
     } elseif {[llength $pin] == 1 && [llength [get_ports -quiet -of_objects [$pin net]]] > 0} {
       continue
+    } elseif {[llength $pin] == 1 && [llength [get_pins -quiet -of_objects [$pin net]]] == 1} {
+      lappend loadless $name
     } else {
       lappend others $name
     }
   }
-  result parasitics [expr {$unannotated == $port_count + $open_outputs && [llength $others] == 0 && $partial == 0}] \
-    "$unannotated drivers without parasitics, $partial partly, $port_count ports, $open_outputs outputs on no net; others: [lrange $others 0 4]"
+  result parasitics [expr {$unannotated == $port_count + $open_outputs + [llength $loadless] && [llength $others] == 0 \
+    && $partial == 0}] "$unannotated drivers without parasitics, $partial partly, $port_count ports, $open_outputs outputs\
+    on no net, [llength $loadless] on a net with no load ([lrange $loadless 0 4]); others: [lrange $others 0 4]"
 
   set setup [format %.4f [sta::time_sta_ui [sta::worst_slack_cmd max]]]
   set hold [format %.4f [sta::time_sta_ui [sta::worst_slack_cmd min]]]
