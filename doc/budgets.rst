@@ -1415,6 +1415,67 @@ leaves no violation there, so the 72 um channels stand. The cells grew
 5.8% from the trial's placement to the routed layout and came within
 0.4% of the floorplan's routed estimate, so the utilization is 53.3%.
 
+Low-power version
+-----------------
+
+The low-power version (release 1.5) keeps release 1.1's die, core, macro
+positions and pad ring, so its budgets at the pins are the release's. Its
+area and its closure differ.
+
+Area
+~~~~
+
+The die is fixed by the package, and the level's routed cells take 54.3%
+of the free area against the release's 53.3% (final target check, ``make
+check-targets-lp``, the working build of 2026-12-24 23:39). Against
+release 1.1's final DEF the cells grew by about 17,400 um2:
+
+.. list-table:: Routed cell area against release 1.1 (um2, fill and decap excluded)
+   :header-rows: 1
+
+   * - group
+     - release 1.1
+     - low-power version
+     - change
+   * - clock tree buffers
+     - 22,959
+     - 28,290
+     - +5,331
+   * - logic, flops and repair buffers
+     - 694,824
+     - 705,979
+     - +11,155
+   * - hold delay cells
+     - 9,540
+     - 10,046
+     - +506
+   * - spare cells
+     - 7,526
+     - 7,969
+     - +443
+
+Synthesis gives 9,038 um2 of it: 44 clock gates, 18 flops of read flags
+and write select, and the enables. The tree gains 226 buffers, since each
+gate roots a subtree of its own and the builder balances the gated
+subtrees against the free ones. The miss of 0.3 points past the band of
+53% within one point is listed and the die is kept, as the specification
+requires.
+
+Closure
+~~~~~~~
+
+The BIST compare of each state bank runs from the bank's read registers,
+clocked one buffer late for the bank's read, through 64 compares to the
+mismatch register. In the first layouts its cells stood in the pin
+channels on both sides of a bank, with ``sg13g2_o21ai_1`` driving about
+240 um of wire round the macro, and the path read -0.2 ns at the clock
+stage's global route but -1.3 to -2.6 ns once extracted. The ECO round
+repaired it to -0.09 to +0.19 ns, which was not enough in every run. The
+four mismatch registers are now clocked behind two buffers of the read
+registers' kind (``compare_skew_registers`` in the level's settings), and
+the final layout needed no repair on that path. Hold keeps +0.075 ns at
+the fast corner.
+
 Open items
 ----------
 

@@ -433,3 +433,61 @@ and the flow's stages.
        strip 528.48 um), then the release 1.4 record: the routed layout
        with the same macro positions, signed off on every check but
        release 1.1's two rows
+   * - L1
+     - Gates that open only on the entering valid bit or on a bank's turn
+       leave flags set and lose writes: the lane hold's valid bits, the
+       unwrapper's ``busy`` and ``frame_done``, a state bank's address,
+       which also takes the select buffer's reads, and the tracker's
+       per-cell ``sum`` and ``count``.
+     - medium
+     - Only data registers are gated. Valid and last bits, request
+       enables, ``busy``, done flags and per-cell accumulators stay on the
+       free clock, and each gate's terms are taken from its registers'
+       writes and listed in the specification (section Low-power version).
+       A bank's address gate opens on every term of the bank's memory
+       enable.
+     - the locked bench on the level's RTL (every run) and in gate
+       simulation; the twelve named mutants that close each new gate,
+       each caught in both simulators (``make lp-mutants``); the
+       unwrapper's bank-access assertions
+   * - L2
+     - Gating the BIST controller would freeze its synchronizers, so the
+       BIST instruction would do nothing.
+     - medium
+     - No synchronizer and no register that feeds one sits behind a gate.
+       The BIST controller's synchronizers, ``settle``, ``start_last``,
+       ``abort_last`` and ``status_flag`` stay on the free clock, and only
+       its march, request and compare registers are gated by
+       ``bist_busy``.
+     - the locked bench's ``bist`` and TAP runs; the March C- run from the
+       TAP on the level's final netlist (``make netsim-lp``); the
+       structural check that no synchronizer or synchronizer source is
+       clocked through a gate, which fails on a netlist with one gated
+       (``make sync-gates-lp sync-gates-lp-bad``)
+   * - L3
+     - The plan named asynchronous resets as gate terms and missed the
+       synchronous clears, such as ingest's return to SEARCH on
+       ``bist_busy`` or a receive reset.
+     - medium
+     - No asynchronous reset enters an enable. Each enable is the OR of
+       its registers' synchronous writes. Ingest's state register, which
+       the clear writes, stays on the free clock, and every register
+       behind its gate is written only with a word from the FIFO.
+     - the locked bench's reset runs (receive reset in a fill, data-path
+       reset, BIST exit) on the level's RTL and netlist; the project's
+       comparison of revision 2's RTL with the level's RTL (``make
+       lp-equiv``)
+   * - L4
+     - Some power candidates rested on premises that are false in the
+       sign-off's window: the receive side is idle there, the SRAM
+       wrappers already raise their enables only on an access, the
+       sequencer's counters step every pass cycle, and the breakdown was
+       release 1.0's.
+     - low
+     - The candidates are ranked from the level's own power table on
+       revision 2's layout with the sign-off's activity. The SRAM read
+       registers and the receive FIFO's storage are gated, the SRAM
+       enables and the sequencer are left as they are.
+     - the power table by unit and class (``doc/power_table.rst``, ``make
+       power-table``) and its before and after figures in the release 1.5
+       record

@@ -7,7 +7,7 @@ over SPI, and sends the displacement packets to the host on an 8-bit port
 with a forwarded clock. It is tested through full scan and a JTAG TAP,
 which also starts the memory BIST and reads the process monitor at wafer
 sort. These notes give chip integration and the package, board and test
-teams what they need for releases 1.2, 1.3 and 1.4. The specification defines the
+teams what they need for releases 1.2, 1.3, 1.4 and 1.5. The specification defines the
 behavior, the interface notes give the timing at each pin, and the budget
 notes derive the margins that these notes rely on.
 
@@ -191,6 +191,53 @@ from release 1.2, and a test program the version and part fields of
 a packet about every 188 us at the shortest spacing, against 95 us. The
 test program's BIST time doubles, and a scan pattern takes 821 shift
 cycles.
+
+Low-power version
+-----------------
+
+Release 1.5 adds the low-power version ``humahuaca_lp``, revision 2's
+function with clock gates on the data registers (specification, section
+Low-power version). It is a new layout of every layer on release 1.1's die
+with the same 59 pads in the same order, so a board and its package take
+it in place of revision 2. Pins, timing at the pins, board loads, supplies
+and the host's software are revision 2's.
+
+.. list-table:: Low-power version against release 1.2
+   :header-rows: 1
+
+   * - item
+     - release 1.2
+     - low-power version
+   * - virus power (sign-off, typical corner)
+     - 45.35 mW
+     - 36.36 mW
+   * - idle power (configured, no frames, ``tck`` stopped; the
+       project's own power run)
+     - 24.70 mW
+     - 11.31 mW
+   * - static drop at the virus power
+     - 0.29% and 0.33%
+     - 0.26% (VDD) and 0.28% (VSS) against 1.6%
+   * - decap on the die
+     - 1,025 pF
+     - 415 pF
+   * - clock gates
+     - 79
+     - 123
+   * - scan
+     - eight chains of 806 and 807 flops
+     - eight chains of 809 and 810 flops (6,473 scan flops)
+   * - ``IDCODE``, ``REVISION``, ``ID``
+     - 32'h24855001, 16'h0002, 16'h4855
+     - the same
+
+The registers read as revision 2's, so host software cannot tell the two
+apart and needs no change. The package marking and the test program tell
+them apart; a test program sees the longer scan chains at once, and its
+scan patterns are the level's own. The supply can be sized for the lower
+virus power, and the board's decoupling is unchanged, since the die's own
+decap is derived for the lower charge at each clock edge (power grid
+notes, Low-power version).
 
 Pads
 ----

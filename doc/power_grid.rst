@@ -1032,6 +1032,79 @@ own mean arrival at typical on that layout is 1.579 ns, which gives
 what is placed and inside the decap report's 5%. The target was not moved
 again, since a new target moves the layout.
 
+Low-power version
+-----------------
+
+The low-power version (release 1.5) has release 1.1's die, pads, grid and
+feed points, built by the same grid script. At its own virus power the
+grid script keeps the TopMetal2 pitch at the TopMetal1 pitch of 120 um, as
+in release 1.1, so the grid is the release's in every strap.
+
+Static drop
+~~~~~~~~~~~
+
+The placed estimate at the level's power estimate of 36.3 mW reads 3.13 mV
+on VDD and 4.28 mV on VSS (0.26% and 0.36%, ``make lp-ir``,
+``power_grid_lp_placed_*.png``). The sign-off of the final layout at its
+36.36 mW reads 3.10 mV on VDD and 3.36 mV on VSS (0.26% and 0.28%) against
+1.6% (``make ir-maps-lp``, ``signoff_ir_lp_*.png``). The first grid is the
+final grid, and nothing had to be changed.
+
+Decoupling
+~~~~~~~~~~
+
+The decap is derived by the method of the release (Decoupling). The
+routing stage places 415 pF, derived from an earlier routed layout's
+sign-off power (36.33 mW, with the release's wire capacitance scaled). The
+final layout's sign-off gives the figures below.
+
+.. list-table:: Decap derivation of the low-power version
+   :header-rows: 1
+
+   * - quantity
+     - value
+     - from
+   * - virus power
+     - 36.36 mW
+     - the final layout's sign-off power (test ``workload``)
+   * - charge at each edge
+     - 167.5 pC
+     - the clock tree (6.99 mW), the flops, latches and clock gates
+       (12.81 mW) and the SRAMs (3.36 mW) over V f at 1.2 V and 115.2 MHz
+   * - charge that the supply delivers meanwhile
+     - 52.2 pC
+     - the core's mean current, 27.33 mA (32.79 mW without the pads' own
+       3.57 mW), over a mean clock arrival at typical of 1.909 ns: release
+       1.0's 1.73 ns scaled by the clock report's typical means of the
+       level and of release 1.1 (1.162 and 1.053 ns)
+   * - charge from the die
+     - 115.4 pC
+     - the difference
+   * - allowed droop
+     - 113.5 mV
+     - 10% of VDD less the static drop of both rails (3.10 and 3.36 mV)
+   * - capacitance needed
+     - 1,016 pF
+     - charge over droop
+   * - logic cells at rest
+     - 418.1 pF
+     - release 1.1's 406.0 pF scaled by the placed cells (41,848 against
+       40,637)
+   * - signal wires
+     - 385.0 pF
+     - the sign-off's extraction at the typical corner
+   * - less the switched capacitance
+     - -219.2 pF
+     - P / (V\ :sup:`2` f) at 1.2 V and 115.2 MHz
+   * - decap to add
+     - 432 pF
+     - 1,016 - 583.9
+
+The layout carries 415.0 pF (``make decap-lp``), 3.9% below what the final
+figures ask, inside the 5% of the decap check. The clock gates cut the
+charge at each edge by 28% against release 1.0's, and the die holds less
+than half of release 1.1's 1,025 pF.
+
 Not yet covered
 ---------------
 
@@ -1048,3 +1121,5 @@ Not yet covered
 * The derivative's decap is sized by the same charge model as the
   release's, from its first routed layout's figures, not by a simulated
   droop.
+* The low-power version's decap is sized by the same charge model, and its
+  mean clock arrival is scaled from release 1.0's, not measured on the die.

@@ -944,6 +944,128 @@ The power grid has revision 2's structure, with its pitches derived again
 for the larger core and this level's virus power. The static drop limit
 is 1.6% at the virus power, as in the section Power grid.
 
+Low-power version
+-----------------
+
+The low-power version, ``humahuaca_lp`` (release 1.5), is revision 2 with
+clock gates on the data registers that load every cycle but change in few.
+Its function is revision 2's bit for bit and cycle for cycle at 115.2 MHz,
+and it sits on release 1.1's die with the same 59 pads in the same order,
+so a board and its package take it in place of revision 2. Clocks, modes,
+ports, budgets, registers and the packet are revision 2's. The sample path
+(5 cycles), the state path (6 cycles), the frame (6,216 cycles at four
+lanes, fill 72) and the BIST cycle counts are unchanged.
+
+Clock gates
+~~~~~~~~~~~
+
+Every gate is the ``clock_gate`` cell with ``scan_en`` on its test enable,
+so every flop stays in the eight scan chains and shifts. In capture the
+functional enable decides. Each enable is the OR of every synchronous
+write of the registers behind the gate, taken from the RTL, and comes
+from a flop or one level of logic. No asynchronous reset enters an
+enable. The resets named below reach the gated registers asynchronously,
+as in revision 2.
+
+.. list-table:: Clock gates of the low-power version
+   :header-rows: 1
+
+   * - gate
+     - registers
+     - flops
+     - enable
+     - asynchronous reset
+   * - ``u_cordic.u_hold_gate``
+     - lane hold data (x, y, half-plane bit, angle, bin)
+     - 224
+     - a capture, or a beam waiting above lane 0
+     - none
+   * - ``u_cordic.g_stage[s].u_stage_gate`` (7)
+     - stage s+1 vector and position
+     - 73 each
+     - stage s valid
+     - none
+   * - ``u_cordic.u_cell_gate``
+     - phase, amplitude, angle, bin
+     - 43
+     - last stage valid
+     - none
+   * - ``u_unwrap.g_stage[i].u_stage_gate`` (6)
+     - cell stage i; stage 3 also the prediction, stage 4 the decision,
+       stage 5 the write data and the result
+     - 45 to 118
+     - the valid cell entering stage i
+     - none
+   * - ``u_unwrap.g_bank[b].u_address_gate`` (4)
+     - bank b address
+     - 9 each
+     - the cell's own read, the upper neighbor's read, the write-back, a
+       select buffer read (the bank's memory enable terms)
+     - none
+   * - ``u_unwrap.g_lower[b].u_lower_gate`` (4)
+     - bank b lower neighbor step
+     - 20 each
+     - the write-back of a cell to bank b
+     - none
+   * - ``u_dout_gate`` in each SRAM wrapper (10)
+     - read register at the macro pins
+     - 32 (cube), 64 (state)
+     - a read on the functional or BIST port in the cycle before
+     - none
+   * - ``u_fifo.g_entry_gate[i].u_entry_gate`` (8)
+     - receive FIFO entry i
+     - 32 each
+     - one-hot write select bit i, a register that equals the decode of
+       the write pointer (``rx_clk``)
+     - none
+   * - ``u_ingest.u_word_gate``
+     - slot, sample, frame number, gap and restart, write request, frame
+       information, frame, overrun and header error counts
+     - 134
+     - a word from the FIFO (``word_valid``); the return to SEARCH on
+       ``bist_busy`` or a receive reset writes only the state register,
+       which stays on the free clock
+     - data-path reset
+   * - ``u_tracker.u_result_gate``
+     - product, motion
+     - 50
+     - frame done, scaling or scaled
+     - data-path reset (motion)
+   * - ``u_mbist.u_march_gate``
+     - march element, address and phase, request address and data, check
+       and mismatch pipes
+     - 39
+     - ``bist_busy``
+     - system reset
+
+The data-path reset is the ``rst_n`` pad, the ``CONTROL`` data-path reset
+and the BIST exit, through the data-path reset synchronizer. Valid and
+last bits, request enables, busy and done flags, counters that step every
+cycle, per-cell accumulators, every synchronizer and every register that
+feeds one stay on the free clock. The lanes, the corrector, the select
+buffer and the register file keep revision 2's gates.
+
+A gated register holds its value where revision 2 loads one that nobody
+reads, for example a CORDIC stage in a cycle without a beam. Every
+register holds revision 2's value in every cycle in which it is read.
+
+Marks and idle power
+~~~~~~~~~~~~~~~~~~~~
+
+The registers behave as revision 2's, so ``IDCODE`` (32'h24855001),
+``ID`` (16'h4855) and ``REVISION`` (16'h0002) keep revision 2's values.
+The part is told apart by its package marking and by the test program:
+its eight scan chains hold 809 or 810 flops against revision 2's 806 or
+807, since the SRAM wrappers' read flags and the receive FIFO's write
+select add 18 flops.
+
+The idle power is the power with the chip configured (the workload's
+configuration written and committed), ``clk`` at 115.2 MHz and ``rx_clk``
+at 38.4 MHz running, no frame on the receive port and ``tck`` stopped, at
+the typical corner. It is a figure of this specification, measured by the
+project's own power run, not a sign-off limit. The power table gives it
+with the virus power for revision 2 and this version.
+
 Clocks, resets and modes
 ------------------------
 
