@@ -1455,7 +1455,7 @@ release 1.1's final DEF the cells grew by about 17,400 um2:
      - +443
 
 Synthesis gives 9,038 um2 of it: 44 clock gates, 18 flops of read flags
-and write select, and the enables. The tree gains 226 buffers, since each
+and write select, and the enables. The core tree gains 283 buffers, since each
 gate roots a subtree of its own and the builder balances the gated
 subtrees against the free ones. The miss of 0.3 points past the band of
 53% within one point is listed and the die is kept, as the specification

@@ -11,19 +11,102 @@ one flat level with 59 pads, ten SRAM macros and a black-box process monitor
 in the southwest corner, configured over SPI and tested through eight scan
 chains and a JTAG TAP that starts a March C- memory BIST.
 
-This is **release 1.4**: the **derivative `humahuaca_256`**, revision 2's
+This is **release 1.5**: the **low-power version `humahuaca_lp`**,
+revision 2's function bit for bit and cycle for cycle at 115.2 MHz with
+clock gates on the data registers, laid out again on release 1.1's die
+with the same 59 pads in the same order, so a board and its package take
+it in place of revision 2. It reads revision 2's `IDCODE` 32'h24855001,
+`ID` 16'h4855 and `REVISION` 16'h0002, and is told apart by its package
+marking and test program. Its RTL is revision 2's patched copy with
+`lp/rtl.patch`, and its bench is revision 2's, unchanged. The sign-off's
+virus power falls from 45.35 mW to 36.36 mW (19.8% less, against the goal
+of at most 40.8 mW), and the idle power from 24.70 to 11.31 mW. `make
+signoff` on a clean clone runs the sign-off of all five levels:
+`humahuaca` (release 1.1), `humahuaca_rev2` (release 1.2),
+`humahuaca_134` (release 1.3), `humahuaca_256` (release 1.4) and
+`humahuaca_lp` each end in SIGNOFF OPEN on release 1.1's two rows alone
+(below), so none is signed off while those rows stand. The released
+levels' sources, layouts and DEF digests are unchanged. The work and the
+release run are recorded in `runs/release_1_5.rst`; the specification's
+section Low-power version lists every gate with its enable terms, the
+power table `doc/power_table.rst` gives the power by unit and class before
+and after, and the integration notes say what differs for the board and
+the test program.
+
+<img src="doc/figures/layout_lp.png" width="400" alt="routed layout of the low-power version">
+
+What the low-power version changes against revision 2:
+
+- 44 clock gates on the data registers of the CORDIC, the unwrapper, the
+  ten SRAM read registers, the receive FIFO's storage, ingest, the
+  tracker and the memory BIST, each opened by its registers' own writes;
+  control state, synchronizers and their sources stay on the free clock.
+- The tree roots each gate's subtree at the gate (1,548 buffers, 1,279 of
+  them behind a gate), the receive tree includes its gated nets, and the
+  BIST compare's mismatch registers are clocked two buffers late.
+- Decap of 415 pF, derived for the lower charge at each clock edge;
+  spare groups placed for a 195 um reach (36 groups).
+- Scan chains of 809 and 810 flops: the read flags and the FIFO's write
+  select add 18 flops.
+
+Releases: 1.4 is commit b0c88d7 (`runs/release_1_4.rst`), 1.3.1 commit
+54cf5d0 (`runs/release_1_3_1.rst`), 1.3 commit
+9fdc859 (`runs/release_1_3.rst`), 1.2 commit e507d2b
+(`runs/release_1_2.rst`), 1.1 commit 80c85ad (`runs/release_1_1.rst`), 1.0
+commit 1c9d729 (`runs/release_1_0.rst`).
+
+## Low-power version: targets and results
+
+The figures are from the `humahuaca_lp` sign-off of the release 1.5 run on
+a clean clone at commit f2255f7 (the layout's last input; later commits
+change documents, the views read-back and the power table), whose final
+DEF (sha256 f3361e37...) is the working build's layout run 7, at the slow,
+typical and fast corners in func, shift and mbist, and from the own
+checks of the same run; the idle figure and the views are of the working
+build's run 7.
+
+| target | specification | low-power version | source | status |
+|---|---|---|---|---|
+| function | revision 2's, bit for bit and cycle for cycle | the locked bench passes every run on the RTL and in gate simulation; outputs proved equal where read, unit by unit, for every gated unit | sign-off bench, gatesim; `make lp-equiv` | met |
+| virus power | at most 40.8 mW | 36.36 mW (revision 2: 45.35 mW) | sign-off power | met |
+| idle power | half of revision 2's or less (the specification's aim) | 11.31 mW against 24.70 mW (46%) | `make power-table` | met |
+| core clock, all modes | 8.6806 ns, at least +0.1 ns at slow | +0.184 ns (func, mbist), +0.562 ns (shift) | sign-off slack | met |
+| hold | at least +0.05 ns at every corner | +0.075 ns (fast) | sign-off slack | met |
+| board load of `tdo` | 10 pF | 10.25 pF seen | sign-off electrical | open (as release 1.1) |
+| throughput | fill at most 160 cycles, 3 to 5 lanes | 4 lanes, 6,216 cycles, fill 72 | sign-off goals | met |
+| die | release 1.1's, 2,324.70 um square | 5,404,230 um2, the same pads | sign-off goals; `make lp-outline` | met |
+| utilization | 53% of the free area within one point | 54.3% (760,693 um2, spares as cells, decap as fill) | own target check | missed, listed (the die is fixed) |
+| spares | as release 1.1 | 648 cells in 36 groups (1.5%), every named cell within 191.3 um | `make spares-lp` | met |
+| decap | derived for the virus power | 415.0 pF placed, 432 pF from the final figures (-3.9%) | `make decap-lp` | met |
+| static IR drop | 1.6% per rail at the virus power | 0.26% (VDD), 0.28% (VSS) | sign-off ir | met |
+| layers | signals on Metal1 to Metal5 | ports are bond pads on TopMetal2 | sign-off routing; own `signal_layers` | open (tool) |
+| DRC, LVS, antenna | clean, with fill | clean | sign-off | met |
+| coverage, mutants | 90% lines and branches; mutants caught | 100%; 30 of 30 and 19 of 20; the 12 gate mutants caught in both simulators | sign-off; `make lp-mutants` | met |
+| gate simulation, equivalence | netlists equal the RTL | 24 of 24; equiv and rtl pass | sign-off | met |
+| scan, capture, BIST, four-state on the netlist | pass, each failing on a bad input | eight chains of 809 and 810 flops; capture with closed and with opened gates; March C- from the TAP | `make netsim-lp`, `netsim-lp-open` and their bad cases | met |
+| no gated synchronizer | structural check on the final netlist | 228 synchronizer flops and 53 sources, none behind a gate | `make sync-gates-lp` (fails on a gated copy) | met |
+| hand-off views | read back by a consumer's tool | 44 read-back steps pass | `make views-lp` | met |
+
+Known weaknesses of the low-power version: utilization is 1.3 points
+above 53% on the fixed die (the gates' subtrees and enables); the
+equivalence tool could not prove the gated units, so the comparison of
+the RTL rests on the project's own per-unit proofs, which assume a
+drained pipeline in BIST and alike FIFO storage at power-up and leave the
+ungated units out; the BIST compare path crossed a bank in the first
+layouts and depends on its clock lead; the open rows, the surviving
+control mutant and the equivalence at `scan_en` and `test_mode` 0 are
+release 1.1's.
+
+## Derivative: targets and results
+
+Release 1.4 is the **derivative `humahuaca_256`** (commit b0c88d7), revision 2's
 function over a range window of 256 range bins for long spans, laid out,
 closed and signed off beside the three released levels. It has six 512x32
 cube banks and four 1024x64 state banks on a 2,521.26 um die with the same
 59 pads in the same order, and it reads `IDCODE` 32'h14856001, `ID`
 16'h4856 and `REVISION` 16'h0100. Its RTL is revision 2's patched copy
 with `d256/rtl.patch` and `d256/bench.patch`, frozen in its trial (commit
-0fff5b9) and unchanged since. `make signoff` on a clean clone runs the
-sign-off of all four levels: `humahuaca` (release 1.1), `humahuaca_rev2`
-(release 1.2), `humahuaca_134` (release 1.3) and `humahuaca_256` each end
-in SIGNOFF OPEN on release 1.1's two rows alone (below), so none is signed
-off while those rows stand. The released levels' sources, layouts and DEF
-digests are unchanged. The full pass and the release run are recorded in
+0fff5b9) and unchanged since. The full pass and the release run are recorded in
 `runs/release_1_4.rst`, the trial in `runs/d256_trial.rst`; the
 specification's section Derivative with 256 range bins gives its function
 and figures, and the integration notes what differs for the board, the
@@ -47,13 +130,6 @@ What the derivative changes against revision 2:
 - The scan enable and reset trees are built again from the placed sinks,
   decap of 1,168 pF is derived from its own 46.50 mW, and a scan capture
   run joins the netlist checks.
-
-Releases: 1.3.1 is commit 54cf5d0 (`runs/release_1_3_1.rst`), 1.3 commit
-9fdc859 (`runs/release_1_3.rst`), 1.2 commit e507d2b
-(`runs/release_1_2.rst`), 1.1 commit 80c85ad (`runs/release_1_1.rst`), 1.0
-commit 1c9d729 (`runs/release_1_0.rst`).
-
-## Derivative: targets and results
 
 The figures are from the `humahuaca_256` sign-off of the release 1.4 run
 on a clean clone at commit c381460 (the layout's last input; later commits
@@ -222,8 +298,8 @@ coverage and mutants through the sign-off command, synthesis, the layout
 through global placement, the equivalence proof of the placed netlist
 against the RTL, the early sign-off of the placed design, the floorplan
 and scan target check (with its bad-input case), and the lock, design and
-bench checks of revision 2, of the 134.4 MHz grade and of the derivative
-on their patched copies.
+bench checks of revision 2, of the 134.4 MHz grade, of the derivative and
+of the low-power version on their patched copies.
 
 | command | does |
 |---|---|
@@ -257,8 +333,12 @@ on their patched copies.
 | `make views-d256` | the derivative's hand-off views and their read-back |
 | `make pinout-d256` | the derivative's bond pad table `doc/pinout_d256.rst` from its final DEF |
 | `make antenna-strict` | the kit's antenna deck without credit for a diode that only a higher metal joins (`ANTENNA_GDS=...`) |
-| `make ci` | the whole CI sequence, with the benches of revision 2, the grade and the derivative |
-| `make signoff` | the layouts where they are missing or out of date, the own checks, then the full sign-off of release 1.1, revision 2, the grade and the derivative (`SIGNOFF_FLAGS=--record` writes `runs/signoff.csv`) |
+| `make lp-backend` | the low-power version from its patched copy to GDS in `build/lp` (`make lp-place`, `lp-groute` stop earlier) |
+| `make signoff-lp` | the low-power version's own checks with their bad cases (outline, targets with utilization as a listed miss, spares, decap, clock trees by level, netlist checks with the open-gate capture, the synchronizer check, its twelve gate mutants, the comparison with revision 2's RTL), then its sign-off |
+| `make power-table` | the power by unit and class of revision 2 and the low-power version at the virus and at idle, `doc/power_table.rst` (`make power-report-case` shows the report failing) |
+| `make views-lp` | the low-power version's hand-off views and their read-back |
+| `make ci` | the whole CI sequence, with the benches of revision 2, the grade, the derivative and the low-power version |
+| `make signoff` | the layouts where they are missing or out of date, the own checks, then the full sign-off of release 1.1, revision 2, the grade, the derivative and the low-power version, two runs at a time (`SIGNOFF_JOBS`; `SIGNOFF_FLAGS=--record` writes `runs/signoff.csv`) |
 
 A stage is redone when the content of its inputs changes. The project needs
 the installed sign-off command `signoff` (only its SIGNOFF PASS is a
@@ -272,13 +352,14 @@ versions and steps.
 |---|---|
 | `rtl/` | the RTL, one module per file |
 | `tb/` | the testbench and the reference model |
-| `tests/` | the netlist checks (scan shift and capture, BIST, four-state) and bad inputs for the own checks |
+| `tests/` | the netlist checks (scan shift and capture, BIST, four-state), the power stimulus and bad inputs for the own checks |
 | `constraints/` | the SDC of the modes func, shift and mbist; `constraints/g134/` those of the 134.4 MHz grade, `constraints/d256/` those of the derivative |
 | `flow/` | the layout stages and settings |
 | `views/` | the process monitor's LEF and Liberty |
-| `signoff/` | the sign-off configurations of the four levels, the locked limits and the open items |
+| `signoff/` | the sign-off configurations of the five levels, the locked limits and the open items |
 | `g134/` | the 134.4 MHz grade: its RTL and bench patch and its ECO edits (its settings are `flow/grade_134.tcl`) |
 | `d256/` | the derivative with 256 range bins: its RTL and bench patches (its settings are `flow/derivative_256.tcl`) |
+| `lp/` | the low-power version: its RTL patch and the comparison with revision 2's RTL (`lp/equiv/`; its settings are `flow/lowpower.tcl`) |
 | `eco/rev2/` | revision 2: its RTL and testbench patches, the patch on the spares, the ECO scripts and release 1.1's digests |
 | `scripts/` | the project's own checks, the GDS steps and the budget scripts |
 | `tools/` | tool-specific make includes, the synthesis script and the equivalence job |
