@@ -318,3 +318,43 @@ standard-cell area.
      - 0
      - 750,986 (derivative)
      - release_1_4
+   * - low-power level, layout run 2 (all 44 gates)
+     - dd97bb9
+     - GDS (working build)
+     - -1.326 (flow, BIST compare)
+     - -2.74
+     - +0.078
+     - 0
+     - not run
+     - 762,424
+     - release_1_5
+   * - low-power level, layout run 5 (compare clock lead)
+     - 6ce9317
+     - GDS, sign-off
+     - +0.194
+     - 0
+     - +0.076
+     - 0
+     - clean
+     - 762,647
+     - release_1_5
+   * - low-power level, layout run 7 (final)
+     - f2255f7
+     - GDS, sign-off, views
+     - +0.184
+     - 0
+     - +0.075
+     - 0
+     - clean
+     - 760,693
+     - release_1_5
+   * - release 1.5, clean clone, five levels
+     - f2255f7
+     - GDS of each level (released DEF digests unchanged); sign-off with record
+     - +0.307 (humahuaca), +0.307 (humahuaca_rev2), +0.137 (humahuaca_134), +0.723 (humahuaca_256), +0.184 (humahuaca_lp)
+     - 0
+     - +0.071 (humahuaca), +0.069 (humahuaca_rev2), +0.074 (humahuaca_134), +0.078 (humahuaca_256), +0.075 (humahuaca_lp)
+     - none
+     - 0
+     - 760,693 (low-power level)
+     - release_1_5

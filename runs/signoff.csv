@@ -59,6 +59,26 @@ humahuaca_256,setup_slack_ns,0.723116
 humahuaca_256,synth_cells,31718
 humahuaca_256,timed_endpoints,59890
 humahuaca_256,wire_length_um,2.53221e+06
+humahuaca_lp,bench_frame_cycles,6216
+humahuaca_lp,bench_lanes,4
+humahuaca_lp,bench_pass_end_ns,508470
+humahuaca_lp,bench_pass_start_ns,455414
+humahuaca_lp,cell_area_um2,760693
+humahuaca_lp,core_area_um2,2.59928e+06
+humahuaca_lp,die_area_um2,5.40423e+06
+humahuaca_lp,die_squareness_um,0
+humahuaca_lp,excepted_endpoints,1386
+humahuaca_lp,exceptions,18
+humahuaca_lp,frame_fill_cycles,72
+humahuaca_lp,hold_slack_ns,0.075376
+humahuaca_lp,max_delays_ns,8.68
+humahuaca_lp,multicycles,5
+humahuaca_lp,period_ns,8.68055
+humahuaca_lp,power_mw,36.3639
+humahuaca_lp,setup_slack_ns,0.183671
+humahuaca_lp,synth_cells,31940
+humahuaca_lp,timed_endpoints,59148
+humahuaca_lp,wire_length_um,2.54055e+06
 humahuaca_rev2,bench_frame_cycles,6216
 humahuaca_rev2,bench_lanes,4
 humahuaca_rev2,bench_pass_end_ns,508470
