@@ -38,6 +38,7 @@ include tools/synth.mk
 include $(filter-out tools/synth.mk,$(sort $(wildcard tools/*.mk)))
 include eco/rev2/rules.mk
 include lp/equiv/rules.mk
+include scripts/atpg/rules.mk
 
 # MAIN TARGETS
 .PHONY: help synth sim ci signoff bench early check-targets check-targets-case pinout spares spares-case decap decap-case \
