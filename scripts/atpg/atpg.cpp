@@ -859,6 +859,7 @@ static int chain_length_max() {
 static int chain_bit(int t) { return ((t - 1) % 4) >= 2; }
 
 static bool unknown_as_zero = false;
+static int chain_unknown_unload = 0;
 static vector<int> shift_cause;
 
 static void shift_inputs(vector<W> &value, int t) {
@@ -953,7 +954,10 @@ static vector<vector<uint8_t>> recorded_inputs;  // vector -> per scanned flop, 
 
 static vector<int> fall_cone, strobe_cone;
 
+static thread_local u64 chain_possible = 0;
+
 static u64 chain_test(const Injection *injection, bool record) {
+  chain_possible = 0;
   int nets = net_names.size();
   if (fall_cone.empty()) {
     vector<int> roots, outs;
@@ -1031,7 +1035,10 @@ static u64 chain_test(const Injection *injection, bool record) {
       W seen = value[chains[c].scan_out];
       if (record) chain_expected[t][c] = seen;
       if (t > length && !injection) continue;
-      if (t > length) detected |= wdiff(seen, chain_expected[t][c]);
+      if (t > length) {
+        detected |= wdiff(seen, chain_expected[t][c]);
+        chain_possible |= seen.x & ~chain_expected[t][c].x;
+      }
     }
   }
   return detected;
@@ -1184,7 +1191,7 @@ static void chain_test_faults(vector<int> &candidates, double &seconds) {
   // whose flop takes data that the chain feeds back.
   printf("chain test: good machine %.1f s, %d faults by the flop rule, %zu to simulate\n", now() - start, by_rule,
          full.size());
-  vector<u64> hits((full.size() + 63) / 64, 0);
+  vector<u64> hits((full.size() + 63) / 64, 0), possible(hits.size(), 0);
   parallel_for(hits.size(), [&](int word, int) {
     Injection injection;
     injection.gate_inputs.assign(gates.size(), {});
@@ -1203,6 +1210,7 @@ static void chain_test_faults(vector<int> &candidates, double &seconds) {
       }
     }
     hits[word] = chain_test(&injection, false);
+    possible[word] = chain_possible & ~hits[word];
   });
   int by_simulation = 0;
   vector<int> missed;
@@ -1245,7 +1253,11 @@ static void chain_test_faults(vector<int> &candidates, double &seconds) {
       shift_cause[missed[k]] = K_SRAM_OUTPUT;
       behind_macros++;
     }
-  printf("chain test: %d of the %zu missed are seen with the macros' outputs at 0\n", behind_macros, missed.size());
+  chain_unknown_unload = 0;
+  for (size_t k = 0; k < full.size(); k++)
+    if ((possible[k / 64] >> (k % 64) & 1) && shift_cause[full[k]] == K_NONE) chain_unknown_unload++;
+  printf("chain test: %d of the %zu missed are seen with the macros' outputs at 0, %d others unload unknown bits\n",
+         behind_macros, missed.size(), chain_unknown_unload);
   seconds = now() - start;
   printf("chain test: %d vectors, %d faults credited by the flop rule, %d of %zu by simulation, %.1f s\n",
          chain_vectors, by_rule, by_simulation, full.size(), seconds);
@@ -2007,6 +2019,7 @@ int main(int argc, char **argv) {
     for (int c = 1; c < 7; c++) fprintf(f, "class %s %d\n", class_names[c], by_class[c]);
     for (int c = 1; c < 7; c++) fprintf(f, "cause %s %d\n", cause_names[c], by_cause[c]);
     fprintf(f, "collapsed %zu\n", representatives.size());
+    fprintf(f, "chain_unknown_unload %d\n", chain_unknown_unload);
     fprintf(f, "fault_coverage %.3f\n", 100.0 * hit / all);
     fprintf(f, "test_coverage %.3f\n", 100.0 * hit / (all - proven));
     fprintf(f, "patterns %zu random %d topoff %d\n", patterns.size(), kept_random, topoff_patterns);
