@@ -197,6 +197,7 @@ static int net_capture_rise = -1, net_capture_fall = -1;
 static vector<array<string, 5>> clock_faults;
 static map<int, vector<string>> latch_roles;
 static vector<int> scan_flops;   // flop indices in chains
+static map<int, int> load_parity;  // scanned flop -> inversions from its scan-in port
 
 static void parse_function(Function &function, int inputs, const vector<string> &code) {
   function.inputs = inputs;
@@ -380,6 +381,7 @@ static void load_model(const string &path) {
     } else if (head == "spath") {
       int flop, chain, position, parity, inversions, net;
       words >> flop >> chain >> position >> parity >> inversions;
+      load_parity[flop] = parity;
       while (words >> net) scan_paths[flop].push_back(net);
     } else if (head == "chain") {
       Chain chain;
@@ -645,10 +647,12 @@ static void structural_classes() {
     if (net_names[n] == "1'b1") value[n] = wconst(1);
   }
   evaluate_frame(value);
-  // Unused: no path to a flop's input, an output or a macro's input.
+  // Unused: no path to a scanned flop's input, an output or a macro's
+  // input. A flop outside the chains passes on what reaches it only if its
+  // own output reaches one of those.
   vector<char> reach(nets, 0);
   vector<int> stack;
-  for (auto &flop : flops) reach[flop.capture] = 1, stack.push_back(flop.capture);
+  for (int f : scan_flops) reach[flops[f].capture] = 1, stack.push_back(flops[f].capture);
   for (int net : output_nets) reach[net] = 1, stack.push_back(net);
   for (int n = 0; n < nets; n++)
     if (observe_only[n] && !reach[n]) reach[n] = 1, stack.push_back(n);
@@ -656,6 +660,11 @@ static void structural_classes() {
   while (!stack.empty()) {
     int net = stack.back();
     stack.pop_back();
+    int owner = flop_of_q[net];
+    if (owner >= 0 && flops[owner].chain < 0 && !reach[flops[owner].capture]) {
+      reach[flops[owner].capture] = 1;
+      stack.push_back(flops[owner].capture);
+    }
     int g = driver[net];
     if (g < 0 || gate_reach[g]) continue;
     gate_reach[g] = 1;
@@ -859,6 +868,7 @@ static int chain_length_max() {
 static int chain_bit(int t) { return ((t - 1) % 4) >= 2; }
 
 static bool unknown_as_zero = false;
+static vector<int> shift_candidates;  // shift faults that the chain test leaves
 static int chain_unknown_unload = 0;
 static vector<int> shift_cause;
 
@@ -885,6 +895,7 @@ struct Injection {
   vector<pair<int, pair<u64, u64>>> nets;                 // (net, (mask, value))
   vector<char> gate_has;
   vector<char> net_has;
+  vector<pair<int, pair<u64, u64>>> initial;              // (flop, (mask, value)) after the reset pulse
 };
 
 // Flat indices of the gates in the input cones of some nets, in level order.
@@ -955,6 +966,7 @@ static vector<vector<uint8_t>> recorded_inputs;  // vector -> per scanned flop, 
 static vector<int> fall_cone, strobe_cone;
 
 static thread_local u64 chain_possible = 0;
+static vector<char> unreset;  // flops that the reset pulse leaves unknown
 
 static u64 chain_test(const Injection *injection, bool record) {
   chain_possible = 0;
@@ -994,6 +1006,17 @@ static u64 chain_test(const Injection *injection, bool record) {
     evaluate_injected(value, injection);
     take(-1);
   }
+  if (record) {
+    unreset.assign(flops.size(), 0);
+    for (size_t f = 0; f < flops.size(); f++) unreset[f] = state[f].x & 1;
+  }
+  if (injection)
+    for (auto &entry : injection->initial) {
+      W &w = state[entry.first];
+      u64 mask = entry.second.first & w.x;
+      w.x &= ~mask;
+      w.v = (w.v & ~mask) | (entry.second.second & mask);
+    }
   for (int t = 1; t <= chain_vectors; t++) {
     // rising edge, the previous vector's inputs
     shift_inputs(value, t - 1);
@@ -1145,6 +1168,7 @@ static void chain_test_faults(vector<int> &candidates, double &seconds) {
     for (int net : chain.out_path) out_path[net] = 1;
 
   vector<int> full;
+  vector<pair<int, int>> split_single;  // fault, the one flop without reset that it acts on
   int by_rule = 0;
   for (int r : candidates) {
     Fault &fault = faults[r];
@@ -1180,6 +1204,10 @@ static void chain_test_faults(vector<int> &candidates, double &seconds) {
       if (single_flop_detects(flop, input, forced)) {
         fault.fault_class = C_CHAIN;
         by_rule++;
+      } else if (flops[flop].roles[input] == "se" && unreset[flop]) {
+        split_single.push_back({r, flop});
+      } else if (flops[flop].roles[input] == "se") {
+        shift_candidates.push_back(r);
       }
       continue;
     }
@@ -1253,14 +1281,216 @@ static void chain_test_faults(vector<int> &candidates, double &seconds) {
       shift_cause[missed[k]] = K_SRAM_OUTPUT;
       behind_macros++;
     }
+  // A flop without reset that the fault keeps from loading holds its
+  // power-up value, which the simulation leaves unknown. Each such fault
+  // runs once with that value 0 and once with it 1; it is credited only if
+  // both runs unload a wrong bit, so whatever the flop held, the chain test
+  // fails.
+  auto injection_for = [&](Injection &injection, const Fault &fault, u64 mask) {
+    u64 bits = fault.value ? mask : 0;
+    if (fault.type == 1) {
+      injection.gate_inputs[fault.gate].push_back({fault.input, {mask, bits}});
+      injection.gate_has[fault.gate] = 1;
+    } else {
+      injection.nets.push_back({fault.net, {mask, bits}});
+      injection.net_has[fault.net] = 1;
+    }
+  };
+  vector<u64> split_hits((split_single.size() + 31) / 32, 0);
+  parallel_for(split_hits.size(), [&](int word, int) {
+    Injection injection;
+    injection.gate_inputs.assign(gates.size(), {});
+    injection.gate_has.assign(gates.size(), 0);
+    injection.net_has.assign(nets, 0);
+    for (int k = 0; k < 32 && word * 32 + k < (int)split_single.size(); k++) {
+      auto &entry = split_single[word * 32 + k];
+      u64 pair_mask = 3ULL << (2 * k);
+      injection_for(injection, faults[entry.first], pair_mask);
+      injection.initial.push_back({entry.second, {pair_mask, 2ULL << (2 * k)}});
+    }
+    split_hits[word] = chain_test(&injection, false);
+  });
+  int by_split = 0;
+  for (size_t k = 0; k < split_single.size(); k++)
+    if (((split_hits[k / 32] >> (2 * (k % 32))) & 3) == 3) {
+      faults[split_single[k].first].fault_class = C_CHAIN;
+      by_split++;
+    }
+  // The same for a fault on a shared net that leaves unknown bits only,
+  // over every combination of the held values of the flops without reset
+  // that it reaches, where they are six or fewer.
+  vector<int> reaches;
+  vector<vector<int>> held;
+  for (size_t k = 0; k < full.size(); k++) {
+    if (!(possible[k / 64] >> (k % 64) & 1) || faults[full[k]].fault_class == C_CHAIN) continue;
+    const Fault &fault = faults[full[k]];
+    vector<char> seen(nets, 0);
+    vector<int> stack = {fault.type == 1 ? gates[fault.gate].out : fault.net};
+    set<int> reached;
+    while (!stack.empty() && reached.size() <= 6) {
+      int net = stack.back();
+      stack.pop_back();
+      if (seen[net]) continue;
+      seen[net] = 1;
+      int owner = flop_of_capture[net];
+      if (owner >= 0) {
+        if (unreset[owner] && flops[owner].chain >= 0) reached.insert(owner);
+        continue;
+      }
+      for (auto &load : fanout[net]) stack.push_back(gates[load.first].out);
+    }
+    if (reached.empty() || reached.size() > 6) continue;
+    reaches.push_back(full[k]);
+    held.push_back(vector<int>(reached.begin(), reached.end()));
+  }
+  vector<u64> group_hits(reaches.size(), 0);
+  parallel_for(reaches.size(), [&](int k, int) {
+    Injection injection;
+    injection.gate_inputs.assign(gates.size(), {});
+    injection.gate_has.assign(gates.size(), 0);
+    injection.net_has.assign(nets, 0);
+    int combinations = 1 << held[k].size();
+    u64 mask = combinations == 64 ? ~0ULL : ((1ULL << combinations) - 1);
+    injection_for(injection, faults[reaches[k]], mask);
+    for (size_t h = 0; h < held[k].size(); h++) {
+      u64 ones = 0;
+      for (int c = 0; c < combinations; c++)
+        if (c >> h & 1) ones |= 1ULL << c;
+      injection.initial.push_back({held[k][h], {mask, ones}});
+    }
+    group_hits[k] = (chain_test(&injection, false) & mask) == mask;
+  });
+  int by_groups = 0;
+  for (size_t k = 0; k < reaches.size(); k++)
+    if (group_hits[k]) {
+      faults[reaches[k]].fault_class = C_CHAIN;
+      by_groups++;
+    }
+  for (auto &entry : split_single)
+    if (faults[entry.first].fault_class != C_CHAIN) shift_candidates.push_back(entry.first);
+  for (int r : missed)
+    if (faults[r].fault_class != C_CHAIN) shift_candidates.push_back(r);
+  printf("chain test: %d of %zu single-flop faults and %d of %zu shared ones credited over the held values\n",
+         by_split, split_single.size(), by_groups, reaches.size());
   chain_unknown_unload = 0;
   for (size_t k = 0; k < full.size(); k++)
-    if ((possible[k / 64] >> (k % 64) & 1) && shift_cause[full[k]] == K_NONE) chain_unknown_unload++;
+    if ((possible[k / 64] >> (k % 64) & 1) && shift_cause[full[k]] == K_NONE &&
+        faults[full[k]].fault_class != C_CHAIN)
+      chain_unknown_unload++;
   printf("chain test: %d of the %zu missed are seen with the macros' outputs at 0, %d others unload unknown bits\n",
          behind_macros, missed.size(), chain_unknown_unload);
   seconds = now() - start;
   printf("chain test: %d vectors, %d faults credited by the flop rule, %d of %zu by simulation, %.1f s\n",
          chain_vectors, by_rule, by_simulation, full.size(), seconds);
+}
+
+// ONE PATTERN'S SLICE
+// The replay's slice of one pattern on 64 machines: the reset pulse, the
+// load with its strobes masked, the capture and the unload. Returns per
+// machine whether a strobe that the good machine knows differed. The
+// pattern list and its index in it are the program's.
+static vector<Pattern> *slice_patterns = nullptr;
+static map<int, vector<vector<W>>> slice_expected;  // pattern -> vector -> outputs
+
+static u64 slice_test(int index, const Injection *injection, bool record) {
+  int nets = net_names.size();
+  int length = chain_length_max();
+  const Pattern &pattern = (*slice_patterns)[index];
+  vector<W> value(nets, WX);
+  vector<W> state(flops.size(), WX);
+  vector<int> bit_of(net_names.size(), -1);
+  for (size_t i = 0; i < free_nets.size(); i++) bit_of[free_nets[i]] = i;
+  vector<int> load_of(flops.size(), -1);
+  for (size_t i = 0; i < scan_flops.size(); i++) load_of[scan_flops[i]] = i;
+  auto load_state = [&]() {
+    for (size_t f = 0; f < flops.size(); f++) value[flops[f].q] = state[f];
+  };
+  auto take = [&](int edge) {
+    for (size_t f = 0; f < flops.size(); f++)
+      if (edge < 0 || flops[f].edge == edge || flops[f].edge == 0) state[f] = value[flops[f].capture];
+  };
+  // inputs of one vector: kind 0 setup, 1 reset low, 2 load shift k, 3 capture V1, 4 V2, 5 V3, 6 unload shift
+  auto inputs = [&](int kind, int k) {
+    shift_inputs(value, 0);
+    if (kind == 1) value[net_reset] = wconst(0);
+    if (kind >= 3 && kind <= 5)
+      for (size_t i = 0; i < free_nets.size(); i++) value[free_nets[i]] = wconst(pattern.free_values[i]);
+    if (kind == 3 || kind == 4) value[net_scan_enable] = wconst(0);
+    if (kind == 4 && pattern.reset_mode) value[net_reset] = wconst(0);
+    const Pattern *loading = kind == 2 ? &pattern
+                             : (kind == 6 && index + 1 < (int)slice_patterns->size()) ? &(*slice_patterns)[index + 1]
+                                                                                       : nullptr;
+    if (loading)
+      for (auto &chain : chains) {
+        int position = length - k;
+        int bit = 0;
+        if (position < chain.length) {
+          int f = chain.flops[position];
+          bit = loading->load[load_of[f]] ^ load_parity[f];
+        }
+        value[chain.scan_in] = wconst(bit);
+      }
+  };
+  vector<pair<int, int>> program = {{0, 0}, {1, 0}, {0, 0}};
+  for (int k = 1; k <= length; k++) program.push_back({2, k});
+  program.push_back({3, 0});
+  program.push_back({4, 0});
+  program.push_back({5, 0});
+  for (int k = 1; k <= length; k++) program.push_back({6, k});
+  bool pulse_of[7] = {false, false, true, false, true, false, true};
+  if (pattern.reset_mode) pulse_of[4] = false;
+  auto &expected = slice_expected[index];
+  if (record) expected.assign(program.size(), vector<W>(output_nets.size(), WX));
+  u64 detected = 0;
+  int previous_kind = 0, previous_k = 0;
+  for (size_t v = 0; v < program.size(); v++) {
+    int kind = program[v].first, k = program[v].second;
+    if (pulse_of[kind]) {
+      inputs(previous_kind, previous_k);
+      value[net_capture_rise] = wconst(1);
+      value[net_capture_fall] = wconst(0);
+      load_state();
+      evaluate_injected(value, injection);
+      take(1);
+      inputs(kind, k);
+      value[net_capture_rise] = wconst(0);
+      value[net_capture_fall] = wconst(1);
+      load_state();
+      evaluate_injected(value, injection, &fall_cone);
+      take(2);
+    } else {
+      inputs(kind, k);
+      value[net_capture_rise] = wconst(0);
+      value[net_capture_fall] = wconst(0);
+      load_state();
+      evaluate_injected(value, injection);
+      take(-1);
+    }
+    inputs(kind, k);
+    value[net_capture_rise] = wconst(0);
+    value[net_capture_fall] = wconst(0);
+    load_state();
+    evaluate_injected(value, injection);
+    bool compared = kind == 3 || kind == 5 || kind == 6;
+    for (size_t o = 0; o < output_nets.size(); o++) {
+      W seen = value[output_nets[o]];
+      if (record) {
+        expected[v][o] = seen;
+        continue;
+      }
+      if (!compared) continue;
+      const Chain *unloading = nullptr;
+      for (auto &chain : chains)
+        if (chain.scan_out == output_nets[o]) unloading = &chain;
+      if (kind == 3 && (unloading || pattern.reset_mode)) continue;
+      if ((kind == 5 || kind == 6) && !unloading) continue;
+      if (kind == 6 && k > unloading->length - 1) continue;
+      detected |= wdiff(seen, expected[v][o]);
+    }
+    previous_kind = kind;
+    previous_k = k;
+  }
+  return detected;
 }
 
 // SCOAP-LIKE CONTROLLABILITY AND OBSERVATION DISTANCE
@@ -1866,6 +2096,54 @@ int main(int argc, char **argv) {
     }
   }
   printf("compaction: %d patterns to %zu, %d detected faults lost\n", before, patterns.size(), lost_in_compaction);
+
+  // SHIFT OF THE SCAN PATTERNS
+  // A fault on the shift that the chain test misses (a flop's functional
+  // input holding the same 0011 phase as its scan input, say) is simulated
+  // over the slices of the first patterns, as the replay runs them, and
+  // credited to the first pattern whose slice it fails.
+  double slice_start = now();
+  slice_patterns = &patterns;
+  vector<int> shift_only;
+  for (int r : shift_candidates)
+    if (faults[r].fault_class == C_NONE) shift_only.push_back(r);
+  int by_slices = 0;
+  const int slice_count = min((int)patterns.size(), 2);
+  for (int index = 0; index < slice_count && !shift_only.empty(); index++) {
+    slice_test(index, nullptr, true);
+    vector<u64> hits((shift_only.size() + 63) / 64, 0);
+    parallel_for(hits.size(), [&](int word, int) {
+      Injection injection;
+      injection.gate_inputs.assign(gates.size(), {});
+      injection.gate_has.assign(gates.size(), 0);
+      injection.net_has.assign(net_names.size(), 0);
+      for (int b = 0; b < 64 && word * 64 + b < (int)shift_only.size(); b++) {
+        const Fault &fault = faults[shift_only[word * 64 + b]];
+        u64 mask = 1ULL << b, bits = fault.value ? mask : 0;
+        if (fault.type == 1) {
+          injection.gate_inputs[fault.gate].push_back({fault.input, {mask, bits}});
+          injection.gate_has[fault.gate] = 1;
+        } else {
+          injection.nets.push_back({fault.net, {mask, bits}});
+          injection.net_has[fault.net] = 1;
+        }
+      }
+      hits[word] = slice_test(index, &injection, false);
+    });
+    vector<int> left;
+    for (size_t k = 0; k < shift_only.size(); k++)
+      if (hits[k / 64] >> (k % 64) & 1) {
+        faults[shift_only[k]].fault_class = C_SCAN;
+        faults[shift_only[k]].pattern = index;
+        by_slices++;
+      } else {
+        left.push_back(shift_only[k]);
+      }
+    shift_only = left;
+  }
+  double slice_seconds = now() - slice_start;
+  printf("shift of the scan patterns: %d faults credited over %d slices, %zu left, %.1f s\n", by_slices, slice_count,
+         shift_only.size(), slice_seconds);
 
   // UNDETECTED FAULTS
   // Redundant only where no test exists with test_mode, trst_n, scan_en and
