@@ -86,3 +86,14 @@ patterns-model-case: $(BUILD)/patterns/netlist.v $(ATPG_MODEL_SCRIPTS)
 	if [ $$status -eq 0 ] || ! grep -q 'latches are not modelled' $(PATTERN_CASE_DIR)/model.log; then \
 	  echo "patterns-model-case: the model took a latch"; exit 1; fi; \
 	grep 'latches are not modelled' $(PATTERN_CASE_DIR)/model.log; echo "patterns-model-case: refused as it must"
+
+# The figures of all five levels for the documents. Name the run that made
+# them in TEST_TABLE_RUN.
+TEST_TABLE_RUN ?= make patterns in $(BUILD)
+TEST_TABLE_LEVELS = $(TOP)=$(BUILD)/patterns=115.2=512 $(TOP)_rev2=$(REV2_DIR)/patterns=115.2=512 \
+  $(TOP)_134=$(G134_DIR)/patterns=134.4=512 $(TOP)_256=$(D256_DIR)/patterns=115.2=1024 \
+  $(TOP)_lp=$(LP_DIR)/patterns=115.2=512
+.PHONY: test-table
+test-table: scripts/atpg/test_table.py patterns
+	python3 scripts/atpg/test_table.py doc/test_patterns.rst $(addprefix --level ,$(TEST_TABLE_LEVELS)) \
+	  --run "$(TEST_TABLE_RUN)"
