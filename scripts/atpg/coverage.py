@@ -94,6 +94,23 @@ def assign_units(instances, outputs, loads):
     return unit
 
 
+def outside_pins(path):
+    """Connected pins of the SRAMs and the monitor, and the pads' pad-side pins, which the fault list leaves out."""
+    counts = Counter()
+    with open(path) as netlist:
+        text = netlist.read()
+    for cell, body in re.findall(r"^\s*(RM_IHPSG13\w+|process_monitor|sg13g2_IOPad\w+)\s+\S+\s+\((.*?)\);", text, re.S | re.M):
+        pins = [(pin, len([bit for bit in nets.strip("{} ").split(",") if bit.strip()]))
+                for pin, nets in re.findall(r"\.(\w+)\(\s*([^()]*?)\s*\)", body)]
+        if cell.startswith("RM_"):
+            counts["SRAM"] += sum(bits for _, bits in pins)
+        elif cell == "process_monitor":
+            counts["monitor"] += sum(bits for _, bits in pins)
+        else:
+            counts["pad side"] += sum(bits for pin, bits in pins if pin not in ("p2c", "c2p", "c2p_en"))
+    return counts
+
+
 def coverage(counts):
     total = sum(counts.values())
     hit = sum(counts[name] for name in DETECTED)
@@ -110,6 +127,7 @@ def main():
     parser.add_argument("summary")
     parser.add_argument("output")
     parser.add_argument("--level", required=True)
+    parser.add_argument("--netlist", required=True)
     parser.add_argument("--worst", type=int, default=5)
     parser.add_argument("--examples", type=int, default=6)
     arguments = parser.parse_args()
@@ -129,6 +147,7 @@ def main():
             words = line.split()
             summary[words[0]] = words[1:]
     outputs, loads = read_model(arguments.model)
+    outside = outside_pins(arguments.netlist)
     unit = assign_units(sorted({fault[0] for fault in faults}), outputs, loads)
 
     totals = Counter(fault[3] for fault in faults)
@@ -151,6 +170,7 @@ def main():
     lines.append(f"aim 95% {'met' if test_coverage >= 95.0 else 'missed'}")
     patterns = int(summary["patterns"][0])
     lines.append(f"patterns {patterns}")
+    lines.append("outside the fault list: " + ", ".join(f"{kind} pins {count}" for kind, count in sorted(outside.items())))
     lines.append("")
     lines.append(f"{'unit':32} {'faults':>8} {'detected':>9} {'proven':>7} {'undet.':>7} {'fault %':>8} {'test %':>7}")
     rows = []
@@ -161,8 +181,8 @@ def main():
         lines.append(f"{name:32} {unit_total:8} {unit_hit:9} {unit_proven:7} {undetected:7} {unit_fault:8.2f} "
                      f"{unit_test:7.2f}")
     lines.append("")
-    worst = sorted((row for row in rows if row[2] >= 1000), key=lambda r: (r[0], r[1]))[:arguments.worst]
-    lines.append(f"worst {len(worst)} units by test coverage (1,000 faults or more)")
+    worst = sorted((row for row in rows if row[2] - row[4] >= 500), key=lambda r: (r[0], r[1]))[:arguments.worst]
+    lines.append(f"worst {len(worst)} units by test coverage (500 or more faults not proven untestable)")
     for unit_test, name, unit_total, unit_hit, unit_proven, undetected, unit_fault in worst:
         unit_causes = Counter(fault[4] for fault in undetected_by_unit[name])
         lines.append(f"unit {name}: test coverage {unit_test:.2f}%, {undetected} undetected: "

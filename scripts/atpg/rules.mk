@@ -50,9 +50,9 @@ $(3)/patterns/$(2).stil: scripts/atpg/stil.py $(3)/patterns/patterns.txt $(3)/pa
 	  --title "$(2) stuck-at scan patterns" --summary $(3)/patterns/summary.txt | tee $(3)/patterns/stil.log
 
 $(3)/patterns/coverage.rpt: scripts/atpg/coverage.py $(3)/patterns/faults_all.txt $(3)/patterns/model.txt \
-  $(3)/patterns/summary.txt
+  $(3)/patterns/summary.txt $(3)/patterns/netlist.v
 	python3 scripts/atpg/coverage.py $(3)/patterns/faults_all.txt $(3)/patterns/model.txt \
-	  $(3)/patterns/summary.txt $$@ --level $(2)
+	  $(3)/patterns/summary.txt $$@ --level $(2) --netlist $(3)/patterns/netlist.v
 
 patterns-$(1): $(3)/patterns/$(2).stil $(3)/patterns/coverage.rpt
 endef
