@@ -41,7 +41,7 @@ def read_level(folder):
     worst = []
     with open(f"{folder}/coverage.rpt") as listing:
         for line in listing:
-            if line.startswith("unit "):
+            if line.startswith("unit ") and ": test coverage" in line:
                 worst.append(line.strip()[5:])
     report["worst"] = worst
     return report
@@ -117,8 +117,8 @@ def main():
     rows = [[f"``{name}``", f"{report['generator seconds']:.0f} s"] for name, report, _, _ in levels]
     table(["level", "generation"], rows, lines)
 
-    lines += ["The five units of lowest test coverage of each level (1,000 faults or more), with their", 
-              "undetected faults by cause:", ""]
+    lines += ["The five units of lowest test coverage of each level (500 or more faults not proven untestable),",
+              "with their undetected faults by cause:", ""]
     for name, report, _, _ in levels:
         lines.append(f"``{name}``")
         lines.append("")
