@@ -469,8 +469,9 @@ static void levelize() {
 // FAULTS
 enum Class { C_NONE, C_SCAN, C_CHAIN, C_TIED, C_UNUSED, C_REDUNDANT, C_UNDETECTED };
 static const char *class_names[] = {"none", "scan", "chain", "tied", "unused", "redundant", "undetected"};
-enum Cause { K_NONE, K_TAP, K_TEST_MUX, K_SRAM_INPUT, K_SRAM_OUTPUT, K_ABORTED, K_OTHER };
-static const char *cause_names[] = {"-", "tap_reset", "test_mux", "sram_input", "sram_output", "aborted", "other"};
+enum Cause { K_NONE, K_TAP, K_TEST_MUX, K_SRAM_INPUT, K_SRAM_OUTPUT, K_ABORTED, K_OTHER, K_UNKNOWN };
+static const char *cause_names[] = {"-", "tap_reset", "test_mux", "sram_input", "sram_output", "aborted", "other",
+                                    "unknown_unload"};
 
 struct Fault {
   int type;   // 0 net stuck (an output pin), 1 gate input pin, 2 clock path pin
@@ -542,7 +543,7 @@ static void build_faults() {
     fault.value = atoi(entry[2].c_str());
     for (int c = 0; c < 7; c++)
       if (entry[3] == class_names[c]) fault.fault_class = c;
-    for (int c = 0; c < 7; c++)
+    for (int c = 0; c < 8; c++)
       if (entry[4] == cause_names[c]) fault.cause = c;
     if (fault.fault_class == C_NONE) die("clock fault class " + entry[3]);
     faults.push_back(fault);
@@ -869,6 +870,7 @@ static int chain_bit(int t) { return ((t - 1) % 4) >= 2; }
 
 static bool unknown_as_zero = false;
 static vector<int> shift_candidates;  // shift faults that the chain test leaves
+static vector<char> unknown_unload;   // faults whose unload differs from the good one in unknown bits alone
 static int chain_unknown_unload = 0;
 static vector<int> shift_cause;
 
@@ -1242,6 +1244,9 @@ static void chain_test_faults(vector<int> &candidates, double &seconds) {
   });
   int by_simulation = 0;
   vector<int> missed;
+  unknown_unload.assign(faults.size(), 0);
+  for (size_t k = 0; k < full.size(); k++)
+    if (possible[k / 64] >> (k % 64) & 1) unknown_unload[full[k]] = 1;
   for (size_t k = 0; k < full.size(); k++)
     if (hits[k / 64] >> (k % 64) & 1) {
       faults[full[k]].fault_class = C_CHAIN;
@@ -1296,7 +1301,7 @@ static void chain_test_faults(vector<int> &candidates, double &seconds) {
       injection.net_has[fault.net] = 1;
     }
   };
-  vector<u64> split_hits((split_single.size() + 31) / 32, 0);
+  vector<u64> split_hits((split_single.size() + 31) / 32, 0), split_possible(split_hits.size(), 0);
   parallel_for(split_hits.size(), [&](int word, int) {
     Injection injection;
     injection.gate_inputs.assign(gates.size(), {});
@@ -1309,16 +1314,21 @@ static void chain_test_faults(vector<int> &candidates, double &seconds) {
       injection.initial.push_back({entry.second, {pair_mask, 2ULL << (2 * k)}});
     }
     split_hits[word] = chain_test(&injection, false);
+    split_possible[word] = chain_possible;
   });
   int by_split = 0;
-  for (size_t k = 0; k < split_single.size(); k++)
+  for (size_t k = 0; k < split_single.size(); k++) {
     if (((split_hits[k / 32] >> (2 * (k % 32))) & 3) == 3) {
       faults[split_single[k].first].fault_class = C_CHAIN;
       by_split++;
+    } else if ((split_possible[k / 32] >> (2 * (k % 32))) & 3) {
+      unknown_unload[split_single[k].first] = 1;
     }
+  }
   // The same for a fault on a shared net that leaves unknown bits only,
   // over every combination of the held values of the flops without reset
-  // that it reaches, where they are six or fewer.
+  // that it reaches where they are six or fewer, else over the two values
+  // of the one nearest its chain's output, the others left unknown.
   vector<int> reaches;
   vector<vector<int>> held;
   for (size_t k = 0; k < full.size(); k++) {
@@ -1327,7 +1337,7 @@ static void chain_test_faults(vector<int> &candidates, double &seconds) {
     vector<char> seen(nets, 0);
     vector<int> stack = {fault.type == 1 ? gates[fault.gate].out : fault.net};
     set<int> reached;
-    while (!stack.empty() && reached.size() <= 6) {
+    while (!stack.empty()) {
       int net = stack.back();
       stack.pop_back();
       if (seen[net]) continue;
@@ -1339,9 +1349,18 @@ static void chain_test_faults(vector<int> &candidates, double &seconds) {
       }
       for (auto &load : fanout[net]) stack.push_back(gates[load.first].out);
     }
-    if (reached.empty() || reached.size() > 6) continue;
+    if (reached.empty()) continue;
+    vector<int> chosen(reached.begin(), reached.end());
+    if (chosen.size() > 6) {
+      int nearest = chosen[0];
+      for (int f : chosen)
+        if (chains[flops[f].chain].length - flops[f].position <
+            chains[flops[nearest].chain].length - flops[nearest].position)
+          nearest = f;
+      chosen = {nearest};
+    }
     reaches.push_back(full[k]);
-    held.push_back(vector<int>(reached.begin(), reached.end()));
+    held.push_back(chosen);
   }
   vector<u64> group_hits(reaches.size(), 0);
   parallel_for(reaches.size(), [&](int k, int) {
@@ -1392,7 +1411,10 @@ static void chain_test_faults(vector<int> &candidates, double &seconds) {
 static vector<Pattern> *slice_patterns = nullptr;
 static map<int, vector<vector<W>>> slice_expected;  // pattern -> vector -> outputs
 
+static thread_local u64 slice_possible = 0;
+
 static u64 slice_test(int index, const Injection *injection, bool record) {
+  slice_possible = 0;
   int nets = net_names.size();
   int length = chain_length_max();
   const Pattern &pattern = (*slice_patterns)[index];
@@ -1486,6 +1508,7 @@ static u64 slice_test(int index, const Injection *injection, bool record) {
       if ((kind == 5 || kind == 6) && !unloading) continue;
       if (kind == 6 && k > unloading->length - 1) continue;
       detected |= wdiff(seen, expected[v][o]);
+      slice_possible |= seen.x & ~expected[v][o].x;
     }
     previous_kind = kind;
     previous_k = k;
@@ -2111,7 +2134,7 @@ int main(int argc, char **argv) {
   const int slice_count = min((int)patterns.size(), 2);
   for (int index = 0; index < slice_count && !shift_only.empty(); index++) {
     slice_test(index, nullptr, true);
-    vector<u64> hits((shift_only.size() + 63) / 64, 0);
+    vector<u64> hits((shift_only.size() + 63) / 64, 0), slice_unknown(hits.size(), 0);
     parallel_for(hits.size(), [&](int word, int) {
       Injection injection;
       injection.gate_inputs.assign(gates.size(), {});
@@ -2129,6 +2152,7 @@ int main(int argc, char **argv) {
         }
       }
       hits[word] = slice_test(index, &injection, false);
+      slice_unknown[word] = slice_possible & ~hits[word];
     });
     vector<int> left;
     for (size_t k = 0; k < shift_only.size(); k++)
@@ -2138,6 +2162,7 @@ int main(int argc, char **argv) {
         by_slices++;
       } else {
         left.push_back(shift_only[k]);
+        if (slice_unknown[k / 64] >> (k % 64) & 1) unknown_unload[shift_only[k]] = 1;
       }
     shift_only = left;
   }
@@ -2198,6 +2223,8 @@ int main(int argc, char **argv) {
     fault.cause = cause[k];
     // a shift-only fault that the chain test misses for the macros' unknowns
     if (fault.cause == K_OTHER && shift_cause[targets[undetected[k]]] == K_SRAM_OUTPUT) fault.cause = K_SRAM_OUTPUT;
+    // a shift fault whose simulated unload differs in unknown bits alone: possibly detected
+    if (fault.cause == K_OTHER && unknown_unload[targets[undetected[k]]]) fault.cause = K_UNKNOWN;
   }
   double proof_seconds = now() - proof_start;
 
@@ -2295,7 +2322,7 @@ int main(int argc, char **argv) {
   for (FILE *f : {stdout, file}) {
     fprintf(f, "faults %ld\n", all);
     for (int c = 1; c < 7; c++) fprintf(f, "class %s %d\n", class_names[c], by_class[c]);
-    for (int c = 1; c < 7; c++) fprintf(f, "cause %s %d\n", cause_names[c], by_cause[c]);
+    for (int c = 1; c < 8; c++) fprintf(f, "cause %s %d\n", cause_names[c], by_cause[c]);
     fprintf(f, "collapsed %zu\n", representatives.size());
     fprintf(f, "chain_unknown_unload %d\n", chain_unknown_unload);
     fprintf(f, "fault_coverage %.3f\n", 100.0 * hit / all);

@@ -7,7 +7,7 @@ from collections import Counter, defaultdict, deque
 DETECTED = ("scan", "chain")
 PROVEN = ("tied", "unused", "redundant")
 CLASSES = ("scan", "chain", "tied", "unused", "redundant", "undetected")
-CAUSES = ("tap_reset", "test_mux", "sram_input", "sram_output", "aborted", "other")
+CAUSES = ("tap_reset", "test_mux", "sram_input", "sram_output", "aborted", "unknown_unload", "other")
 
 # Cells that the layout added outside the design's hierarchy, by name.
 INSERTED = [

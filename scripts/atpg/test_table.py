@@ -89,7 +89,8 @@ def main():
     lines += ["Not detected, by cause (faults and share of all faults):", ""]
     causes = [("tap_reset", "TAP held in reset"), ("test_mux", "test multiplexers' functional branches"),
               ("sram_input", "seen only at SRAM inputs"), ("sram_output", "fed only by SRAM outputs"),
-              ("aborted", "search aborted"), ("other", "other")]
+              ("aborted", "search aborted"), ("unknown_unload", "unknown unload (possibly detected)"),
+              ("other", "other")]
     rows = []
     for name, report, _, _ in levels:
         rows.append([f"``{name}``"] + [f"{report['undetected ' + key]:,} ({100.0 * report['undetected ' + key] / report['faults']:.2f}%)"
