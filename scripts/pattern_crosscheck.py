@@ -196,7 +196,11 @@ class Simulator:
         if status == 0 and passed and not failed:
             return Result("pass", 0, int(passed.group(2)), int(passed.group(1)), seconds, "")
         if status != 0 and failed and not passed:
-            return Result("fail", int(failed.group(1)), int(failed.group(2)), expected_vectors, seconds, "")
+            unknown = re.search(r"^REPLAY UNKNOWN: (\d+) of the mismatches saw an unknown value$", text, re.M)
+            if not unknown:
+                return Result("error", 0, 0, 0, seconds, "a failed run without its count of unknown mismatches")
+            return Result("fail", int(failed.group(1)), int(failed.group(2)), expected_vectors, seconds,
+                          f"unknown {unknown.group(1)}")
         if status == 0 and header and "+header_only" in extra:
             return Result("header", 0, 0, 0, seconds, "")
         last = [line for line in text.splitlines() if line.strip()][-3:]
@@ -301,7 +305,9 @@ class FaultJob:
         self.failed = threading.Event()
 
     def expectation(self):
-        return "pass" if self.kind == "not detected" else "fail"
+        if self.kind == "not detected":
+            return "unknown" if self.fault.cause == "unknown_unload" else "pass"
+        return "fail"
 
 
 class Runner:
@@ -334,6 +340,10 @@ class Runner:
             return False
         if job.expectation() == "pass":
             return all(state == "pass" for state in states) and len(states) == len(job.runs)
+        if job.expectation() == "unknown":
+            failed = [result for result in job.results.values() if result.state == "fail"]
+            return bool(failed) and len(states) == len(job.runs) and \
+                all(result.message == f"unknown {result.mismatches}" for result in failed)
         return any(state == "fail" for state in states)
 
     def task(self, job, index, item):
@@ -474,6 +484,21 @@ def crosscheck(arguments):
             outcome = "could not run: " + "; ".join(f"{name} {result.message}" for name, result in broken.items())
             errors.append(f"{fault_name(fault)}: {outcome}")
             table[fault.kind][3] += 1
+        elif job.kind == "not detected" and fault.cause == "unknown_unload":
+            # the generator finds only unknown bits where the good machine's are known: every
+            # mismatch of the replay must be an unknown value, and at least one slice must show one
+            definite = {name: result for name, result in failed.items()
+                        if result.message != f"unknown {result.mismatches}"}
+            if definite or not failed:
+                outcome = "DISAGREES: " + ("passes every slice" if not failed else "a known wrong bit in " +
+                                           ", ".join(f"{name} ({result.mismatches} mismatches, {result.message})"
+                                                     for name, result in definite.items()))
+                disagreements.append(f"{fault_name(fault)} ({claim}): {outcome}")
+                table[fault.kind][2] += 1
+            else:
+                outcome = "unknown bits only, in " + ", ".join(f"{name} ({result.mismatches})"
+                                                               for name, result in failed.items()) + " (agrees)"
+                table[fault.kind][1] += 1
         elif job.kind == "not detected":
             if failed:
                 outcome = "DISAGREES: fails " + ", ".join(f"{name} ({result.mismatches} mismatches)"
@@ -527,7 +552,8 @@ def pick_net_case(faults, copies):
     scan = {(fault.instance, fault.pin, fault.value): fault for fault in faults if fault.kind == "scan"}
     netlist = copies.netlist
     for fault in faults:
-        if fault.kind not in ("undetected", "redundant") or copies.direction(fault) != "input":
+        if fault.kind not in ("undetected", "redundant") or fault.cause == "unknown_unload" or \
+                copies.direction(fault) != "input":
             continue
         instance = netlist.instances[fault.instance]
         net = instance.pins.get(fault.pin)

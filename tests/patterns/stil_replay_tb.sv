@@ -225,6 +225,7 @@ module stil_replay_tb;
   // fall, the data inputs and the strobe.
   longint strobes = 0;
   longint mismatches = 0;
+  longint unknown = 0;                    // mismatches on an unknown or floating pin
 
   function automatic logic drive_value(input byte code, input int vector, input int pin);
     case (code)
@@ -248,6 +249,7 @@ module stil_replay_tb;
       strobes++;
       if (seen[pin] !== want) begin
         mismatches++;
+        if (seen[pin] !== 1'b0 && seen[pin] !== 1'b1) unknown++;
         if (mismatches <= FULL_REPORTS) begin
           $display("mismatch vector %0d (%s) %s expected %s seen %b", vector, labels[label], OUTPUT_NAMES[pin],
                    string'(code), seen[pin]);
@@ -332,6 +334,7 @@ module stil_replay_tb;
     if (strobes == 0) begin
       stop($sformatf("%s compares no strobe", path));
     end
+    $display("REPLAY UNKNOWN: %0d of the mismatches saw an unknown value", unknown);
     $display("REPLAY FAIL: %0d mismatches in %0d strobes compared", mismatches, strobes);
     $fatal(1, "%0d mismatches", mismatches);
   end
