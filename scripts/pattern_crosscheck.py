@@ -19,7 +19,7 @@ from gate_netlist import Library, Netlist  # noqa: E402
 
 CLASSES = ("scan", "chain", "tied", "unused", "redundant", "undetected")
 NOT_DETECTED = ("undetected", "redundant", "unused", "tied")
-CAUSES = ("tap_reset", "test_mux", "sram_input", "sram_output", "aborted", "other")
+CAUSES = ("tap_reset", "test_mux", "sram_input", "sram_output", "aborted", "unknown_unload", "other")
 SLOWEST_RATE = 300.0                        # vectors per second below which a run counts as hung
 START_SECONDS = 120.0
 
