@@ -45,11 +45,26 @@ PATTERN_RUN_ARGS = --stil $(PATTERN_STIL) --netlist $(PATTERN_NETLIST) --bench $
   --simulator '$(call pattern_sim,{files},{vectors})' --jobs $(PATTERN_JOBS) --slice-patterns $(PATTERN_SLICE)
 PATTERN_FAULT_ARGS = --faults $(PATTERN_FAULTS) $(addprefix --liberty ,$(PATTERN_LIBERTY))
 
-# Argument: the file list to write, with the models alone.
+# Argument: the file list to write, with the models alone (second argument:
+# the models, PATTERN_MODELS unless given).
 define pattern_models
 @mkdir -p $(dir $(1))
-@printf '%s\n' +define+FUNCTIONAL $(addprefix -v ,$(PATTERN_MODELS)) > $(1)
+@printf '%s\n' +define+FUNCTIONAL $(addprefix -v ,$(or $(2),$(PATTERN_MODELS))) > $(1)
 endef
+
+# The cross-check replays its faulty copies with the SRAMs' read data
+# unknown, as the generator takes it and the program masks it. With the
+# kit's model the read data of a fault that makes a flop take it in shift
+# is known to the simulator, and its unload shows bits that no pattern
+# relies on.
+PATTERN_SRAM_CORE := $(KIT)/sg13g2_sram/verilog/RM_IHPSG13_1P_core_behavioral_bm_bist.v
+PATTERN_SRAM_UNKNOWN = $(PATTERN_CHECK_DIR)/sram_core_unknown.v
+PATTERN_CHECK_MODELS = $(filter-out $(PATTERN_SRAM_CORE),$(PATTERN_MODELS)) $(PATTERN_SRAM_UNKNOWN)
+
+$(PATTERN_SRAM_UNKNOWN): $(PATTERN_SRAM_CORE)
+	mkdir -p $(@D)
+	sed 's/^assign A_DOUT=  dr_r;/assign A_DOUT = {P_DATA_WIDTH{1'"'"'bx}};/' $< > $@
+	grep -q "assign A_DOUT = {P_DATA_WIDTH{1'bx}};" $@
 
 $(PATTERN_REPLAY_DIR)/inputs.sha256: FORCE $$(call pattern_own,$$(PATTERN_STIL) $$(PATTERN_NETLIST))
 	$(call content_stamp,$(PATTERN_STIL) $(PATTERN_NETLIST) $(PATTERN_SCRIPTS) $(PATTERN_MODELS),\
@@ -68,9 +83,9 @@ $(PATTERN_DIR)/replay.pass: $(PATTERN_REPLAY_DIR)/inputs.sha256
 	  --directory $(PATTERN_REPLAY_DIR) --report $(PATTERN_DIR)/replay.rpt
 	touch $@
 
-$(PATTERN_DIR)/crosscheck.pass: $(PATTERN_CHECK_DIR)/inputs.sha256
+$(PATTERN_DIR)/crosscheck.pass: $(PATTERN_CHECK_DIR)/inputs.sha256 $(PATTERN_SRAM_UNKNOWN)
 	rm -f $@
-	$(call pattern_models,$(PATTERN_CHECK_DIR)/models.f)
+	$(call pattern_models,$(PATTERN_CHECK_DIR)/models.f,$(PATTERN_CHECK_MODELS))
 	python3 scripts/pattern_crosscheck.py crosscheck $(PATTERN_RUN_ARGS) $(PATTERN_FAULT_ARGS) \
 	  --models $(PATTERN_CHECK_DIR)/models.f --seed $(PATTERN_SEED) --scan $(PATTERN_SAMPLE_SCAN) \
 	  --chain $(PATTERN_SAMPLE_CHAIN) --other $(PATTERN_SAMPLE_OTHER) --budget-minutes $(PATTERN_BUDGET_MIN) \
