@@ -491,3 +491,70 @@ and the flow's stages.
      - the power table by unit and class (``doc/power_table.rst``, ``make
        power-table``) and its before and after figures in the release 1.5
        record
+   * - T1
+     - With ``scan_en`` timed at 20 ns after the rising edge, the 17
+       falling-edge chain heads already see it low in the vector before
+       the capture edge and take ``rx_data`` at that vector's falling edge,
+       while the FIFO and ``pair_error`` take pad values at the capture
+       edge. After it ``scan_en`` is high again, so what the heads took is
+       never unloaded and every pattern miscompares.
+     - high
+     - Capture is three vectors: ``clk`` low while ``scan_en`` falls, one
+       ``clk`` pulse with ``scan_en`` low, ``clk`` low while ``scan_en``
+       rises. The heads take the capture vector's receive inputs at its
+       falling edge in the model and in the replay, and the two extra
+       vectors count in the test time.
+     - the replay of every pattern of each level on its final netlist with
+       the STIL file's own timing (``make patterns-replay-LEVEL``)
+   * - T2
+     - The faults that only shifting detects (scan flops' clock, scan
+       data and scan enable pins, the tree, the gates' clock pins, the test
+       clock mux, the scan enable trees, the scan-out multiplexers) look
+       unused or blocked to the capture model and would be called
+       redundant, about a fifth of all faults.
+     - high
+     - A class of its own, detected by the chain test, credited by fault
+       simulation of the chain test through shift: every machine's shift
+       from the reset pulse, or for a fault on one flop's inputs the proof
+       that a matching unload would leave the faulty machine equal to the
+       good one. A shift fault that the chain test cannot see, because the
+       flop's functional input carries the same 0011 phase as its scan
+       input, is simulated over the first two scan patterns' slices and
+       counts as detected by the scan patterns.
+     - the generator's chain-test simulation in each level's run and the
+       cross-check's chain-test sample (``make patterns-crosscheck-LEVEL``)
+   * - T3
+     - A search under the test constraints proves blocked faults redundant
+       (the TAP's flops held in reset, the test multiplexers' functional
+       branches, the read registers' data pins), and an unused rule that
+       stops at macro pins drops the logic in front of the SRAMs, 2 to 3%
+       of all faults, the whole margin around the 95% aim.
+     - high
+     - Tied, unused and redundant are proven with ``test_mode``,
+       ``trst_n``, ``scan_en`` and ``rst_n`` free, the macros', monitor's
+       and other flops' outputs set at will and every macro input
+       observed. Every other blocked fault stays in the denominator as not
+       detected, classed by the first relaxation of the test setup that
+       gives it a test.
+     - the class table by cause of each level (``coverage.rpt``, README)
+       and the cross-check's sample of undetected and untestable faults
+   * - T4
+     - Forcing one input of a cell in the simulator sticks the whole net,
+       so a wrong claim on one pin can pass the cross-check on the easier
+       net fault.
+     - medium
+     - Each sampled fault is injected in a netlist copy with that one pin
+       tied. A pin fault called undetected on a net whose stem fault is
+       detected must pass the program, and the copy with the net tied must
+       fail.
+     - the cross-check samples and its bad case (``make patterns-bad-LEVEL``)
+   * - T5
+     - An undetected fault passes only after every strobe of the program,
+       and 50 whole replays of about 1,000 patterns of about 810 vectors
+       did not fit 30 minutes at any rate measured before.
+     - medium
+     - The rate is measured on the released capture bench first. A
+       detected sample replays only its pattern's slice, the undetected
+       sample replays in slices that each start with their own load, and
+       both runs are timed against 30 minutes each.
+     - the run times in the release 1.6 record

@@ -609,13 +609,125 @@ strobed in the second half of the period. A bit applied in one cycle
 appears at the scan output after the shift delay of its chain, one cycle
 less than its length because the head flops take it half a cycle early.
 
-Capture takes one or more ``clk`` pulses with ``scan_en`` low. The shift
-mode of the constraints times capture at the shift period too, so no
-at-speed capture is timed. The SRAMs are not bypassed in test mode, and
-the flops at their outputs capture the macros' read data.
+Capture takes three vectors, so that ``scan_en`` changes only while
+``clk`` is low and inside the 20 ns after the rising edge that the shift
+constraints check (specification, section Test). In the first vector
+``scan_en`` falls and the pattern's free inputs are applied, and the outputs
+are strobed. The second pulses ``clk`` once, or pulses ``rst_n`` low with
+``clk`` held low in a reset pattern. In the third ``scan_en`` rises and the
+last flop of each chain is strobed on ``tx_data``, and the unload of the
+remaining positions overlaps the next pattern's load. The falling-edge
+flops at the chain heads take the second vector's receive inputs at its
+falling edge, after the rising-edge flops have captured. The shift mode of
+the constraints times capture at the shift period, so no at-speed capture
+is timed, and transition faults are not targeted.
 
-Release 1.0 brings no test patterns and no fault coverage. The chains were
-flushed on the final netlist in simulation, and capture was not simulated.
+The SRAMs are not bypassed in test mode. The flops at their outputs
+capture read data that the patterns cannot know, so every expected bit
+that depends on it, and any other unknown, is an X (masked) in the pattern
+files, never a guess.
+
+Test patterns
+~~~~~~~~~~~~~
+
+``make patterns`` writes each level's stuck-at program in STIL (IEEE 1450)
+into the ``patterns`` folder of the level's build folder
+(``build/patterns/humahuaca.stil``, ``build/rev2/patterns/humahuaca_rev2.stil``,
+``build/g134/patterns/humahuaca_134.stil``,
+``build/d256/patterns/humahuaca_256.stil``,
+``build/lp/patterns/humahuaca_lp.stil``), from the netlist of the level's
+signed-off DEF and its own chains. ``make views`` and the levels' view targets build them too.
+The files are generated, not kept in the repository.
+
+.. list-table:: STIL timing (waveform table ``scan``)
+   :header-rows: 1
+
+   * - signal
+     - waveform
+   * - period
+     - 50 ns (20 MHz)
+   * - ``clk``
+     - ``P``: rises at 0 ns, falls at 25 ns; ``0``: low
+   * - other inputs
+     - applied at 10 ns
+   * - outputs
+     - strobed at 40 ns (``L``, ``H``), ``X`` not compared
+
+The program begins with a setup vector (``test_mode`` 1, ``trst_n`` 0,
+``scan_en`` 1), one vector with ``rst_n`` low and one with it high again,
+then the chain test, which shifts 0011... through all eight chains three
+chain lengths long and compares the last two. Each scan pattern is a
+``load_unload`` call followed by ``capture`` or ``reset_capture``, and a
+final ``load_unload`` unloads the last pattern. The figures of every level
+(faults by class, coverage, patterns, the sort program's time and the
+units of lowest coverage) are in ``doc/test_patterns.rst``, which the
+release run generates.
+
+Wafer sort program
+~~~~~~~~~~~~~~~~~~
+
+#. Continuity and parametric tests of every pad, in the tester's own time.
+   The pad drivers are outside the stuck-at fault list.
+#. Chain test, with ``test_mode`` 1 and ``trst_n`` 0.
+#. Scan patterns.
+#. ``rst_n`` pulse with ``test_mode`` 0, then March C- from the TAP
+   (section Memory BIST) with ``clk`` at the level's frequency.
+#. ``IDCODE`` from Test-Logic-Reset, compared with the level's value.
+#. Process monitor count with W = 1000 (section Process monitor count).
+
+.. list-table:: Sort program time by level (release 1.6 run; TAP at 10 MHz, BIST and monitor on ``clk``)
+   :header-rows: 1
+
+   * - level
+     - chain test
+     - scan patterns
+     - March C- from the TAP
+     - ``IDCODE``
+     - monitor count
+     - total
+   * - ``humahuaca``
+     - 121.2 us
+     - 25.839 ms
+     - 56.4 us
+     - 4.5 us
+     - 2.246 ms
+     - 28.267 ms
+   * - ``humahuaca_rev2``
+     - 121.2 us
+     - 25.272 ms
+     - 56.4 us
+     - 4.5 us
+     - 2.246 ms
+     - 27.700 ms
+   * - ``humahuaca_134``
+     - 121.2 us
+     - 25.920 ms
+     - 50.1 us
+     - 4.5 us
+     - 1.929 ms
+     - 28.024 ms
+   * - ``humahuaca_256``
+     - 123.3 us
+     - 26.368 ms
+     - 100.9 us
+     - 4.5 us
+     - 2.246 ms
+     - 28.843 ms
+   * - ``humahuaca_lp``
+     - 121.7 us
+     - 30.040 ms
+     - 56.4 us
+     - 4.5 us
+     - 2.246 ms
+     - 32.469 ms
+
+The chain test is three chain lengths and three setup vectors at 50 ns. A
+scan pattern takes its load (the longest chain) and three capture vectors,
+and the last pattern's unload is one more load. March C- is ten operations
+on each word of the deepest bank (512 words, 1,024 in the derivative) with
+120 ``tck`` cycles of TAP access, ``IDCODE`` 45 ``tck`` cycles, and the
+monitor count a window of 256,000 ``clk`` cycles with two TAP accesses.
+The continuity and parametric tests are not counted.
 
 JTAG
 ----
@@ -784,6 +896,26 @@ for its pads and loads unchanged:
   advises for gate simulation and mutants; no run timed out.
 * Its package and bond pad table are its own (``doc/pinout_d256.rst``);
   no package drawing is part of these notes.
+
+For the test patterns (release 1.6), at every level:
+
+* Transition (delay) faults are not targeted. Capture runs at the shift
+  period, and the specification has no at-speed capture mode.
+* The SRAMs are not bypassed in test mode, so the logic in front of them
+  (addresses, write data, enables) is seen only at their inputs and the
+  read registers' cones only through their unknown outputs. These two
+  causes are the largest share of the faults that the patterns miss
+  (``doc/test_patterns.rst``). A bypass of each macro in test mode, or an
+  observe flop on its inputs, would recover most of them in a later
+  revision; no such change is made here.
+* A shift fault whose simulated unload differs from the good one only in
+  unknown bits, in the chain test and in the first two scan patterns'
+  slices, is possibly detected and counted as not detected (cause unknown
+  unload). The faulty flop then holds its power-up value or takes SRAM
+  read data in shift, which a part on the tester unloads as real bits.
+* The process monitor is a black box and the SRAM arrays are tested by
+  March C- alone, so neither has stuck-at faults in the list; nor do the
+  pad drivers, which the continuity and parametric tests cover.
 
 Hand-off views
 --------------

@@ -1157,6 +1157,49 @@ when ``test_mode`` is 1. In test mode the ``rx_clk`` domain runs from
 from the ``rst_n`` pad, and SPI-issued resets are gated off. The TAP is not
 scanned.
 
+The manufacturing test applies single stuck-at scan patterns with the
+protocol below. Transition (delay) faults are not targeted, because capture
+is timed at the shift period and no at-speed capture mode exists.
+
+.. list-table:: Scan test protocol
+   :header-rows: 1
+
+   * - item
+     - setting
+   * - ``test_mode``
+     - 1 for the whole test
+   * - ``trst_n``
+     - 0, which holds the TAP in reset
+   * - ``rst_n``
+     - 1, except in a reset pulse of its own vector
+   * - ``scan_en``
+     - 1 to shift, 0 in the capture vector
+   * - shift
+     - 20 MHz (50 ns), load and unload of the next pattern overlapped
+   * - inputs
+     - applied 10 ns after the rising edge of ``clk``, held to the next
+       rising edge
+   * - outputs
+     - strobed 40 ns after the rising edge
+   * - other data inputs
+     - any value in a pattern, 0 during shift
+
+Capture takes three vectors, so that ``scan_en`` always changes while
+``clk`` is low and within the 20 ns that the shift constraints check. In
+the first, ``clk`` stays low while ``scan_en`` falls and the pattern's
+free inputs are applied, and the outputs are strobed. In the second,
+``clk`` pulses once, or ``rst_n`` goes low in a reset pattern. In the
+third, ``clk`` stays low while ``scan_en`` rises, and the last flop of each
+chain is strobed. The rising-edge flops capture at the rising edge of the
+second vector from the loaded state. The falling-edge flops at the chain
+heads capture at its falling edge, from that vector's receive inputs. The
+expected responses mask every bit that depends on SRAM read data or on any
+other unknown value, because the macros are not bypassed in test mode.
+
+Each program starts with a reset pulse and a chain test, which shifts
+0011... through every chain three chain lengths long and compares the
+last two lengths, and finds a broken chain before the first scan pattern.
+
 Board loads
 -----------
 

@@ -11,51 +11,84 @@ one flat level with 59 pads, ten SRAM macros and a black-box process monitor
 in the southwest corner, configured over SPI and tested through eight scan
 chains and a JTAG TAP that starts a March C- memory BIST.
 
-This is **release 1.5**: the **low-power version `humahuaca_lp`**,
-revision 2's function bit for bit and cycle for cycle at 115.2 MHz with
-clock gates on the data registers, laid out again on release 1.1's die
-with the same 59 pads in the same order, so a board and its package take
-it in place of revision 2. It reads revision 2's `IDCODE` 32'h24855001,
-`ID` 16'h4855 and `REVISION` 16'h0002, and is told apart by its package
-marking and test program. Its RTL is revision 2's patched copy with
-`lp/rtl.patch`, and its bench is revision 2's, unchanged. The sign-off's
-virus power falls from 45.35 mW to 36.36 mW (19.8% less, against the goal
-of at most 40.8 mW), and the idle power from 24.70 to 11.31 mW. `make
-signoff` on a clean clone runs the sign-off of all five levels:
-`humahuaca` (release 1.1), `humahuaca_rev2` (release 1.2),
-`humahuaca_134` (release 1.3), `humahuaca_256` (release 1.4) and
-`humahuaca_lp` each end in SIGNOFF OPEN on release 1.1's two rows alone
-(below), so none is signed off while those rows stand. The released
-levels' sources, layouts and DEF digests are unchanged. The work and the
-release run are recorded in `runs/release_1_5.rst`; the specification's
-section Low-power version lists every gate with its enable terms, the
-power table `doc/power_table.rst` gives the power by unit and class before
-and after, and the integration notes say what differs for the board and
-the test program.
+This is **release 1.6**: **manufacturing test patterns** for all five
+levels. For each level's signed-off netlist, `make patterns` writes a
+single stuck-at scan program in STIL (a chain test, then the scan patterns)
+with its fault and test coverage by class, cause and unit, and the sort
+program's time; `make patterns-replay-all` replays every pattern of every
+level from the STIL file itself on the final netlist through the pads, and
+`make patterns-crosscheck-all` checks the generator's classes on samples
+with one pin tied per fault and the SRAMs' read data unknown. No RTL, layout, constraint or sign-off input
+changes, and the five final DEF digests are as released. `make signoff` on
+a clean clone runs the sign-off of all five levels: `humahuaca` (release
+1.1), `humahuaca_rev2` (release 1.2), `humahuaca_134` (release 1.3),
+`humahuaca_256` (release 1.4) and `humahuaca_lp` (release 1.5) each end in
+SIGNOFF OPEN on release 1.1's two rows alone (below), so none is signed
+off while those rows stand. The work and the release run are recorded in
+`runs/release_1_6.rst`; the figures of every level are in
+`doc/test_patterns.rst` (generated), the test protocol in the
+specification's section Test, and the sort program in the integration
+notes (section Scan test).
 
 <img src="doc/figures/layout_lp.png" width="400" alt="routed layout of the low-power version">
 
-What the low-power version changes against revision 2:
+## Manufacturing test: targets and results
 
-- 44 clock gates on the data registers of the CORDIC, the unwrapper, the
-  ten SRAM read registers, the receive FIFO's storage, ingest, the
-  tracker and the memory BIST, each opened by its registers' own writes;
-  control state, synchronizers and their sources stay on the free clock.
-- The tree roots each gate's subtree at the gate (1,548 buffers, 1,279 of
-  them behind a gate), the receive tree includes its gated nets, and the
-  BIST compare's mismatch registers are clocked two buffers late.
-- Decap of 415 pF, derived for the lower charge at each clock edge;
-  spare groups placed for a 195 um reach (36 groups).
-- Scan chains of 809 and 810 flops: the read flags and the FIFO's write
-  select add 18 flops.
+Single stuck-at faults on every pin of every standard cell and on the
+pads' core-side pins, counted uncollapsed; the SRAM arrays (March C-), the
+process monitor (black box) and the pad drivers (continuity and
+parametric tests) are outside the list. Fault coverage is detected over
+all faults, test coverage detected over all faults less those proven
+untestable. The figures are from the release 1.6 run on a clean clone
+(`make patterns` at commit 5bb382b, `runs/release_1_6.rst`); every level's
+program passed its replay, and the cross-check of its classes is in the
+record. The aim is a test coverage of at least 95% at every level.
 
-Releases: 1.4 is commit b0c88d7 (`runs/release_1_4.rst`), 1.3.1 commit
-54cf5d0 (`runs/release_1_3_1.rst`), 1.3 commit
-9fdc859 (`runs/release_1_3.rst`), 1.2 commit e507d2b
-(`runs/release_1_2.rst`), 1.1 commit 80c85ad (`runs/release_1_1.rst`), 1.0
-commit 1c9d729 (`runs/release_1_0.rst`).
+| level | faults | scan patterns | chain test | tied | unused | redundant | not detected | fault coverage | test coverage | patterns | scan program at 20 MHz | sort program |
+|---|---|---|---|---|---|---|---|---|---|---|---|---|
+| `humahuaca` | 286,176 | 197,537 | 64,998 | 7,708 | 2,550 | 2,562 | 10,821 | 91.74% | 96.04% | 637 | 25.96 ms | 28.27 ms |
+| `humahuaca_rev2` | 286,176 | 197,781 | 64,998 | 7,666 | 2,518 | 2,535 | 10,678 | 91.82% | 96.10% | 623 | 25.39 ms | 27.70 ms |
+| `humahuaca_134` | 289,424 | 204,006 | 63,564 | 7,654 | 2,584 | 2,610 | 9,006 | 92.45% | 96.74% | 639 | 26.04 ms | 28.02 ms |
+| `humahuaca_256` | 286,828 | 200,407 | 64,182 | 7,614 | 2,386 | 2,766 | 9,473 | 92.25% | 96.54% | 639 | 26.49 ms | 28.84 ms |
+| `humahuaca_lp` | 293,304 | 203,753 | 65,734 | 7,502 | 2,580 | 3,051 | 10,684 | 91.88% | 96.19% | 738 | 30.16 ms | 32.47 ms |
+
+The aim is met at every level. The faults not detected are mostly the
+logic seen only at the SRAMs' inputs (1.5 to 1.9% of all faults) and fed
+only by their outputs (0.5 to 0.7%), because the macros are not bypassed
+in test mode; the TAP, held in reset, aborted searches and possibly
+detected shift faults (0.2 to 0.3%) make up most of the rest
+(`doc/test_patterns.rst` has every cause and the units of lowest
+coverage). Transition faults are not targeted: capture runs at the shift
+period.
+
+What stays open for test:
+
+- No SRAM bypass or observe point in test mode; a later revision could
+  recover most of the SRAM-bound faults with one.
+- A shift fault whose simulated unload differs from the good one only in
+  unknown bits (a flop without reset that holds its power-up value, or
+  SRAM read data taken in shift) is possibly detected, and counted as not
+  detected (cause unknown unload).
+- The sort program's continuity and parametric steps, and the TAP rate of
+  10 MHz, are the tester's; their time is not counted.
+
+Releases: 1.5 is commit 04b4133 (`runs/release_1_5.rst`), 1.4 commit
+b0c88d7 (`runs/release_1_4.rst`), 1.3.1 commit 54cf5d0
+(`runs/release_1_3_1.rst`), 1.3 commit 9fdc859 (`runs/release_1_3.rst`),
+1.2 commit e507d2b (`runs/release_1_2.rst`), 1.1 commit 80c85ad
+(`runs/release_1_1.rst`), 1.0 commit 1c9d729 (`runs/release_1_0.rst`).
 
 ## Low-power version: targets and results
+
+Release 1.5 added the low-power version `humahuaca_lp`, revision 2's
+function bit for bit and cycle for cycle at 115.2 MHz with 44 clock gates
+on the data registers, on release 1.1's die with the same pads, so a board
+and its package take it in place of revision 2. It reads revision 2's
+`IDCODE` 32'h24855001, `ID` 16'h4855 and `REVISION` 16'h0002, and is told
+apart by its package marking and test program. The sign-off's virus power
+falls from 45.35 mW to 36.36 mW and the idle power from 24.70 to 11.31 mW.
+The specification's section Low-power version lists every gate, and the
+power table `doc/power_table.rst` gives the power by unit and class.
 
 The figures are from the `humahuaca_lp` sign-off of the release 1.5 run on
 a clean clone at commit f2255f7 (the layout's last input; later commits
@@ -337,6 +370,11 @@ of the low-power version on their patched copies.
 | `make signoff-lp` | the low-power version's own checks with their bad cases (outline, targets with utilization as a listed miss, spares, decap, clock trees by level, netlist checks with the open-gate capture, the synchronizer check, its twelve gate mutants, the comparison with revision 2's RTL), then its sign-off |
 | `make power-table` | the power by unit and class of revision 2 and the low-power version at the virus and at idle, `doc/power_table.rst` (`make power-report-case` shows the report failing) |
 | `make views-lp` | the low-power version's hand-off views and their read-back |
+| `make patterns` | the stuck-at pattern program of every level in STIL, with its fault classes and coverage by unit, in `build/<level>/patterns` (`patterns-release`, `-rev2`, `-g134`, `-d256`, `-lp` one level; `make patterns-model-case` shows the model refusing a latch) |
+| `make patterns-replay-all` | every pattern of every level replayed from its STIL file on the final netlist (`patterns-replay-LEVEL` one level) |
+| `make patterns-bad-all` | the replay failing on a flipped expected bit and on a broken chain, and a pin fault passing where its net's fault fails (`patterns-bad-LEVEL`) |
+| `make patterns-crosscheck-all` | the generator's classes checked on fixed-seed samples, one pin tied per fault (`patterns-crosscheck-LEVEL`) |
+| `make test-table` | the five levels' pattern figures, `doc/test_patterns.rst` |
 | `make ci` | the whole CI sequence, with the benches of revision 2, the grade, the derivative and the low-power version |
 | `make signoff` | the layouts where they are missing or out of date, the own checks, then the full sign-off of release 1.1, revision 2, the grade, the derivative and the low-power version, two runs at a time (`SIGNOFF_JOBS`; `SIGNOFF_FLAGS=--record` writes `runs/signoff.csv`) |
 
