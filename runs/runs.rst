@@ -358,3 +358,13 @@ standard-cell area.
      - 0
      - 760,693 (low-power level)
      - release_1_5
+   * - release 1.6, clean clone, five levels
+     - 04b4133 (sign-off), 5bb382b (patterns)
+     - GDS of each level (released DEF digests unchanged); sign-off with record; patterns, replay and cross-check of every level
+     - +0.307 (humahuaca), +0.307 (humahuaca_rev2), +0.137 (humahuaca_134), +0.723 (humahuaca_256), +0.184 (humahuaca_lp)
+     - 0
+     - +0.071 (humahuaca), +0.069 (humahuaca_rev2), +0.074 (humahuaca_134), +0.078 (humahuaca_256), +0.075 (humahuaca_lp)
+     - none
+     - 0
+     - 760,693 (low-power level)
+     - release_1_6

@@ -63,6 +63,15 @@ period.
 
 What stays open for test:
 
+- The cross-check disagrees at three levels, each on one sampled fault
+  that the generator calls not detected and the replay fails: the test
+  input of a clock gate stuck at 0 (`humahuaca_134`, `humahuaca_256`),
+  which the chain test detects but the generator does not simulate there
+  (79 such faults a level, 123 in the low-power version), and a possibly
+  detected scan-enable buffer that a later pattern's shift shows
+  (`humahuaca_rev2`). The figures are therefore lower bounds; the fixes
+  are in `runs/release_1_6.rst` and not made in this release.
+
 - No SRAM bypass or observe point in test mode; a later revision could
   recover most of the SRAM-bound faults with one.
 - A shift fault whose simulated unload differs from the good one only in
