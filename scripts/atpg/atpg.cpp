@@ -1152,6 +1152,10 @@ static void chain_test_faults(vector<int> &candidates, double &seconds) {
     if (g >= 0)
       for (int input : gates[g].in) stack.push_back(input);
   }
+  // A clock gate's latch acts on the shift through the gated clock: the
+  // faults on its pins are sited at the latch, which is marked itself (its
+  // functional enable's cone is not: in shift the test input opens it).
+  for (auto &entry : latch_roles) control[gates[entry.first].out] = 1;
 
   // Scan data paths: each net to the flop that it feeds, and its inversion.
   vector<int> path_flop(nets, -1), path_parity(nets, 0);
@@ -1488,12 +1492,19 @@ static u64 slice_test(int index, const Injection *injection, bool record) {
       evaluate_injected(value, injection);
       take(-1);
     }
+    bool compared = kind == 3 || kind == 5 || kind == 6;
+    // the strobe: every net when recording and at the capture vector, the
+    // scan outputs' cone at the unload, nothing where no strobe is compared
+    if (!record && !compared) {
+      previous_kind = kind;
+      previous_k = k;
+      continue;
+    }
     inputs(kind, k);
     value[net_capture_rise] = wconst(0);
     value[net_capture_fall] = wconst(0);
     load_state();
-    evaluate_injected(value, injection);
-    bool compared = kind == 3 || kind == 5 || kind == 6;
+    evaluate_injected(value, injection, record || kind == 3 ? nullptr : &strobe_cone);
     for (size_t o = 0; o < output_nets.size(); o++) {
       W seen = value[output_nets[o]];
       if (record) {
@@ -1884,18 +1895,21 @@ static vector<uint8_t> base_values(const Config &config) {
 int main(int argc, char **argv) {
   string model_path, out_dir;
   u64 seed = 1;
-  int backtrack_limit = 100, random_words_max = 64;
+  int backtrack_limit = 100, random_words_max = 64, shift_slices = 16;
   for (int i = 1; i < argc; i++) {
     string a = argv[i];
     if (a == "--threads" && i + 1 < argc) threads_wanted = atoi(argv[++i]);
     else if (a == "--seed" && i + 1 < argc) seed = strtoull(argv[++i], nullptr, 10);
     else if (a == "--backtracks" && i + 1 < argc) backtrack_limit = atoi(argv[++i]);
     else if (a == "--random-words" && i + 1 < argc) random_words_max = atoi(argv[++i]);
+    else if (a == "--shift-slices" && i + 1 < argc) shift_slices = atoi(argv[++i]);
     else if (model_path.empty()) model_path = a;
     else if (out_dir.empty()) out_dir = a;
-    else die("usage: atpg MODEL OUTDIR [--threads N] [--seed S] [--backtracks N] [--random-words N]");
+    else die("usage: atpg MODEL OUTDIR [--threads N] [--seed S] [--backtracks N] [--random-words N] "
+             "[--shift-slices N]");
   }
   if (out_dir.empty()) die("usage: atpg MODEL OUTDIR [--threads N] [--seed S]");
+  if (shift_slices < 1) die("--shift-slices must be at least 1");
   setvbuf(stdout, nullptr, _IOLBF, 0);
   double start = now();
   load_model(model_path);
@@ -2123,15 +2137,18 @@ int main(int argc, char **argv) {
   // SHIFT OF THE SCAN PATTERNS
   // A fault on the shift that the chain test misses (a flop's functional
   // input holding the same 0011 phase as its scan input, say) is simulated
-  // over the slices of the first patterns, as the replay runs them, and
-  // credited to the first pattern whose slice it fails.
+  // over the slices of the first patterns (--shift-slices, 16 unless
+  // given), as the replay runs them, and credited to the first pattern whose
+  // slice it fails. A fault that the chain test sees only in unknown bits
+  // (a flop that takes its functional input in shift, fed by an SRAM, say)
+  // may show a known wrong bit once the loads have set that input.
   double slice_start = now();
   slice_patterns = &patterns;
   vector<int> shift_only;
   for (int r : shift_candidates)
     if (faults[r].fault_class == C_NONE) shift_only.push_back(r);
   int by_slices = 0;
-  const int slice_count = min((int)patterns.size(), 2);
+  const int slice_count = min((int)patterns.size(), shift_slices);
   for (int index = 0; index < slice_count && !shift_only.empty(); index++) {
     slice_test(index, nullptr, true);
     vector<u64> hits((shift_only.size() + 63) / 64, 0), slice_unknown(hits.size(), 0);
@@ -2330,7 +2347,8 @@ int main(int argc, char **argv) {
     fprintf(f, "patterns %zu random %d topoff %d\n", patterns.size(), kept_random, topoff_patterns);
     fprintf(f, "seconds chain %.1f random %.1f topoff %.1f compaction %.1f proofs %.1f total %.1f\n", chain_seconds,
             random_seconds, topoff_seconds, compaction_seconds, proof_seconds, now() - start);
-    fprintf(f, "threads %d seed %llu backtracks %d\n", threads_wanted, (unsigned long long)seed, backtrack_limit);
+    fprintf(f, "threads %d seed %llu backtracks %d shift_slices %d\n", threads_wanted, (unsigned long long)seed,
+            backtrack_limit, shift_slices);
   }
   fclose(file);
   return 0;

@@ -7,7 +7,9 @@ ATPG := $(ATPG_BUILD)/atpg
 ATPG_THREADS ?= 8
 ATPG_SEED ?= 1
 ATPG_BACKTRACKS ?= 1000
-ATPG_SETTINGS = threads $(ATPG_THREADS) seed $(ATPG_SEED) backtracks $(ATPG_BACKTRACKS)
+ATPG_SHIFT_SLICES ?= 16
+ATPG_SETTINGS = threads $(ATPG_THREADS) seed $(ATPG_SEED) backtracks $(ATPG_BACKTRACKS) \
+  shift_slices $(ATPG_SHIFT_SLICES)
 ATPG_MODEL_SCRIPTS := scripts/atpg/model.py scripts/gate_netlist.py
 PATTERN_KIT := $(PDK_ROOT)/ihp-sg13g2/libs.ref
 PATTERN_SRAMS := RM_IHPSG13_1P_256x32_c2_bm_bist RM_IHPSG13_1P_512x64_c2_bm_bist
@@ -41,7 +43,7 @@ $(3)/patterns/atpg.inputs: $(3)/patterns/model.txt scripts/atpg/atpg.cpp FORCE
 $(3)/patterns/patterns.txt $(3)/patterns/faults_all.txt $(3)/patterns/faults.txt $(3)/patterns/summary.txt &: \
   $(3)/patterns/atpg.inputs $(ATPG)
 	$(ATPG) $(3)/patterns/model.txt $(3)/patterns --threads $(ATPG_THREADS) --seed $(ATPG_SEED) \
-	  --backtracks $(ATPG_BACKTRACKS) > $(3)/patterns/atpg.log
+	  --backtracks $(ATPG_BACKTRACKS) --shift-slices $(ATPG_SHIFT_SLICES) > $(3)/patterns/atpg.log
 	grep -E '^(chain test|compaction|fault_coverage|test_coverage|patterns|seconds)' $(3)/patterns/atpg.log
 
 $(3)/patterns/$(2).stil: scripts/atpg/stil.py $(3)/patterns/patterns.txt $(3)/patterns/model.txt \
