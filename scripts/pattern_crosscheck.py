@@ -44,7 +44,10 @@ def read_faults(path):
             instance, pin, value, kind, cause, pattern = fields
             if value not in ("0", "1") or kind not in CLASSES:
                 raise CheckError(f"{path}:{number}: value or class not read: {line.rstrip()}")
-            if (kind == "undetected") != (cause in CAUSES) or (kind != "undetected" and cause != "-"):
+            # class scan with cause program: detected by its pattern in the
+            # program run from its start (setup, chain test, patterns 0 to N)
+            if (kind == "undetected") != (cause in CAUSES) or \
+                    (kind != "undetected" and cause not in ("-", "program")) or (kind != "scan" and cause == "program"):
                 raise CheckError(f"{path}:{number}: cause {cause} does not fit class {kind}")
             if (kind == "scan") != (pattern != "-") or (pattern != "-" and not pattern.isdigit()):
                 raise CheckError(f"{path}:{number}: pattern {pattern} does not fit class {kind}")
@@ -116,8 +119,11 @@ class Copies:
                 tail = f" assign {net} = {constant};\n"
         if found:
             body = pin.sub(lambda _: replacement, body)
-        else:
+        elif body.strip():
             body = body.rstrip() + f",\n    {replacement}"
+        else:
+            # an instance without connections, a spare tie cell's open output
+            body = replacement
         return self.text[:start] + body + self.text[end:self.end] + tail + self.text[self.end:], net
 
     def write(self, fault, output, whole_net=False):
@@ -152,6 +158,9 @@ class VectorSets:
 
     def slice(self, first, last):
         return self.write(f"slice_{first}_{last}", self.program.slice_ranges(first, last))
+
+    def prefix(self, last):
+        return self.write(f"program_0_{last + 1}", self.program.prefix_ranges(last))
 
     def split(self, size):
         if self.patterns == 0:
@@ -307,6 +316,8 @@ class FaultJob:
     def expectation(self):
         if self.kind == "not detected":
             return "unknown" if self.fault.cause == "unknown_unload" else "pass"
+        if self.fault.cause == "program":
+            return "known"
         return "fail"
 
 
@@ -344,6 +355,9 @@ class Runner:
             failed = [result for result in job.results.values() if result.state == "fail"]
             return bool(failed) and len(states) == len(job.runs) and \
                 all(result.message == f"unknown {result.mismatches}" for result in failed)
+        if job.expectation() == "known":
+            return any(result.state == "fail" and result.message != f"unknown {result.mismatches}"
+                       for result in job.results.values())
         return any(state == "fail" for state in states)
 
     def task(self, job, index, item):
@@ -390,6 +404,11 @@ def sample(faults, arguments):
     if len(other) + len(pool) < arguments.other:
         raise CheckError(f"{len(other) + len(pool)} faults not detected, the sample needs {arguments.other}")
     other += generator.sample(pool, max(0, arguments.other - len(other)))
+    # Faults that the program from its start detects, drawn apart so that
+    # the sample holds some of them.
+    drawn = set(scan)
+    program = [fault for fault in by_class["scan"] if fault.cause == "program" and fault not in drawn]
+    scan += generator.sample(program, min(arguments.program, len(program)))
     return scan, chain, other, by_class
 
 
@@ -439,7 +458,8 @@ def crosscheck(arguments):
     longest = max(whole, key=lambda item: item["vectors"])
     compile_seconds, rate = measure(simulator, copies, longest, directory)
     jobs = [FaultJob(fault, "not detected", whole) for fault in other]
-    jobs += [FaultJob(fault, "scan", [sets.slice(fault.pattern, fault.pattern + 1)]) for fault in scan]
+    jobs += [FaultJob(fault, "scan", [sets.prefix(fault.pattern) if fault.cause == "program"
+                                      else sets.slice(fault.pattern, fault.pattern + 1)]) for fault in scan]
     jobs += [FaultJob(fault, "chain", [sets.chain_test()]) for fault in chain]
     planned = sum(compile_seconds + item["vectors"] / rate for job in jobs for item in job.runs)
     planned_wall = planned / arguments.jobs + prepared
@@ -470,20 +490,23 @@ def crosscheck(arguments):
         "",
         f"{'fault':<70} {'class':<10} {'claim':<26} {'slices run':<18} {'seconds':>8}  {'result'}",
     ]
-    table = collections.OrderedDict((kind, [0, 0, 0, 0]) for kind in CLASSES)
+    table = collections.OrderedDict((kind, [0, 0, 0, 0]) for kind in (CLASSES[0], "scan, program") + CLASSES[1:])
     disagreements = []
     errors = []
     for job in jobs:
         fault = job.fault
-        claim = {"scan": f"detected by pattern {fault.pattern}", "chain": "detected by the chain test"}.get(
+        claim = {"scan": f"detected by pattern {fault.pattern}" + (" from the start" if fault.cause == "program"
+                                                                   else ""),
+                 "chain": "detected by the chain test"}.get(
             job.kind, f"{fault.kind}" + (f" ({fault.cause})" if fault.cause != "-" else ""))
+        row = "scan, program" if fault.kind == "scan" and fault.cause == "program" else fault.kind
         run = [name for name in (item["name"] for item in job.runs) if name in job.results]
         failed = {name: result for name, result in job.results.items() if result.state == "fail"}
         broken = {name: result for name, result in job.results.items() if result.state == "error"}
         if broken:
             outcome = "could not run: " + "; ".join(f"{name} {result.message}" for name, result in broken.items())
             errors.append(f"{fault_name(fault)}: {outcome}")
-            table[fault.kind][3] += 1
+            table[row][3] += 1
         elif job.kind == "not detected" and fault.cause == "unknown_unload":
             # the generator finds only unknown bits where the good machine's are known: every
             # mismatch of the replay must be an unknown value, and at least one slice must show one
@@ -494,38 +517,53 @@ def crosscheck(arguments):
                                            ", ".join(f"{name} ({result.mismatches} mismatches, {result.message})"
                                                      for name, result in definite.items()))
                 disagreements.append(f"{fault_name(fault)} ({claim}): {outcome}")
-                table[fault.kind][2] += 1
+                table[row][2] += 1
             else:
                 outcome = "unknown bits only, in " + ", ".join(f"{name} ({result.mismatches})"
                                                                for name, result in failed.items()) + " (agrees)"
-                table[fault.kind][1] += 1
+                table[row][1] += 1
         elif job.kind == "not detected":
             if failed:
                 outcome = "DISAGREES: fails " + ", ".join(f"{name} ({result.mismatches} mismatches)"
                                                           for name, result in failed.items())
                 disagreements.append(f"{fault_name(fault)} ({claim}): {outcome}")
-                table[fault.kind][2] += 1
+                table[row][2] += 1
             else:
                 outcome = f"passes all {len(run)} slices (agrees)"
-                table[fault.kind][1] += 1
+                table[row][1] += 1
+        elif job.expectation() == "known":
+            # the program from its start: the generator finds a known wrong bit by its pattern
+            definite = {name: result for name, result in failed.items()
+                        if result.message != f"unknown {result.mismatches}"}
+            if definite:
+                name, result = next(iter(definite.items()))
+                outcome = f"fails {result.mismatches} of {result.strobes} strobes, {result.message}, first " \
+                          f"{first_mismatch(job, name)} (agrees)"
+                table[row][1] += 1
+            else:
+                outcome = "DISAGREES: " + ("passes" if not failed else "unknown bits only")
+                disagreements.append(f"{fault_name(fault)} ({claim}): {outcome}")
+                table[row][2] += 1
         else:
             if failed:
                 name, result = next(iter(failed.items()))
                 outcome = f"fails {result.mismatches} of {result.strobes} strobes, first {first_mismatch(job, name)} " \
                           "(agrees)"
-                table[fault.kind][1] += 1
+                table[row][1] += 1
             else:
                 outcome = "DISAGREES: passes"
                 disagreements.append(f"{fault_name(fault)} ({claim}): {outcome}")
-                table[fault.kind][2] += 1
-        table[fault.kind][0] += 1
+                table[row][2] += 1
+        table[row][0] += 1
         slices = run[0] if len(run) == 1 else f"{len(run)} of {len(job.runs)} sets"
         seconds = sum(result.seconds for result in job.results.values())
         lines.append(f"{fault_name(fault):<70} {fault.kind:<10} {claim:<26} {slices:<18} {seconds:>8.1f}  {outcome}")
-    lines += ["", f"{'class':<12} {'sampled':>8} {'agree':>8} {'disagree':>9} {'not run':>8}"]
+    lines += ["", f"{'class':<14} {'sampled':>8} {'agree':>8} {'disagree':>9} {'not run':>8}"]
     for kind, (sampled, agree, disagree, broken) in table.items():
-        note = "" if by_class[kind] else "  (no fault of this class in the list)"
-        lines.append(f"{kind:<12} {sampled:>8} {agree:>8} {disagree:>9} {broken:>8}{note}")
+        present = by_class[kind] if kind in by_class else \
+            [fault for fault in by_class["scan"] if fault.cause == "program"]
+        note = "" if present else "  (no fault of this class in the list)"
+        lines.append(f"{kind:<14} {sampled:>8} {agree:>8} {disagree:>9} {broken:>8}{note}")
     lines += ["", "Disagreements:"] + ([f"  {item}" for item in disagreements] or ["  none"])
     lines += ["Runs that could not complete:"] + ([f"  {item}" for item in errors] or ["  none"])
     total_runs = sum(len(job.results) for job in jobs)
@@ -549,7 +587,8 @@ def crosscheck(arguments):
 # copy must pass every slice, the copy with the driver's output tied must
 # fail the slice of that fault's pattern.
 def pick_net_case(faults, copies):
-    scan = {(fault.instance, fault.pin, fault.value): fault for fault in faults if fault.kind == "scan"}
+    scan = {(fault.instance, fault.pin, fault.value): fault for fault in faults
+            if fault.kind == "scan" and fault.cause == "-"}
     netlist = copies.netlist
     for fault in faults:
         if fault.kind not in ("undetected", "redundant") or fault.cause == "unknown_unload" or \
@@ -645,6 +684,8 @@ def main():
     check.add_argument("--chain", type=int, default=50)
     check.add_argument("--other", type=int, default=50, help="undetected, redundant, unused and tied together")
     check.add_argument("--each-class", type=int, default=5, help="drawn first from each class not detected")
+    check.add_argument("--program", type=int, default=10,
+                       help="drawn apart from the scan faults that the program from its start detects")
     check.add_argument("--budget-minutes", type=float, default=30.0)
     commands.add_parser("net-case", parents=[common, faults], help="a pin fault not detected on a detected net")
     arguments = parser.parse_args()

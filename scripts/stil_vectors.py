@@ -848,6 +848,10 @@ class Program:
             ranges.append((load[0], load[1], False))
         return ranges
 
+    def prefix_ranges(self, last):
+        """The program from its start through the unload of pattern LAST, every strobe compared."""
+        return [(0, self.next_load(last)[1], False)]
+
     def chain_test_ranges(self):
         ranges = [(self.setup[0], self.setup[1], False), (self.chain_test[0], self.chain_test[1], False)]
         load = self.loads[0] if self.loads else None

@@ -469,9 +469,12 @@ static void levelize() {
 // FAULTS
 enum Class { C_NONE, C_SCAN, C_CHAIN, C_TIED, C_UNUSED, C_REDUNDANT, C_UNDETECTED };
 static const char *class_names[] = {"none", "scan", "chain", "tied", "unused", "redundant", "undetected"};
-enum Cause { K_NONE, K_TAP, K_TEST_MUX, K_SRAM_INPUT, K_SRAM_OUTPUT, K_ABORTED, K_OTHER, K_UNKNOWN };
+// K_PROGRAM marks a fault of class scan that the program from its start
+// detects (see THE PROGRAM FROM ITS START); the other causes are those of
+// the faults not detected.
+enum Cause { K_NONE, K_TAP, K_TEST_MUX, K_SRAM_INPUT, K_SRAM_OUTPUT, K_ABORTED, K_OTHER, K_UNKNOWN, K_PROGRAM };
 static const char *cause_names[] = {"-", "tap_reset", "test_mux", "sram_input", "sram_output", "aborted", "other",
-                                    "unknown_unload"};
+                                    "unknown_unload", "program"};
 
 struct Fault {
   int type;   // 0 net stuck (an output pin), 1 gate input pin, 2 clock path pin
@@ -1527,6 +1530,144 @@ static u64 slice_test(int index, const Injection *injection, bool record) {
   return detected;
 }
 
+// THE PROGRAM FROM ITS START
+// A shift fault that the slices of single patterns see in unknown bits
+// alone may show a known wrong bit in the program as the tester runs it:
+// the setup, the chain test, then the patterns one after another with each
+// unload overlapped with the next load, where a flop that takes its
+// functional input in shift starts each load from the last pattern's
+// values instead of unknown ones. Runs the setup, the chain test and the
+// first COUNT patterns on 64 machines and returns per machine the first
+// pattern whose compared strobes show a known wrong bit (-1 for none).
+// A strobe counts only where the good machine's single-pattern slice
+// knows it too, so only strobes that the program compares count; the two
+// good machines must agree wherever both know a strobe. The slices of the
+// first COUNT patterns must have been recorded.
+static vector<vector<W>> program_expected;
+
+static vector<int> program_test(int count, const Injection *injection, bool record) {
+  int nets = net_names.size();
+  int length = chain_length_max();
+  vector<W> value(nets, WX);
+  vector<W> state(flops.size(), WX);
+  vector<int> load_of(flops.size(), -1);
+  for (size_t i = 0; i < scan_flops.size(); i++) load_of[scan_flops[i]] = i;
+  auto load_state = [&]() {
+    for (size_t f = 0; f < flops.size(); f++) value[flops[f].q] = state[f];
+  };
+  auto take = [&](int edge) {
+    for (size_t f = 0; f < flops.size(); f++)
+      if (edge < 0 || flops[f].edge == edge || flops[f].edge == 0) state[f] = value[flops[f].capture];
+  };
+  // a vector: (kind, k, pattern); kinds as in the slice, 7 a chain test vector
+  struct Step {
+    int kind, k, pattern;
+  };
+  auto inputs = [&](const Step &step) {
+    if (step.kind == 7) {
+      shift_inputs(value, step.k);
+      return;
+    }
+    shift_inputs(value, 0);
+    if (step.kind == 1) value[net_reset] = wconst(0);
+    if (step.kind < 2) return;
+    const Pattern &pattern = (*slice_patterns)[step.pattern];
+    if (step.kind >= 3 && step.kind <= 5)
+      for (size_t i = 0; i < free_nets.size(); i++) value[free_nets[i]] = wconst(pattern.free_values[i]);
+    if (step.kind == 3 || step.kind == 4) value[net_scan_enable] = wconst(0);
+    if (step.kind == 4 && pattern.reset_mode) value[net_reset] = wconst(0);
+    const Pattern *loading = step.kind == 2 ? &pattern
+                             : (step.kind == 6 && step.pattern + 1 < (int)slice_patterns->size())
+                                 ? &(*slice_patterns)[step.pattern + 1]
+                                 : nullptr;
+    if (loading)
+      for (auto &chain : chains) {
+        int position = length - step.k;
+        int bit = 0;
+        if (position < chain.length) {
+          int f = chain.flops[position];
+          bit = loading->load[load_of[f]] ^ load_parity[f];
+        }
+        value[chain.scan_in] = wconst(bit);
+      }
+  };
+  vector<Step> program = {{0, 0, -1}, {1, 0, -1}, {0, 0, -1}};
+  for (int t = 1; t <= chain_vectors; t++) program.push_back({7, t, -1});
+  for (int k = 1; k <= length; k++) program.push_back({2, k, 0});
+  for (int p = 0; p < count; p++) {
+    program.push_back({3, 0, p});
+    program.push_back({4, 0, p});
+    program.push_back({5, 0, p});
+    for (int k = 1; k <= length; k++) program.push_back({6, k, p});
+  }
+  if (record) program_expected.assign(program.size(), vector<W>(output_nets.size(), WX));
+  vector<int> first(64, -1);
+  u64 detected = 0;
+  Step previous = program[0];
+  for (size_t v = 0; v < program.size(); v++) {
+    const Step &step = program[v];
+    bool pulse = step.kind == 2 || step.kind == 6 || step.kind == 7 ||
+                 (step.kind == 4 && !(*slice_patterns)[step.pattern].reset_mode);
+    if (pulse) {
+      inputs(previous);
+      value[net_capture_rise] = wconst(1);
+      value[net_capture_fall] = wconst(0);
+      load_state();
+      evaluate_injected(value, injection);
+      take(1);
+      inputs(step);
+      value[net_capture_rise] = wconst(0);
+      value[net_capture_fall] = wconst(1);
+      load_state();
+      evaluate_injected(value, injection, &fall_cone);
+      take(2);
+    } else {
+      inputs(step);
+      value[net_capture_rise] = wconst(0);
+      value[net_capture_fall] = wconst(0);
+      load_state();
+      evaluate_injected(value, injection);
+      take(-1);
+    }
+    previous = step;
+    bool compared = step.kind == 3 || step.kind == 5 || step.kind == 6;
+    if (!compared) continue;
+    inputs(step);
+    value[net_capture_rise] = wconst(0);
+    value[net_capture_fall] = wconst(0);
+    load_state();
+    evaluate_injected(value, injection, step.kind == 3 ? nullptr : &strobe_cone);
+    const Pattern &pattern = (*slice_patterns)[step.pattern];
+    // the same vector in the pattern's own slice: three setup vectors, the load, then these
+    int offset = 3 + length + (step.kind == 6 ? 3 + step.k - 1 : step.kind - 3);
+    const auto &single = slice_expected.at(step.pattern);
+    if (offset >= (int)single.size()) die("program test: slice of pattern " + to_string(step.pattern) + " too short");
+    for (size_t o = 0; o < output_nets.size(); o++) {
+      const Chain *unloading = nullptr;
+      for (auto &chain : chains)
+        if (chain.scan_out == output_nets[o]) unloading = &chain;
+      if (step.kind == 3 && (unloading || pattern.reset_mode)) continue;
+      if ((step.kind == 5 || step.kind == 6) && !unloading) continue;
+      if (step.kind == 6 && step.k > unloading->length - 1) continue;
+      W seen = value[output_nets[o]];
+      W known = single[offset][o];
+      if (record) {
+        program_expected[v][o] = seen;
+        if (!(known.x & 1) && !(seen.x & 1) && ((known.v ^ seen.v) & 1))
+          die("program test: the good machine's program and its slice of pattern " + to_string(step.pattern) +
+              " differ on " + output_names[o]);
+        continue;
+      }
+      if (known.x & 1) continue;
+      u64 hit = wdiff(seen, program_expected[v][o]) & ~detected;
+      for (int b = 0; b < 64; b++)
+        if (hit >> b & 1) first[b] = step.pattern;
+      detected |= hit;
+    }
+  }
+  return first;
+}
+
 // SCOAP-LIKE CONTROLLABILITY AND OBSERVATION DISTANCE
 static const int INF = 1 << 28;
 
@@ -2187,6 +2328,47 @@ int main(int argc, char **argv) {
   printf("shift of the scan patterns: %d faults credited over %d slices, %zu left, %.1f s\n", by_slices, slice_count,
          shift_only.size(), slice_seconds);
 
+  // The possibly detected among them over the program from its start, as
+  // the tester runs it, through the same patterns.
+  double program_start = now();
+  vector<int> possible_left;
+  for (int r : shift_only)
+    if (unknown_unload[r]) possible_left.push_back(r);
+  int by_program = 0;
+  if (!possible_left.empty()) {
+    program_test(slice_count, nullptr, true);
+    vector<vector<int>> firsts((possible_left.size() + 63) / 64);
+    parallel_for(firsts.size(), [&](int word, int) {
+      Injection injection;
+      injection.gate_inputs.assign(gates.size(), {});
+      injection.gate_has.assign(gates.size(), 0);
+      injection.net_has.assign(net_names.size(), 0);
+      for (int b = 0; b < 64 && word * 64 + b < (int)possible_left.size(); b++) {
+        const Fault &fault = faults[possible_left[word * 64 + b]];
+        u64 mask = 1ULL << b, bits = fault.value ? mask : 0;
+        if (fault.type == 1) {
+          injection.gate_inputs[fault.gate].push_back({fault.input, {mask, bits}});
+          injection.gate_has[fault.gate] = 1;
+        } else {
+          injection.nets.push_back({fault.net, {mask, bits}});
+          injection.net_has[fault.net] = 1;
+        }
+      }
+      firsts[word] = program_test(slice_count, &injection, false);
+    });
+    for (size_t k = 0; k < possible_left.size(); k++) {
+      int pattern = firsts[k / 64][k % 64];
+      if (pattern < 0) continue;
+      Fault &fault = faults[possible_left[k]];
+      fault.fault_class = C_SCAN;
+      fault.cause = K_PROGRAM;
+      fault.pattern = pattern;
+      by_program++;
+    }
+  }
+  printf("program from its start: %d of %zu possibly detected faults credited over %d patterns, %.1f s\n",
+         by_program, possible_left.size(), slice_count, now() - program_start);
+
   // UNDETECTED FAULTS
   // Redundant only where no test exists with test_mode, trst_n, scan_en and
   // rst_n free, the macros' and other flops' outputs set at will and the
@@ -2240,8 +2422,13 @@ int main(int argc, char **argv) {
     fault.cause = cause[k];
     // a shift-only fault that the chain test misses for the macros' unknowns
     if (fault.cause == K_OTHER && shift_cause[targets[undetected[k]]] == K_SRAM_OUTPUT) fault.cause = K_SRAM_OUTPUT;
-    // a shift fault whose simulated unload differs in unknown bits alone: possibly detected
-    if (fault.cause == K_OTHER && unknown_unload[targets[undetected[k]]]) fault.cause = K_UNKNOWN;
+    // a shift fault whose simulated unload differs in unknown bits alone
+    // acts on the shift, whatever the capture search found (a part on the
+    // tester unloads real bits there): possibly detected
+    if (unknown_unload[targets[undetected[k]]]) {
+      fault.fault_class = C_UNDETECTED;
+      fault.cause = K_UNKNOWN;
+    }
   }
   double proof_seconds = now() - proof_start;
 
@@ -2327,9 +2514,11 @@ int main(int argc, char **argv) {
 
   // SUMMARY
   map<int, int> by_class, by_cause;
+  int scan_program = 0;
   for (auto &fault : faults) {
     by_class[fault.fault_class]++;
     if (fault.fault_class == C_UNDETECTED) by_cause[fault.cause]++;
+    if (fault.fault_class == C_SCAN && fault.cause == K_PROGRAM) scan_program++;
   }
   path = out_dir + "/summary.txt";
   file = fopen(path.c_str(), "w");
@@ -2342,6 +2531,7 @@ int main(int argc, char **argv) {
     for (int c = 1; c < 8; c++) fprintf(f, "cause %s %d\n", cause_names[c], by_cause[c]);
     fprintf(f, "collapsed %zu\n", representatives.size());
     fprintf(f, "chain_unknown_unload %d\n", chain_unknown_unload);
+    fprintf(f, "scan_program %d\n", scan_program);
     fprintf(f, "fault_coverage %.3f\n", 100.0 * hit / all);
     fprintf(f, "test_coverage %.3f\n", 100.0 * hit / (all - proven));
     fprintf(f, "patterns %zu random %d topoff %d\n", patterns.size(), kept_random, topoff_patterns);

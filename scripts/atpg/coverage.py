@@ -163,6 +163,8 @@ def main():
     lines = [f"level {arguments.level}", f"faults {total}"]
     for name in CLASSES:
         lines.append(f"class {name} {totals[name]} ({100.0 * totals[name] / total:.2f}%)")
+    program = sum(1 for fault in faults if fault[3] == "scan" and fault[4] == "program")
+    lines.append(f"scan from the program's start {program} ({100.0 * program / total:.2f}%)")
     for name in CAUSES:
         lines.append(f"undetected {name} {causes[name]} ({100.0 * causes[name] / total:.2f}%)")
     lines.append(f"fault coverage {fault_coverage:.2f}%")
