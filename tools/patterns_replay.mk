@@ -20,6 +20,7 @@ PATTERN_SEED ?= 16
 PATTERN_SAMPLE_SCAN ?= 200
 PATTERN_SAMPLE_CHAIN ?= 50
 PATTERN_SAMPLE_OTHER ?= 50
+PATTERN_SAMPLE_PROGRAM ?= 10
 PATTERN_BUDGET_MIN ?= 30
 PATTERN_BAD_CHAIN ?= 3
 PATTERN_BAD_INDEX ?= 400
@@ -73,7 +74,7 @@ $(PATTERN_REPLAY_DIR)/inputs.sha256: FORCE $$(call pattern_own,$$(PATTERN_STIL) 
 $(PATTERN_CHECK_DIR)/inputs.sha256: FORCE $$(call pattern_own,$$(PATTERN_STIL) $$(PATTERN_NETLIST) $$(PATTERN_FAULTS))
 	$(call content_stamp,$(PATTERN_STIL) $(PATTERN_NETLIST) $(PATTERN_FAULTS) $(PATTERN_SCRIPTS) $(PATTERN_MODELS) \
 	  $(PATTERN_LIBERTY),{ poppy --version; echo "slice $(PATTERN_SLICE) seed $(PATTERN_SEED) sample \
-	  $(PATTERN_SAMPLE_SCAN) $(PATTERN_SAMPLE_CHAIN) $(PATTERN_SAMPLE_OTHER)"; })
+	  $(PATTERN_SAMPLE_SCAN) $(PATTERN_SAMPLE_CHAIN) $(PATTERN_SAMPLE_OTHER) $(PATTERN_SAMPLE_PROGRAM)"; })
 
 # The report stays behind a failed run, the pass mark does not.
 $(PATTERN_DIR)/replay.pass: $(PATTERN_REPLAY_DIR)/inputs.sha256
@@ -88,11 +89,12 @@ $(PATTERN_DIR)/crosscheck.pass: $(PATTERN_CHECK_DIR)/inputs.sha256 $(PATTERN_SRA
 	$(call pattern_models,$(PATTERN_CHECK_DIR)/models.f,$(PATTERN_CHECK_MODELS))
 	python3 scripts/pattern_crosscheck.py crosscheck $(PATTERN_RUN_ARGS) $(PATTERN_FAULT_ARGS) \
 	  --models $(PATTERN_CHECK_DIR)/models.f --seed $(PATTERN_SEED) --scan $(PATTERN_SAMPLE_SCAN) \
-	  --chain $(PATTERN_SAMPLE_CHAIN) --other $(PATTERN_SAMPLE_OTHER) --budget-minutes $(PATTERN_BUDGET_MIN) \
-	  --directory $(PATTERN_CHECK_DIR) --report $(PATTERN_DIR)/crosscheck.rpt
+	  --chain $(PATTERN_SAMPLE_CHAIN) --other $(PATTERN_SAMPLE_OTHER) --program $(PATTERN_SAMPLE_PROGRAM) \
+	  --budget-minutes $(PATTERN_BUDGET_MIN) --directory $(PATTERN_CHECK_DIR) --report $(PATTERN_DIR)/crosscheck.rpt
 	touch $@
 
 .PHONY: patterns-replay patterns-crosscheck patterns-bad patterns-bad-flip patterns-bad-chain patterns-bad-net \
+  patterns-bad-program \
   patterns-replay-lp patterns-crosscheck-lp patterns-bad-lp
 patterns-replay: $(PATTERN_DIR)/replay.pass
 patterns-crosscheck: $(PATTERN_DIR)/crosscheck.pass
@@ -161,7 +163,29 @@ patterns-bad-net: $$(call pattern_own,$$(PATTERN_STIL) $$(PATTERN_NETLIST) $$(PA
 	python3 scripts/pattern_crosscheck.py net-case $(PATTERN_RUN_ARGS) $(PATTERN_FAULT_ARGS) \
 	  --models $(PATTERN_BAD_DIR)/models.f --directory $(PATTERN_BAD_DIR)/net --report $(PATTERN_BAD_DIR)/net_case.rpt
 
-patterns-bad: patterns-bad-flip patterns-bad-chain patterns-bad-net
+# A possibly detected fault listed as detected by pattern 0 from the
+# program's start: the program through that pattern shows it in unknown
+# bits only, so the cross-check must call the claim a disagreement.
+patterns-bad-program: $$(call pattern_own,$$(PATTERN_STIL) $$(PATTERN_NETLIST) $$(PATTERN_FAULTS)) \
+  $(PATTERN_SRAM_UNKNOWN)
+	rm -rf $(PATTERN_BAD_DIR)/program
+	mkdir -p $(PATTERN_BAD_DIR)/program
+	awk '$$4 == "undetected" && $$5 == "unknown_unload" { print $$1, $$2, $$3, "scan program 0"; exit }' \
+	  $(PATTERN_FAULTS) > $(PATTERN_BAD_DIR)/program/faults.txt
+	@test -s $(PATTERN_BAD_DIR)/program/faults.txt || { echo "program: no possibly detected fault in the list"; exit 1; }
+	cat $(PATTERN_BAD_DIR)/program/faults.txt
+	$(call pattern_models,$(PATTERN_BAD_DIR)/program/models.f,$(PATTERN_CHECK_MODELS))
+	@if python3 scripts/pattern_crosscheck.py crosscheck $(PATTERN_RUN_ARGS) \
+	  --faults $(PATTERN_BAD_DIR)/program/faults.txt $(addprefix --liberty ,$(PATTERN_LIBERTY)) \
+	  --models $(PATTERN_BAD_DIR)/program/models.f --seed $(PATTERN_SEED) --scan 1 --chain 0 --other 0 \
+	  --each-class 0 --program 0 --budget-minutes $(PATTERN_BUDGET_MIN) --directory $(PATTERN_BAD_DIR)/program \
+	  --report $(PATTERN_BAD_DIR)/program.rpt; then \
+	  echo "program: the cross-check agreed with a claim that it must refuse"; exit 1; fi
+	@grep -q "DISAGREES: unknown bits only" $(PATTERN_BAD_DIR)/program.rpt || \
+	  { echo "program: the cross-check did not fail on the claim's unknown bits"; exit 1; }
+	@echo "program: failed as it must, unknown bits only"
+
+patterns-bad: patterns-bad-flip patterns-bad-chain patterns-bad-net patterns-bad-program
 
 # LEVELS
 # Each level's final netlist, chains, memories and Liberty as its own
