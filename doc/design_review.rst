@@ -517,10 +517,17 @@ and the flow's stages.
        simulation of the chain test through shift: every machine's shift
        from the reset pulse, or for a fault on one flop's inputs the proof
        that a matching unload would leave the faulty machine equal to the
-       good one. A shift fault that the chain test cannot see, because the
-       flop's functional input carries the same 0011 phase as its scan
-       input, is simulated over the first two scan patterns' slices and
-       counts as detected by the scan patterns.
+       good one. The clock gates' latches count among the shared shift
+       controls, so a gate's test input stuck at 0 is simulated there too.
+       A shift fault that the chain test cannot see, because the flop's
+       functional input carries the same 0011 phase as its scan input or
+       takes unknown SRAM read data, is simulated over the first 16 scan
+       patterns' slices and counts as detected by the scan patterns. One
+       that they still see in unknown bits alone runs over the program
+       from its start (setup, chain test, the patterns in order); a known
+       wrong bit there counts as detected by that pattern, marked
+       ``program`` in the fault list, and the cross-check replays that
+       prefix for it.
      - the generator's chain-test simulation in each level's run and the
        cross-check's chain-test sample (``make patterns-crosscheck-LEVEL``)
    * - T3

@@ -675,7 +675,7 @@ Wafer sort program
 #. ``IDCODE`` from Test-Logic-Reset, compared with the level's value.
 #. Process monitor count with W = 1000 (section Process monitor count).
 
-.. list-table:: Sort program time by level (release 1.6 run; TAP at 10 MHz, BIST and monitor on ``clk``)
+.. list-table:: Sort program time by level (release 1.6 run, make patterns at commit 4485444; TAP at 10 MHz, BIST and monitor on ``clk``)
    :header-rows: 1
 
    * - level
@@ -687,25 +687,25 @@ Wafer sort program
      - total
    * - ``humahuaca``
      - 121.2 us
-     - 25.839 ms
+     - 25.434 ms
      - 56.4 us
      - 4.5 us
      - 2.246 ms
-     - 28.267 ms
+     - 27.862 ms
    * - ``humahuaca_rev2``
      - 121.2 us
-     - 25.272 ms
+     - 25.798 ms
      - 56.4 us
      - 4.5 us
      - 2.246 ms
-     - 27.700 ms
+     - 28.227 ms
    * - ``humahuaca_134``
      - 121.2 us
-     - 25.920 ms
+     - 26.487 ms
      - 50.1 us
      - 4.5 us
      - 1.929 ms
-     - 28.024 ms
+     - 28.591 ms
    * - ``humahuaca_256``
      - 123.3 us
      - 26.368 ms
@@ -715,11 +715,11 @@ Wafer sort program
      - 28.843 ms
    * - ``humahuaca_lp``
      - 121.7 us
-     - 30.040 ms
+     - 29.796 ms
      - 56.4 us
      - 4.5 us
      - 2.246 ms
-     - 32.469 ms
+     - 32.225 ms
 
 The chain test is three chain lengths and three setup vectors at 50 ns. A
 scan pattern takes its load (the longest chain) and three capture vectors,
@@ -864,8 +864,9 @@ Known weaknesses of the verification and of what the sign-off covers:
 * The kit's SRAM layouts contain a few empty cells at the edges of their
   bit-cell arrays (``RM_IHPSG13_1P_BITKIT_16x2_*``), which the GDS merge
   accepts as the kit delivers them.
-* The scan test has no patterns, and the process monitor has no layout
-  (sections Scan test and Process monitor corner).
+* The scan patterns target stuck-at faults only, and the SRAM-bound
+  logic limits their coverage (section Scan test). The process monitor
+  has no layout (section Process monitor corner).
 * The views check of release 1.1 failed its worst port hold step at
   ``tdi`` (0.1556 against 0.1644 ns at the fast corner). The cause was the
   check's reference and not the view: the sign-off's path table keeps the
@@ -909,10 +910,15 @@ For the test patterns (release 1.6), at every level:
   observe flop on its inputs, would recover most of them in a later
   revision; no such change is made here.
 * A shift fault whose simulated unload differs from the good one only in
-  unknown bits, in the chain test and in the first two scan patterns'
-  slices, is possibly detected and counted as not detected (cause unknown
-  unload). The faulty flop then holds its power-up value or takes SRAM
-  read data in shift, which a part on the tester unloads as real bits.
+  unknown bits, in the chain test, in the first 16 scan patterns' slices
+  and in the program run from its start through those patterns, is
+  possibly detected and counted as not detected (cause unknown unload).
+  The faulty flop then holds its power-up value or takes SRAM read data in
+  shift, which a part on the tester unloads as real bits. A few such
+  faults show a known wrong bit only in the program run from its start,
+  where each load begins from the last pattern's values; they count as
+  detected by that pattern (marked ``program`` in the fault list), and a
+  tester that runs patterns apart from the program's order may miss them.
 * The process monitor is a black box and the SRAM arrays are tested by
   March C- alone, so neither has stuck-at faults in the list; nor do the
   pad drivers, which the continuity and parametric tests cover.

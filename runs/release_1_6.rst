@@ -40,8 +40,9 @@ project's own (``scripts/atpg/``, ``make patterns``).
   the difference proves a mismatch. Where the flop has no reset and the
   fault keeps it from loading, the proof is repeated with its power-up
   value 0 and 1, and both must fail. Faults on shared shift controls (scan
-  enable and reset trees, test mode, the clock gates' test inputs) are
-  simulated as 64 machines side by side through the whole chain test.
+  enable and reset trees, test mode, the clock gates' test inputs and,
+  since commit bfe02d3, their latches) are simulated as 64 machines side
+  by side through the whole chain test.
 * Random patterns with fault dropping (64 at a time in a three-valued
   capture frame) come first, then a search per fault (PODEM with exact
   three-valued cell functions, at most 1,000 backtracks) in 64 fixed lanes,
@@ -52,8 +53,20 @@ project's own (``scripts/atpg/``, ``make patterns``).
   detecting pattern.
 * Shift faults that the chain test leaves (a flop whose functional input
   carries the same 0011 phase as its scan input, 216 positions apart in
-  one case) are simulated over the slices of the first two scan patterns,
-  as the replay runs them, and credited to the pattern whose slice fails.
+  one case, or takes SRAM read data in shift) are simulated over the
+  slices of the first 16 scan patterns (the first two before commit
+  bfe02d3), as the replay runs them, and credited to the pattern whose
+  slice fails.
+* Those that the slices still see in unknown bits alone run once more
+  over the program from its start, as the tester runs it: the setup, the
+  chain test, then the first 16 patterns in order, each unload overlapped
+  with the next load (since commit f2ce9f0). A flop that takes its
+  functional input in shift then starts each load from the last pattern's
+  values instead of unknown ones. A fault with a known wrong bit there is
+  credited to that pattern, class scan, marked ``program`` in the fault
+  list; only strobes that the pattern's own slice knows count. The rest
+  are possibly detected (cause unknown unload), whatever the capture
+  search found for them, since their unload differs from the good one.
 * Tied (constant through the tie cells alone), unused (no path to a scanned
   flop, an output or a macro input) and redundant faults are proven with
   ``test_mode``, ``trst_n``, ``scan_en`` and ``rst_n`` free, the macros'
@@ -100,7 +113,10 @@ forcing a net. A scan fault must fail a strobe in the slice of its
 detecting pattern alone, a chain-test fault the chain test, and every
 other fault must pass every slice of the program, except a possibly
 detected one (cause unknown unload), whose every mismatch must be an
-unknown value and which must show at least one. The faulty copies run
+unknown value and which must show at least one. A fault marked
+``program`` replays the program from its start through its pattern's
+unload and must show a known wrong bit there; ten of them are drawn apart
+at each level (all there are where fewer). The faulty copies run
 with the SRAMs' read data unknown (a build copy of the kit's behavioral
 core with its read port at X), which is what the generator assumes and the
 program masks; the replay of the programs themselves keeps the kit's
@@ -113,6 +129,9 @@ fails the chain test on that chain's output alone; and a pin fault that the
 list calls not detected, on a net of several loads whose driver's fault of
 the same value is detected, passes the whole program with the pin tied,
 while the copy with the net tied fails the driver fault's pattern (T4).
+Since commit 4485444 a fourth: the first possibly detected fault of the
+list, listed as detected by pattern 0 from the program's start, must be
+refused (unknown bits only).
 
 The development runs on the low-power level found two faults that the
 generator called not detected and the replay failed on every slice: the
@@ -145,12 +164,12 @@ Figures
 ``doc/test_patterns.rst`` (generated from the release run's files) gives
 every level's faults by class and cause, its coverage, the sort program's
 time and the five units of lowest coverage; the README has the summary.
-Test coverage is 96.0 to 96.7% at every level (the aim is 95%), fault
-coverage 91.7 to 92.5%, with 623 to 738 patterns. Outside the fault list
+Test coverage is 96.1 to 96.8% at every level (the aim is 95%), fault
+coverage 91.8 to 92.5%, with 627 to 732 patterns. Outside the fault list
 are 2,508 SRAM pins (2,528 in the derivative), the monitor's 2 and the
 pads' 41 pad-side pins.
 
-.. list-table:: Release run, patterns (``make patterns`` at 5bb382b; replay and bad cases at aad26fb or 8eedf63, cross-check at 8eedf63; eight jobs)
+.. list-table:: Release run, final pass (``make patterns``, replay, bad cases and cross-check at 4485444; eight jobs)
    :header-rows: 1
 
    * - level
@@ -161,40 +180,40 @@ pads' 41 pad-side pins.
      - replay
      - cross-check (agree of sampled)
    * - ``humahuaca``
-     - 96.04%
-     - 637
-     - 519,201
-     - 452 s
-     - PASS, 3,846,179 strobes, 32 s
-     - PASS, 300 of 300, 619 s
+     - 96.13%
+     - 627
+     - 511,101
+     - 795 s
+     - PASS, 3,786,009 strobes, 26 s
+     - PASS, 300 of 300 and 7 of 7 from the start, 822 s
    * - ``humahuaca_rev2``
-     - 96.10%
-     - 623
-     - 507,861
-     - 454 s
-     - PASS, 3,761,941 strobes, 20 s
-     - FAIL, 299 of 300, 624 s
+     - 96.15%
+     - 636
+     - 518,391
+     - 780 s
+     - PASS, 3,840,162 strobes, 26 s
+     - PASS, 300 of 300 and 7 of 7 from the start, 789 s
    * - ``humahuaca_134``
-     - 96.74%
-     - 639
-     - 520,821
-     - 424 s
-     - PASS, 3,858,213 strobes, 27 s
-     - FAIL, 299 of 300, 717 s
+     - 96.83%
+     - 653
+     - 532,161
+     - 782 s
+     - PASS, 3,942,451 strobes, 32 s
+     - PASS, 300 of 300 and 8 of 8 from the start, 756 s
    * - ``humahuaca_256``
-     - 96.54%
+     - 96.63%
      - 639
      - 529,823
-     - 430 s
+     - 817 s
      - PASS, 3,928,088 strobes, 27 s
-     - FAIL, 299 of 300, 587 s
+     - PASS, 300 of 300 and 5 of 5 from the start, 728 s
    * - ``humahuaca_lp``
-     - 96.19%
-     - 738
-     - 603,237
-     - 429 s
-     - PASS, 4,633,436 strobes, 30 s
-     - PASS, 300 of 300, 788 s
+     - 96.26%
+     - 732
+     - 598,359
+     - 893 s
+     - PASS, 4,592,746 strobes, 36 s
+     - PASS, 300 of 300 and 6 of 6 from the start, 992 s
 
 The units of lowest test coverage are the same five at every level
 (``coverage.rpt`` of each level lists their undetected faults by cause and
@@ -214,7 +233,7 @@ the most frequent pins, and ``doc/test_patterns.rst`` the lines):
   searches aborted at 1,000 backtracks on the lower steps' clock gates
   always open (``GATE`` or ``SCE`` stuck at 1), whose flops' data comes
   from the bank reads.
-* The scan enable tree (88 to 89%). Its stuck-at 1 faults are found by the
+* The scan enable tree (91.7 to 94.4%). Its stuck-at 1 faults are found by the
   scan patterns and most stuck-at 0 faults by the chain test; the rest
   leave the flops that they reach taking SRAM read data or holding their
   power-up value in shift (fed only by SRAM outputs, unknown unload).
@@ -279,11 +298,11 @@ grade's replay. That pass was stopped
 when revision 2's cross-check disagreed (below), and at commit 8eedf63,
 which runs the cross-check's faulty copies with the SRAM read data
 unknown, the remaining replays and bad cases and all five cross-checks ran
-again, one after another, then ``make patterns-model-case``.
-``doc/test_patterns.rst`` was written by ``scripts/atpg/test_table.py``
-with the arguments of ``make test-table`` from that run's files.
+again, one after another, then ``make patterns-model-case``. Two more
+passes followed on the same clone (sections Second pass and Final pass
+below); the figures above are the final pass's.
 
-.. list-table:: Release run, cross-check by class (agree of sampled)
+.. list-table:: First pass, cross-check by class at 8eedf63 (agree of sampled)
    :header-rows: 1
 
    * - level
@@ -317,15 +336,15 @@ with the arguments of ``make test-table`` from that run's files.
      - 31 of 31
      - 19 of 19
 
-Every replay passed: each level's slices compared every strobe of its
-program once, with no mismatch. Each level's three bad cases failed as
+In that pass every replay passed: each level's slices compared every
+strobe of its program once, with no mismatch. Each level's three bad cases failed as
 they must (the flipped bit of the middle pattern's unload alone, chain 3
 alone, and the pin-tied copy passing where the net-tied copy fails its
 pattern). ``make patterns-model-case`` refused the latch (``latches are
 not modelled``). Generation, replay and cross-check each stayed within
 their 30 minutes at eight jobs.
 
-The cross-check does not agree at every level:
+The cross-check did not agree at every level:
 
 * ``humahuaca_134`` and ``humahuaca_256``: the test input (``SCE``) of a
   clock gate stuck at 0 (``u_regs.g_sel[23].u_gate``, and
@@ -339,15 +358,138 @@ The cross-check does not agree at every level:
   patterns show 15 to 19 known wrong bits each among about 40,700 unknown
   ones, from later patterns' shifts.
 
-Both are faults that the generator counts as not detected and the replay
-shows detected, so the figures above are lower bounds. The clock gates'
-test inputs stuck at 0 are the whole cause other (79 faults a level, 123
-in the low-power version, at most 0.05 points of test coverage), and the
-possibly detected faults are at most 0.3 points. The fixes are known and not made in
-this release: the clock gates' test inputs belong in the chain test's
-simulation of shared controls (the site of such a fault is the gate's
-latch, which the cone of the shift controls misses), and a possibly
-detected fault needs the shift of more patterns than the first two.
+Both are faults that the generator counted as not detected and the
+replay showed detected, so that pass's figures were lower bounds. The
+clock gates' test inputs stuck at 0 were the whole cause other (79 faults
+a level, 123 in the low-power version). The site of such a fault is the
+gate's latch, which the cone of the shift controls missed, so the chain
+test never simulated it; and a possibly detected fault needed the shift
+of more patterns than the first two.
+
+Second pass
+~~~~~~~~~~~
+
+Commit bfe02d3 marks the clock gates' latches as shift controls, so their
+pins' faults run in the chain test's simulation, and simulates the shift
+faults left by the chain test over the first 16 patterns' slices instead
+of two (a slice now evaluates its strobe only where one is compared,
+which keeps the 16 slices at 257 to 292 s). In a scratch run at seven
+threads on revision 2 and the grade, cause other fell from 79 to 0 and
+``scan_en_rise_tree_0_648`` stuck at 0 was credited to pattern 4. The
+pattern sets change with it (627, 636, 653, 639 and 732 patterns), since
+the faults that the chain test now credits leave the searches' lists.
+``make -j2 patterns`` at bfe02d3 generated the five programs two at a
+time, then the replays, bad cases and cross-checks ran one level after
+another. Every replay and bad case passed; the cross-checks of the grade,
+the derivative and the low-power version passed (300 of 300 each), and
+those of release 1.1 and revision 2 found three more faults, of the
+generator and of the cross-check:
+
+* ``humahuaca``: the output of ``scan_en_rise_tree_0_543`` stuck at 0,
+  possibly detected. The replay's first slice of 50 patterns shows 748
+  known wrong bits among 35,158 unknown ones, the first in pattern 5's
+  unload, inside the 16 simulated slices. The generator's slice of a
+  single pattern starts its load from unknown values, and the flops
+  behind the buffer take their functional input in every shift cycle;
+  in the program, and in the replay's slice, each load starts from the
+  last pattern's values, which are known.
+* ``humahuaca_rev2``: the input of ``scan_en_rise_tree_0_795`` stuck at 0,
+  cause fed only by SRAM outputs, which the cross-check expects to pass.
+  The replay fails the chain test and every slice on unknown bits alone
+  (1,614 and 61,274): the shift fault's unload differs from the good one
+  in unknown bits, which is possibly detected, but the capture search's
+  cause came first.
+* ``humahuaca_rev2``: the faulty copy for ``spare_06_tiehi_0`` output
+  stuck at 0 did not compile. The spare tie cell has no connection, and
+  the copy wrote its open output as ``(, .L_HI())``. The fault was counted
+  as not run, not as agreeing.
+
+Final pass
+~~~~~~~~~~
+
+Commit f2ce9f0 runs the possibly detected faults that the slices leave
+over the program from its start through the first 16 patterns and credits
+a known wrong bit there to its pattern (class scan, marked ``program``);
+classes every shift fault whose unload differs in unknown bits as
+possibly detected, whatever the capture search found (also where that
+search proved it redundant); and writes an unconnected cell's open output
+alone. The cross-check replays a marked fault over the program from its
+start through its pattern's unload and needs a known wrong bit there, and
+draws ten marked faults apart at each level (all there are, 5 to 8). A
+scratch cross-check of release 1.1 on the bfe02d3 program with the new
+classes agreed on all 7 marked faults (``scan_en_rise_tree_0_543`` stuck
+at 0 credited to pattern 4) and refused a possibly detected fault listed
+as marked; commit 4485444 makes that refusal the fourth bad case
+(``patterns-bad-program``).
+
+``make -j2 patterns`` at 4485444 generated the five programs again; the
+pattern files are those of bfe02d3 (the changes act after compaction),
+and 4 to 5 faults a level (collapsed) are credited from the program's
+start. The possibly detected count rises by 65 to 100 a level
+(uncollapsed), nearly all from the cause fed only by SRAM outputs (68 to
+104 fewer), and 2 redundant faults move to possibly detected at three
+levels. Then every replay, bad case and cross-check ran at 4485444 one
+level after another at eight jobs, then
+``make patterns-model-case``. ``doc/test_patterns.rst`` was written by
+``scripts/atpg/test_table.py`` with the arguments of ``make test-table``
+from that run's files.
+
+.. list-table:: Final pass, cross-check by class at 4485444 (agree of sampled)
+   :header-rows: 1
+
+   * - level
+     - scan
+     - scan, from the program's start
+     - chain test
+     - tied, unused, redundant
+     - not detected
+     - verdict, wall time
+   * - ``humahuaca``
+     - 200 of 200
+     - 7 of 7
+     - 50 of 50
+     - 30 of 30
+     - 20 of 20
+     - PASS, 822 s
+   * - ``humahuaca_rev2``
+     - 200 of 200
+     - 7 of 7
+     - 50 of 50
+     - 30 of 30
+     - 20 of 20
+     - PASS, 789 s
+   * - ``humahuaca_134``
+     - 200 of 200
+     - 8 of 8
+     - 50 of 50
+     - 29 of 29
+     - 21 of 21
+     - PASS, 756 s
+   * - ``humahuaca_256``
+     - 200 of 200
+     - 5 of 5
+     - 50 of 50
+     - 28 of 28
+     - 22 of 22
+     - PASS, 728 s
+   * - ``humahuaca_lp``
+     - 200 of 200
+     - 6 of 6
+     - 50 of 50
+     - 30 of 30
+     - 20 of 20
+     - PASS, 992 s
+
+Every replay passed, each level's slices comparing every strobe of its
+program once. Each level's four bad cases failed as they must (the
+flipped bit alone, chain 3 alone, the pin-tied copy passing where the
+net-tied copy fails its pattern, and the possibly detected fault listed as
+detected from the program's start refused on unknown bits), and ``make
+patterns-model-case`` refused the latch. Every cross-check agreed on
+every sampled fault, with no run left out. Generation took 780 to 893 s
+with two levels side by side at eight threads each, the replays 29 to
+39 s and the cross-checks 12.2 to 16.6 minutes (make's own times), each
+within its 30 minutes.
 
 ``make power-table`` on the same clone wrote ``doc/power_table.rst`` again
 with every input named relative to the clone (``build/rev2/backend/eco.def``,
@@ -372,7 +514,12 @@ Open and not done
   test mode would recover most of it in a later revision. None is made
   here.
 * Possibly detected shift faults (unknown unload) and aborted searches
-  stay in the denominator as not detected.
+  stay in the denominator as not detected. The generator simulates the
+  shift faults over the first 16 patterns only; one that shows a known
+  wrong bit only in a later pattern stays possibly detected.
+* The faults detected from the program's start (5 to 8 a level) need the
+  program's order after its chain test; a tester that reorders or splits
+  the program may miss them.
 * The cross-check samples 300 faults per level; the rest of the fault
   list rests on the generator's simulation. The replay covers every
   strobe of every program.

@@ -359,7 +359,7 @@ standard-cell area.
      - 760,693 (low-power level)
      - release_1_5
    * - release 1.6, clean clone, five levels
-     - 04b4133 (sign-off), 5bb382b (patterns)
+     - 04b4133 (sign-off), 5bb382b, bfe02d3 and 4485444 (pattern passes; the figures are 4485444's)
      - GDS of each level (released DEF digests unchanged); sign-off with record; patterns, replay and cross-check of every level
      - +0.307 (humahuaca), +0.307 (humahuaca_rev2), +0.137 (humahuaca_134), +0.723 (humahuaca_256), +0.184 (humahuaca_lp)
      - 0

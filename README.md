@@ -40,17 +40,19 @@ process monitor (black box) and the pad drivers (continuity and
 parametric tests) are outside the list. Fault coverage is detected over
 all faults, test coverage detected over all faults less those proven
 untestable. The figures are from the release 1.6 run on a clean clone
-(`make patterns` at commit 5bb382b, `runs/release_1_6.rst`); every level's
+(`make patterns` at commit 4485444, `runs/release_1_6.rst`); every level's
 program passed its replay, and the cross-check of its classes is in the
-record. The aim is a test coverage of at least 95% at every level.
+record. The scan patterns' column counts 5 to 8 faults a level that only
+the program run from its start shows (marked `program` in the fault
+list). The aim is a test coverage of at least 95% at every level.
 
 | level | faults | scan patterns | chain test | tied | unused | redundant | not detected | fault coverage | test coverage | patterns | scan program at 20 MHz | sort program |
 |---|---|---|---|---|---|---|---|---|---|---|---|---|
-| `humahuaca` | 286,176 | 197,537 | 64,998 | 7,708 | 2,550 | 2,562 | 10,821 | 91.74% | 96.04% | 637 | 25.96 ms | 28.27 ms |
-| `humahuaca_rev2` | 286,176 | 197,781 | 64,998 | 7,666 | 2,518 | 2,535 | 10,678 | 91.82% | 96.10% | 623 | 25.39 ms | 27.70 ms |
-| `humahuaca_134` | 289,424 | 204,006 | 63,564 | 7,654 | 2,584 | 2,610 | 9,006 | 92.45% | 96.74% | 639 | 26.04 ms | 28.02 ms |
-| `humahuaca_256` | 286,828 | 200,407 | 64,182 | 7,614 | 2,386 | 2,766 | 9,473 | 92.25% | 96.54% | 639 | 26.49 ms | 28.84 ms |
-| `humahuaca_lp` | 293,304 | 203,753 | 65,734 | 7,502 | 2,580 | 3,051 | 10,684 | 91.88% | 96.19% | 738 | 30.16 ms | 32.47 ms |
+| `humahuaca` | 286,176 | 197,737 | 65,075 | 7,708 | 2,550 | 2,525 | 10,581 | 91.84% | 96.13% | 627 | 25.56 ms | 27.86 ms |
+| `humahuaca_rev2` | 286,176 | 197,859 | 65,075 | 7,666 | 2,518 | 2,530 | 10,528 | 91.88% | 96.15% | 636 | 25.92 ms | 28.23 ms |
+| `humahuaca_134` | 289,424 | 204,159 | 63,640 | 7,654 | 2,584 | 2,610 | 8,777 | 92.53% | 96.83% | 653 | 26.61 ms | 28.59 ms |
+| `humahuaca_256` | 286,828 | 200,566 | 64,258 | 7,614 | 2,386 | 2,764 | 9,240 | 92.33% | 96.63% | 639 | 26.49 ms | 28.84 ms |
+| `humahuaca_lp` | 293,304 | 203,875 | 65,823 | 7,502 | 2,580 | 3,051 | 10,473 | 91.95% | 96.26% | 732 | 29.92 ms | 32.23 ms |
 
 The aim is met at every level. The faults not detected are mostly the
 logic seen only at the SRAMs' inputs (1.5 to 1.9% of all faults) and fed
@@ -63,15 +65,16 @@ period.
 
 What stays open for test:
 
-- The cross-check disagrees at three levels, each on one sampled fault
-  that the generator calls not detected and the replay fails: the test
-  input of a clock gate stuck at 0 (`humahuaca_134`, `humahuaca_256`),
-  which the chain test detects but the generator does not simulate there
-  (79 such faults a level, 123 in the low-power version), and a possibly
-  detected scan-enable buffer that a later pattern's shift shows
-  (`humahuaca_rev2`). The figures are therefore lower bounds; the fixes
-  are in `runs/release_1_6.rst` and not made in this release.
-
+- The cross-check agrees at every level in the final pass (200 scan, 50
+  chain-test and 50 other faults a level, and the 5 to 8 faults detected
+  from the program's start). Its two earlier passes disagreed on five
+  faults and could not run one, each from a fault of the generator or of
+  the cross-check that is now corrected (`runs/release_1_6.rst`, sections Release run, Second
+  pass and Final pass). The rest of the fault list rests on the
+  generator's simulation; the replay covers every strobe of every program.
+- The faults detected from the program's start need the patterns in the
+  program's order after its chain test; a tester that reorders or splits
+  the program may miss them (at most 8 faults a level).
 - No SRAM bypass or observe point in test mode; a later revision could
   recover most of the SRAM-bound faults with one.
 - A shift fault whose simulated unload differs from the good one only in
@@ -381,7 +384,7 @@ of the low-power version on their patched copies.
 | `make views-lp` | the low-power version's hand-off views and their read-back |
 | `make patterns` | the stuck-at pattern program of every level in STIL, with its fault classes and coverage by unit, in `build/<level>/patterns` (`patterns-release`, `-rev2`, `-g134`, `-d256`, `-lp` one level; `make patterns-model-case` shows the model refusing a latch) |
 | `make patterns-replay-all` | every pattern of every level replayed from its STIL file on the final netlist (`patterns-replay-LEVEL` one level) |
-| `make patterns-bad-all` | the replay failing on a flipped expected bit and on a broken chain, and a pin fault passing where its net's fault fails (`patterns-bad-LEVEL`) |
+| `make patterns-bad-all` | the replay failing on a flipped expected bit and on a broken chain, a pin fault passing where its net's fault fails, and the cross-check refusing a possibly detected fault listed as detected from the program's start (`patterns-bad-LEVEL`) |
 | `make patterns-crosscheck-all` | the generator's classes checked on fixed-seed samples, one pin tied per fault (`patterns-crosscheck-LEVEL`) |
 | `make test-table` | the five levels' pattern figures, `doc/test_patterns.rst` |
 | `make ci` | the whole CI sequence, with the benches of revision 2, the grade, the derivative and the low-power version |
