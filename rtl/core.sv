@@ -34,6 +34,7 @@ module core
 
   // RECEIVE AND INGEST
   logic        word_valid;
+  logic        word_lost;
   logic [31:0] word;
   logic        rx_ready;
   logic [15:0] rx_drops;
@@ -43,6 +44,7 @@ module core
   logic [7:0]  wr_addr;
   logic [31:0] wr_data;
   logic        frame_accept;
+  logic        frame_commit;
   logic        frame_complete;
   frame_info_t frame_info;
   logic        filling;
@@ -123,13 +125,14 @@ module core
   bist_req_t   cube_bist;
   bist_req_t   state_bist;
   logic [11:0] bist_status;
-  logic        bist_status_flag;
+  logic        bist_status_tgl;
   logic [CUBE_BANKS-1:0][31:0]  cube_dout;
   logic [STATE_BANKS-1:0][63:0] state_dout;
   logic        mon_enable;
   logic        mon_out;
   logic [15:0] mon_count_value;
   logic        mon_valid;
+  logic        mon_count_tgl;
 
   // RECEIVE CLOCK
   // In test mode the receive domain shifts on clk with the rest of the core.
@@ -170,6 +173,7 @@ module core
     .clk        (clk),
     .rd_rst_n   (fifo_rd_rst_n),
     .word_valid (word_valid),
+    .word_lost  (word_lost),
     .word       (word),
     .rx_ready   (rx_ready),
     .rx_drops   (rx_drops),
@@ -181,6 +185,7 @@ module core
     .clk            (clk),
     .rst_n          (dp_rst_n),
     .word_valid     (word_valid),
+    .word_lost      (word_lost),
     .word           (word),
     .enable         (enable),
     .bist_busy      (bist_busy),
@@ -192,6 +197,7 @@ module core
     .wr_addr        (wr_addr),
     .wr_data        (wr_data),
     .frame_accept   (frame_accept),
+    .frame_commit   (frame_commit),
     .frame_complete (frame_complete),
     .frame_info     (frame_info),
     .filling        (filling),
@@ -393,7 +399,7 @@ module core
     .reg_addr       (reg_addr),
     .reg_wdata      (reg_wdata),
     .reg_rdata      (reg_rdata),
-    .frame_accept   (frame_accept),
+    .frame_commit   (frame_commit),
     .frame_busy     (filling || !dp_idle),
     .bist_busy      (bist_busy),
     .rx_ready       (rx_ready),
@@ -416,6 +422,8 @@ module core
     .tms              (tms),
     .tdi              (tdi),
     .trst_n           (trst_n),
+    .rst_n            (rst_n),
+    .test_mode        (test_mode),
     .tdo              (tdo),
     .tdo_en           (tdo_en),
     .bist_start_tgl   (bist_start_tgl),
@@ -424,9 +432,10 @@ module core
     .mon_window       (mon_window),
     .mon_window_tgl   (mon_window_tgl),
     .bist_status      (bist_status),
-    .bist_status_flag (bist_status_flag),
+    .bist_status_tgl  (bist_status_tgl),
     .mon_count        (mon_count_value),
-    .mon_valid        (mon_valid)
+    .mon_valid        (mon_valid),
+    .mon_count_tgl    (mon_count_tgl)
   );
 
   // MEMORY BIST
@@ -444,7 +453,7 @@ module core
     .cube_dout      (cube_dout),
     .state_dout     (state_dout),
     .status         (bist_status),
-    .status_flag    (bist_status_flag)
+    .status_tgl     (bist_status_tgl)
   );
 
   // PROCESS MONITOR
@@ -461,7 +470,8 @@ module core
     .mon_window_tgl (mon_window_tgl),
     .mon_enable     (mon_enable),
     .count          (mon_count_value),
-    .valid          (mon_valid)
+    .valid          (mon_valid),
+    .count_tgl      (mon_count_tgl)
   );
 
 endmodule

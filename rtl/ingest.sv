@@ -5,6 +5,7 @@ module ingest
   input  logic        clk,
   input  logic        rst_n,
   input  logic        word_valid,
+  input  logic        word_lost,      // the entry marks a word lost at the receive port
   input  logic [31:0] word,
   input  logic        enable,
   input  logic        bist_busy,
@@ -16,6 +17,7 @@ module ingest
   output logic [7:0]  wr_addr,
   output logic [31:0] wr_data,
   output logic        frame_accept,
+  output logic        frame_commit,   // the accepted frame takes the pending commit
   output logic        frame_complete,
   output frame_info_t frame_info,
   output logic        filling,
@@ -43,6 +45,8 @@ module ingest
   logic [2:0]  next_gap;
   logic        next_restart;
 
+  logic        word_taken;
+  logic        lost;
   logic        is_header;
   logic [1:0]  header_slot;
   logic [7:0]  header_frame;
@@ -59,10 +63,12 @@ module ingest
   logic        restart;
 
   // HEADER DECODE
+  assign word_taken = word_valid && !word_lost;
+  assign lost = word_valid && word_lost;
   assign header_slot = word[1:0];
   assign header_frame = word[15:8];
   assign is_header = (word[31:16] == SYNC) && (word[7:2] == 6'd0) && (header_slot != 2'd3);
-  assign start_header = word_valid && (state == SEARCH) && is_header && (header_slot == 2'd0);
+  assign start_header = word_taken && (state == SEARCH) && is_header && (header_slot == 2'd0);
 
   // ACCEPTANCE
   assign cube_ready = enable && !bist_busy;
@@ -70,10 +76,12 @@ module ingest
   assign overrun = start_header && cube_ready && !dp_idle;
 
   // SLOT SEQUENCE
-  assign next_slot_header = is_header && (header_slot == slot + 2'd1) && (header_frame == frame_number);
-  assign header_error = word_valid && (state == HEADER) && !bist_busy && !next_slot_header;
+  // A word lost at the port inside a frame is a header error at once, so the
+  // frame is never filled with the word after it.
+  assign next_slot_header = !word_lost && is_header && (header_slot == slot + 2'd1) && (header_frame == frame_number);
+  assign header_error = word_valid && !bist_busy && (((state == HEADER) && !next_slot_header) || ((state == FILL) && word_lost));
   assign last_sample = (sample == 9'd511);
-  assign write = word_valid && (state == FILL) && !bist_busy;
+  assign write = word_taken && (state == FILL) && !bist_busy;
   assign complete = write && last_sample && (slot == 2'd2);
 
   // FRAME GAP
@@ -99,7 +107,9 @@ module ingest
         end
         FILL: begin
           sample <= sample + 9'd1;
-          if (last_sample) begin
+          if (lost) begin
+            state <= SEARCH;
+          end else if (last_sample) begin
             state <= (slot == 2'd2) ? SEARCH : HEADER;
           end
         end
@@ -124,7 +134,8 @@ module ingest
   // FRAME NUMBERS
   // The gap counts from the last frame that completed, so a frame abandoned
   // after its acceptance leaves the history as it was. A commit that takes
-  // effect at such a frame still owes the next frame its restart.
+  // effect at such a frame still owes the next frame its restart; the gap
+  // terms are not owed, because the next frame's gap is its own.
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       frame_number <= 8'd0;
@@ -135,7 +146,7 @@ module ingest
       next_restart <= 1'b0;
     end else if (accept) begin
       frame_number <= header_frame;
-      restart_owed <= restart;
+      restart_owed <= restart_owed || commit_pending;
       next_gap <= restart ? 3'd0 : gap[2:0];
       next_restart <= restart;
     end else if (complete) begin
@@ -166,10 +177,12 @@ module ingest
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       frame_accept <= 1'b0;
+      frame_commit <= 1'b0;
       frame_complete <= 1'b0;
       frame_info <= '0;
     end else begin
       frame_accept <= accept;
+      frame_commit <= accept && commit_pending;
       frame_complete <= complete;
       if (complete) begin
         frame_info.frame <= frame_number;

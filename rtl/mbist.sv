@@ -15,7 +15,7 @@ module mbist
   input  logic [CUBE_BANKS-1:0][31:0]       cube_dout,
   input  logic [STATE_BANKS-1:0][63:0]      state_dout,
   output logic [11:0]                       status,
-  output logic                              status_flag
+  output logic                              status_tgl
 );
 
   localparam logic [2:0] LAST_ELEMENT = 3'd5;
@@ -33,7 +33,6 @@ module mbist
   } state_t;
 
   state_t     state;
-  logic [1:0] settle;          // cycles since reset, until the toggle synchronizers hold the TAP's levels
   logic       start_sync;
   logic       start_last;
   logic       abort_sync;
@@ -41,6 +40,7 @@ module mbist
   logic       tap_reset_sync;
   logic       start_event;
   logic       abort;
+  logic       start_request;
   logic [1:0] wait_count;
 
   logic [2:0] element;
@@ -75,8 +75,6 @@ module mbist
   logic [STATE_BANKS-1:0] fail_state;
 
   // REQUESTS FROM THE TAP
-  // After a reset the first synchronized level of each toggle is not an
-  // event, because the TAP keeps its toggles through rst_n.
   sync_2ff u_start_sync (
     .clk      (clk),
     .rst_n    (rst_n),
@@ -102,18 +100,15 @@ module mbist
     if (!rst_n) begin
       start_last <= 1'b0;
       abort_last <= 1'b0;
-      settle <= 2'd0;
     end else begin
       start_last <= start_sync;
       abort_last <= abort_sync;
-      if (settle != 2'd3) begin
-        settle <= settle + 2'd1;
-      end
     end
   end
 
-  assign start_event = (start_sync != start_last) && (settle == 2'd3);
-  assign abort = ((abort_sync != abort_last) && (settle == 2'd3)) || tap_reset_sync;
+  assign start_event = (start_sync != start_last);
+  assign abort = (abort_sync != abort_last) || tap_reset_sync;
+  assign start_request = start_event && !abort;
 
   // MARCH ELEMENTS
   // up(w0); up(r0,w1); up(r1,w0); down(r0,w1); down(r1,w0); up(r0)
@@ -154,7 +149,7 @@ module mbist
       req_men_state <= 1'b0;
       case (state)
         IDLE: begin
-          if (start_event && !abort) begin
+          if (start_request) begin
             state <= PENDING;
             done <= 1'b0;
             aborted <= 1'b0;
@@ -282,7 +277,7 @@ module mbist
     if (!rst_n) begin
       fail_cube <= '0;
       fail_state <= '0;
-    end else if ((state == IDLE) && start_event && !abort) begin
+    end else if ((state == IDLE) && start_request) begin
       fail_cube <= '0;
       fail_state <= '0;
     end else begin
@@ -292,15 +287,16 @@ module mbist
   end
 
   // STATUS TOWARD THE TAP
-  // The flag is low while the status word can change, and the TAP captures
-  // the word only once it has seen the flag high again.
+  // While the controller is idle with no request taken, the status word is
+  // stable and answers every start the TAP has sent, so the toggle's level
+  // is returned. The TAP captures the word only while the levels agree.
   assign status = {fail_state, fail_cube, aborted, done};
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      status_flag <= 1'b0;
-    end else begin
-      status_flag <= (state == IDLE) && !(start_event && !abort);
+      status_tgl <= 1'b0;
+    end else if ((state == IDLE) && !start_request) begin
+      status_tgl <= start_sync;
     end
   end
 

@@ -7,12 +7,12 @@ module mon_count (
   input  logic        mon_window_tgl,
   output logic        mon_enable,
   output logic [15:0] count,
-  output logic        valid
+  output logic        valid,
+  output logic        count_tgl
 );
 
   logic        toggle_sync;
   logic        toggle_last;
-  logic [1:0]  settle;        // cycles since reset, until the toggle synchronizer holds the TAP's level
   logic        window_event;
   logic [15:0] last_block;   // window length in blocks of 256 cycles, less one
   logic [23:0] cycles;
@@ -25,8 +25,7 @@ module mon_count (
 
   // WINDOW FROM THE TAP
   // The window word is stable from the toggle on, so it is taken without
-  // a synchronizer of its own. After a reset the first synchronized level
-  // of the toggle is not an event.
+  // a synchronizer of its own.
   sync_2ff u_toggle_sync (
     .clk      (clk),
     .rst_n    (rst_n),
@@ -37,16 +36,12 @@ module mon_count (
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       toggle_last <= 1'b0;
-      settle <= 2'd0;
     end else begin
       toggle_last <= toggle_sync;
-      if (settle != 2'd3) begin
-        settle <= settle + 2'd1;
-      end
     end
   end
 
-  assign window_event = (toggle_sync != toggle_last) && (settle == 2'd3);
+  assign window_event = (toggle_sync != toggle_last);
 
   // MONITOR OUTPUT
   sync_2ff u_mon_sync (
@@ -92,6 +87,18 @@ module mon_count (
         count <= edges_next;
         valid <= 1'b1;
       end
+    end
+  end
+
+  // RESULT TOWARD THE TAP
+  // Once no window counts and no update is being taken, count and valid
+  // answer the last update, so the toggle's level is returned. The TAP
+  // captures them only while the levels agree.
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      count_tgl <= 1'b0;
+    end else if (!counting && !window_event) begin
+      count_tgl <= toggle_sync;
     end
   end
 

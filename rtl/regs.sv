@@ -10,7 +10,7 @@ module regs
   input  logic [6:0]  reg_addr,
   input  logic [15:0] reg_wdata,
   output logic [15:0] reg_rdata,
-  input  logic        frame_accept,
+  input  logic        frame_commit,
   input  logic        frame_busy,
   input  logic        bist_busy,
   input  logic        rx_ready,
@@ -49,14 +49,21 @@ module regs
   cell_sel_t [REFERENCES-1:0] shadow_refs;
   cell_sel_t written_cell;
   logic      control_write;
+  logic      commit_write;
+  logic      commit_write_last;
   logic      commit_now;
   logic      active_clk;
   logic      threshold_clk;
   logic [15:0] read_value;
 
   // CONTROL
+  // Ingest decides at the acceptance whether the frame takes the pending
+  // commit, and the copy follows in the next cycle. A commit written in the
+  // acceptance cycle is a new request, so it stays pending for the next
+  // accepted frame.
   assign control_write = reg_wr && (reg_addr == ADDR_CONTROL);
-  assign commit_now = frame_accept && commit_pending;
+  assign commit_write = control_write && reg_wdata[1];
+  assign commit_now = frame_commit;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -64,15 +71,17 @@ module regs
       commit_pending <= 1'b0;
       rx_reset_req <= 1'b0;
       dp_reset_req <= 1'b0;
+      commit_write_last <= 1'b0;
     end else begin
       rx_reset_req <= control_write && reg_wdata[2];
       dp_reset_req <= control_write && reg_wdata[3];
+      commit_write_last <= commit_write;
       if (control_write) begin
         enable <= reg_wdata[0];
       end
-      if (control_write && reg_wdata[1]) begin
+      if (commit_write) begin
         commit_pending <= 1'b1;
-      end else if (commit_now) begin
+      end else if (commit_now && !commit_write_last) begin
         commit_pending <= 1'b0;
       end
     end

@@ -1,20 +1,20 @@
-// Eight-word asynchronous FIFO from the receive clock into clk, reset as one unit.
+// Eight-entry asynchronous FIFO from the receive clock into clk, reset as one unit.
 module rx_fifo (
   input  logic        wr_clk,
   input  logic        wr_rst_n,
   input  logic        push,
-  input  logic [31:0] push_data,
+  input  logic [32:0] push_data,
   output logic        drop,
   input  logic        clk,
   input  logic        rd_rst_n,
   output logic        word_valid,
-  output logic [31:0] word,
+  output logic [32:0] word,
   output logic        rx_ready
 );
 
   localparam int DEPTH = 8;
 
-  logic [DEPTH-1:0][31:0] memory;
+  logic [DEPTH-1:0][32:0] memory;
 
   logic [3:0] write_bin;
   logic [3:0] write_next;

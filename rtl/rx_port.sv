@@ -8,6 +8,7 @@ module rx_port (
   input  logic        clk,
   input  logic        rd_rst_n,
   output logic        word_valid,
+  output logic        word_lost,
   output logic [31:0] word,
   output logic        rx_ready,
   output logic [15:0] rx_drops,
@@ -26,6 +27,7 @@ module rx_port (
   logic        pair_valid;
   logic        pair_error;
   logic        drop;
+  logic        word_drop;
 
   // HOLD DELAYS
   for (genvar bit_index = 0; bit_index < 16; bit_index++) begin : g_data_delay
@@ -76,24 +78,29 @@ module rx_port (
   assign pair_error = armed && (rise_valid != fall_valid);
 
   // FIFO
+  // A pair with one valid half enters as a marker of the lost word, so that
+  // ingest sees the gap in the word stream. Only a dropped word counts in
+  // RX_DROPS; a marker that finds the FIFO full or closed is dropped alone.
   rx_fifo u_fifo (
     .wr_clk     (rx_clk_p),
     .wr_rst_n   (wr_rst_n),
-    .push       (pair_valid),
-    .push_data  ({rise_data, fall_data}),
+    .push       (pair_valid || pair_error),
+    .push_data  ({pair_error, rise_data, fall_data}),
     .drop       (drop),
     .clk        (clk),
     .rd_rst_n   (rd_rst_n),
     .word_valid (word_valid),
-    .word       (word),
+    .word       ({word_lost, word}),
     .rx_ready   (rx_ready)
   );
+
+  assign word_drop = drop && pair_valid;
 
   // EVENT COUNTERS
   gray_counter_sync u_drops (
     .src_clk   (rx_clk_p),
     .src_rst_n (wr_rst_n),
-    .increment (drop),
+    .increment (word_drop),
     .dst_clk   (clk),
     .dst_rst_n (rd_rst_n),
     .count     (rx_drops)

@@ -4,6 +4,8 @@ module tap (
   input  logic        tms,
   input  logic        tdi,
   input  logic        trst_n,
+  input  logic        rst_n,
+  input  logic        test_mode,
   output logic        tdo,
   output logic        tdo_en,
   output logic        bist_start_tgl,
@@ -12,9 +14,10 @@ module tap (
   output logic [15:0] mon_window,
   output logic        mon_window_tgl,
   input  logic [11:0] bist_status,
-  input  logic        bist_status_flag,
+  input  logic        bist_status_tgl,
   input  logic [15:0] mon_count,
-  input  logic        mon_valid
+  input  logic        mon_valid,
+  input  logic        mon_count_tgl
 );
 
   localparam logic [3:0]  IR_IDCODE      = 4'b0001;
@@ -51,10 +54,9 @@ module tap (
   logic [5:0]  dr_length;
   logic        tck_n;
 
-  logic        status_flag_sync;
-  logic        count_valid_sync;
-  logic        status_stale;     // a BIST start was sent and the old status flag may still be seen
-  logic        count_stale;      // a window was sent and the old valid flag may still be seen
+  logic        request_rst_n;
+  logic        status_tgl_sync;
+  logic        count_tgl_sync;
   logic        status_ready;
   logic        count_ready;
 
@@ -111,23 +113,26 @@ module tap (
     end
   end
 
-  // FLAGS FROM CLK
-  sync_2ff u_status_flag_sync (
+  // RESULTS FROM CLK
+  // The clk side returns the level of each request toggle once it holds the
+  // result of that request, so a result is ready when the two levels agree.
+  // No tck edge is needed while BIST runs or a window counts.
+  sync_2ff u_status_tgl_sync (
     .clk      (tck),
     .rst_n    (trst_n),
-    .async_in (bist_status_flag),
-    .sync_out (status_flag_sync)
+    .async_in (bist_status_tgl),
+    .sync_out (status_tgl_sync)
   );
 
-  sync_2ff u_count_valid_sync (
+  sync_2ff u_count_tgl_sync (
     .clk      (tck),
     .rst_n    (trst_n),
-    .async_in (mon_valid),
-    .sync_out (count_valid_sync)
+    .async_in (mon_count_tgl),
+    .sync_out (count_tgl_sync)
   );
 
-  assign status_ready = status_flag_sync && !status_stale;
-  assign count_ready = count_valid_sync && !count_stale;
+  assign status_ready = (status_tgl_sync == bist_start_tgl);
+  assign count_ready = (count_tgl_sync == mon_window_tgl);
 
   // DATA REGISTERS
   // One shift register serves every data register. TDI enters at the
@@ -152,7 +157,7 @@ module tap (
         IR_BIST_CTRL:   dr_shift <= 32'd0;
         IR_BIST_STATUS: dr_shift <= status_ready ? {20'd0, bist_status} : 32'd0;
         IR_MON_CTRL:    dr_shift <= {16'd0, mon_window};
-        IR_MON_COUNT:   dr_shift <= count_ready ? {15'd0, 1'b1, mon_count} : 32'd0;
+        IR_MON_COUNT:   dr_shift <= (count_ready && mon_valid) ? {15'd0, 1'b1, mon_count} : 32'd0;
         default:        dr_shift <= 32'd0;
       endcase
     end else if (state == SHIFT_DR) begin
@@ -169,34 +174,36 @@ module tap (
   end
 
   // UPDATE
+  // The requests are cleared by rst_n together with the clk side that takes
+  // them, and never by a TAP reset: a toggle that moved at trst_n could reach
+  // clk ahead of the TAP reset and be taken as a request. The reset leaves
+  // through a synchronizer of its own in tck.
+  reset_sync u_request_reset (
+    .clk         (tck),
+    .async_rst_n (rst_n),
+    .test_mode   (test_mode),
+    .test_rst_n  (rst_n),
+    .rst_n       (request_rst_n)
+  );
+
   // A start and an abort written together count as an abort alone.
-  always_ff @(posedge tck or negedge trst_n) begin
-    if (!trst_n) begin
+  always_ff @(posedge tck or negedge request_rst_n) begin
+    if (!request_rst_n) begin
       bist_start_tgl <= 1'b0;
       bist_abort_tgl <= 1'b0;
       mon_window <= 16'd0;
       mon_window_tgl <= 1'b0;
-      status_stale <= 1'b0;
-      count_stale <= 1'b0;
     end else begin
-      if (!status_flag_sync) begin
-        status_stale <= 1'b0;
-      end
-      if (!count_valid_sync) begin
-        count_stale <= 1'b0;
-      end
       if ((state == UPDATE_DR) && (ir == IR_BIST_CTRL)) begin
         if (dr_shift[1]) begin
           bist_abort_tgl <= !bist_abort_tgl;
         end else if (dr_shift[0]) begin
           bist_start_tgl <= !bist_start_tgl;
-          status_stale <= 1'b1;
         end
       end
       if ((state == UPDATE_DR) && (ir == IR_MON_CTRL)) begin
         mon_window <= dr_shift[15:0];
         mon_window_tgl <= !mon_window_tgl;
-        count_stale <= 1'b1;
       end
     end
   end

@@ -149,13 +149,13 @@ reason = "monitor window word, stable from its toggle on, taken when the synchro
 
 [[crossing]]
 scheme = "synchroniser"
-from = ["*u_mbist.status_flag*", "*u_mon_count.valid*"]
-reason = "BIST status and monitor count flags into the TAP clock"
+from = ["*u_mbist.status_tgl*", "*u_mon_count.count_tgl*"]
+reason = "BIST status and monitor count toggles into the TAP clock, each returning the level of the request it answers"
 
 [[crossing]]
 scheme = "qualified"
-from = ["u_core.u_mbist.aborted", "u_core.u_mbist.done", "u_core.u_mbist.fail_cube", "u_core.u_mbist.fail_state", "*u_mon_count.count*"]
-reason = "BIST status and monitor count words, stable while their synchronized flag is set; the TAP captures them only then"
+from = ["u_core.u_mbist.aborted", "u_core.u_mbist.done", "u_core.u_mbist.fail_cube", "u_core.u_mbist.fail_state", "*u_mon_count.count*", "*u_mon_count.valid*"]
+reason = "BIST status and monitor count words, stable while their synchronized toggle matches the TAP's request; the TAP captures them only then"
 
 [[crossing]]
 scheme = "reset"
@@ -164,13 +164,15 @@ modes = ["func"]
 reason = "the FIFO hold request of an SPI or BIST reset, made in clk, enters the rx_clk domain through that domain's reset synchronizer"
 
 # The TAP takes trst_n as IEEE 1149.1 has it: an asynchronous reset of
-# every TAP flop, with no synchronizer in tck. Its release is safe because
-# the TAP leaves Test-Logic-Reset only on a rising tck with TMS low, which
-# the tester gives after the release. The TAP's own requests reach clk
-# through the synchronizers listed above.
+# the TAP's state, instruction, shift and output flops, with no synchronizer
+# in tck. Its release is safe because the TAP leaves Test-Logic-Reset only on
+# a rising tck with TMS low, which the tester gives after the release. The
+# request toggles and the window word are reset by rst_n, and the TAP reset
+# level reaches clk through the synchronizers listed above.
 [[crossing]]
 scheme = "other"
 from = ["trst_n"]
+to = ["*u_tap.*"]
 reason = "IEEE 1149.1 test reset, asynchronous to tck by definition; the TAP holds Test-Logic-Reset until TMS falls after its release"
 
 [[crossing]]

@@ -1,8 +1,7 @@
 diff --git a/rtl/core.sv b/rtl/core.sv
-index a270df8..e72f7aa 100644
 --- a/rtl/core.sv
 +++ b/rtl/core.sv
-@@ -89,6 +89,7 @@ module core
+@@ -91,6 +91,7 @@
    logic        state_idle;
    logic [15:0] motion;
    logic        motion_ready;
@@ -10,7 +9,7 @@ index a270df8..e72f7aa 100644
    logic        sel_rd_en;
    logic [3:0]  sel_rd_angle;
    logic [6:0]  sel_rd_bin;
-@@ -331,6 +332,7 @@ module core
+@@ -337,6 +338,7 @@
      .refs         (active.refs),
      .frame_done   (frame_done),
      .motion       (motion),
@@ -18,7 +17,7 @@ index a270df8..e72f7aa 100644
      .motion_ready (motion_ready)
    );
  
-@@ -342,6 +344,7 @@ module core
+@@ -348,6 +350,7 @@
      .frame_done   (frame_done),
      .frame_info   (frame_info),
      .sels         (active.sels),
@@ -27,10 +26,9 @@ index a270df8..e72f7aa 100644
      .sel_rd_angle (sel_rd_angle),
      .sel_rd_bin   (sel_rd_bin),
 diff --git a/rtl/regs.sv b/rtl/regs.sv
-index dff4463..e604923 100644
 --- a/rtl/regs.sv
 +++ b/rtl/regs.sv
-@@ -37,6 +37,7 @@ module regs
+@@ -37,6 +37,7 @@
    localparam logic [6:0] ADDR_RX_ERRORS     = 7'h07;
    localparam logic [6:0] ADDR_AMP_THRESHOLD = 7'h08;
    localparam logic [6:0] ADDR_MOTION        = 7'h09;
@@ -38,7 +36,7 @@ index dff4463..e604923 100644
    localparam logic [6:0] ADDR_CAL           = 7'h10;
    localparam logic [6:0] ADDR_SEL           = 7'h20;
    localparam logic [6:0] ADDR_REF           = 7'h40;
-@@ -220,6 +221,10 @@ module regs
+@@ -229,6 +230,10 @@
      if (reg_addr == ADDR_MOTION) begin
        read_value = motion;
      end
@@ -50,10 +48,9 @@ index dff4463..e604923 100644
        if (reg_addr == ADDR_CAL + 7'(channel)) begin
          read_value = shadow.cal[channel];
 diff --git a/rtl/select.sv b/rtl/select.sv
-index 86cc7f0..37497c8 100644
 --- a/rtl/select.sv
 +++ b/rtl/select.sv
-@@ -8,6 +8,7 @@ module select
+@@ -8,6 +8,7 @@
    input  logic                     frame_done,
    input  frame_info_t              frame_info,
    input  cell_sel_t [SELECTED-1:0] sels,
@@ -61,7 +58,7 @@ index 86cc7f0..37497c8 100644
    output logic                     sel_rd_en,
    output logic [3:0]               sel_rd_angle,
    output logic [6:0]               sel_rd_bin,
-@@ -184,7 +185,7 @@ module select
+@@ -184,7 +185,7 @@
      case (position)
        8'd0:    pkt_byte = 8'hA5;
        8'd1:    pkt_byte = header_frame;
@@ -71,10 +68,9 @@ index 86cc7f0..37497c8 100644
        default: pkt_byte = entry_byte;
      endcase
 diff --git a/rtl/tap.sv b/rtl/tap.sv
-index a79ee80..0ac9d96 100644
 --- a/rtl/tap.sv
 +++ b/rtl/tap.sv
-@@ -22,7 +22,7 @@ module tap (
+@@ -25,7 +25,7 @@
    localparam logic [3:0]  IR_BIST_STATUS = 4'b0101;
    localparam logic [3:0]  IR_MON_CTRL    = 4'b0110;
    localparam logic [3:0]  IR_MON_COUNT   = 4'b0111;
@@ -84,10 +80,9 @@ index a79ee80..0ac9d96 100644
    typedef enum logic [3:0] {
      TEST_LOGIC_RESET = 4'h0,
 diff --git a/rtl/tracker.sv b/rtl/tracker.sv
-index 5d7bdd2..4b82026 100644
 --- a/rtl/tracker.sv
 +++ b/rtl/tracker.sv
-@@ -12,6 +12,7 @@ module tracker
+@@ -12,6 +12,7 @@
    input  cell_sel_t [REFERENCES-1:0] refs,
    input  logic                       frame_done,
    output logic [15:0]                motion,
@@ -95,7 +90,7 @@ index 5d7bdd2..4b82026 100644
    output logic                       motion_ready
  );
  
-@@ -22,7 +23,6 @@ module tracker
+@@ -22,7 +23,6 @@
    logic signed [17:0]    u_wide;
    logic signed [17:0]    weighted_u;
    logic signed [17:0]    sum;
@@ -103,7 +98,7 @@ index 5d7bdd2..4b82026 100644
  
    for (genvar j = 0; j < REFERENCES; j++) begin : g_reference
      assign hit[j] = res_usable && refs[j].enable
-@@ -48,7 +48,8 @@ module tracker
+@@ -48,7 +48,8 @@
      endcase
    end
  
@@ -114,10 +109,9 @@ index 5d7bdd2..4b82026 100644
      if (!rst_n) begin
        sum <= '0;
 diff --git a/rtl/unwrap.sv b/rtl/unwrap.sv
-index 1e9b700..878ed72 100644
 --- a/rtl/unwrap.sv
 +++ b/rtl/unwrap.sv
-@@ -380,7 +380,11 @@ module unwrap
+@@ -380,7 +380,11 @@
        res_usable <= 1'b0;
      end else begin
        res_valid <= stage_valid[4];

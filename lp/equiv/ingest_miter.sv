@@ -5,6 +5,7 @@ module ingest_miter
   input  logic        clk,
   input  logic        rst_n,
   input  logic        word_valid,
+  input  logic        word_lost,
   input  logic [31:0] word,
   input  logic        enable,
   input  logic        bist_busy,
@@ -39,6 +40,7 @@ module ingest_miter
   logic [7:0]  rev2_wr_addr;
   logic [31:0] rev2_wr_data;
   logic        rev2_frame_accept;
+  logic        rev2_frame_commit;
   logic        rev2_frame_complete;
   frame_info_t rev2_frame_info;
   logic        rev2_filling;
@@ -50,6 +52,7 @@ module ingest_miter
   logic [7:0]  level_wr_addr;
   logic [31:0] level_wr_data;
   logic        level_frame_accept;
+  logic        level_frame_commit;
   logic        level_frame_complete;
   frame_info_t level_frame_info;
   logic        level_filling;
@@ -61,6 +64,7 @@ module ingest_miter
     .clk            (clk),
     .rst_n          (rst_n),
     .word_valid     (word_valid),
+    .word_lost      (word_lost),
     .word           (word),
     .enable         (enable),
     .bist_busy      (bist_busy),
@@ -72,6 +76,7 @@ module ingest_miter
     .wr_addr        (rev2_wr_addr),
     .wr_data        (rev2_wr_data),
     .frame_accept   (rev2_frame_accept),
+    .frame_commit   (rev2_frame_commit),
     .frame_complete (rev2_frame_complete),
     .frame_info     (rev2_frame_info),
     .filling        (rev2_filling),
@@ -85,6 +90,7 @@ module ingest_miter
     .rst_n          (rst_n),
     .scan_en        (1'b0),
     .word_valid     (word_valid),
+    .word_lost      (word_lost),
     .word           (level_word),
     .enable         (enable),
     .bist_busy      (bist_busy),
@@ -96,6 +102,7 @@ module ingest_miter
     .wr_addr        (level_wr_addr),
     .wr_data        (level_wr_data),
     .frame_accept   (level_frame_accept),
+    .frame_commit   (level_frame_commit),
     .frame_complete (level_frame_complete),
     .frame_info     (level_frame_info),
     .filling        (level_filling),
@@ -110,6 +117,7 @@ module ingest_miter
   always_comb begin
     output_wr_en : assert (level_wr_en == rev2_wr_en);
     output_frame_accept : assert (level_frame_accept == rev2_frame_accept);
+    output_frame_commit : assert (level_frame_commit == rev2_frame_commit);
     output_frame_complete : assert (level_frame_complete == rev2_frame_complete);
     output_frame_info : assert (level_frame_info == rev2_frame_info);
     output_filling : assert (level_filling == rev2_filling);

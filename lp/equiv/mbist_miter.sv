@@ -42,13 +42,13 @@ module mbist_miter
   bist_req_t   rev2_cube_bist;
   bist_req_t   rev2_state_bist;
   logic [11:0] rev2_status;
-  logic        rev2_status_flag;
+  logic        rev2_status_tgl;
   logic        level_bist_busy;
   logic        level_bist_exit;
   bist_req_t   level_cube_bist;
   bist_req_t   level_state_bist;
   logic [11:0] level_status;
-  logic        level_status_flag;
+  logic        level_status_tgl;
 
   rev2_mbist u_rev2 (
     .clk            (clk),
@@ -64,7 +64,7 @@ module mbist_miter
     .cube_dout      (cube_dout),
     .state_dout     (state_dout),
     .status         (rev2_status),
-    .status_flag    (rev2_status_flag)
+    .status_tgl     (rev2_status_tgl)
   );
 
   level_mbist u_level (
@@ -82,7 +82,7 @@ module mbist_miter
     .cube_dout      (level_cube_dout),
     .state_dout     (level_state_dout),
     .status         (level_status),
-    .status_flag    (level_status_flag)
+    .status_tgl     (level_status_tgl)
   );
 
   // OUTPUTS
@@ -93,7 +93,7 @@ module mbist_miter
     output_bist_busy : assert (level_bist_busy == rev2_bist_busy);
     output_bist_exit : assert (level_bist_exit == rev2_bist_exit);
     output_status : assert (level_status == rev2_status);
-    output_status_flag : assert (level_status_flag == rev2_status_flag);
+    output_status_tgl : assert (level_status_tgl == rev2_status_tgl);
     output_cube_en : assert (level_cube_bist.en == rev2_cube_bist.en);
     output_cube_men : assert (level_cube_bist.men == rev2_cube_bist.men);
     output_cube_wen : assert (level_cube_bist.wen == rev2_cube_bist.wen);
@@ -124,7 +124,6 @@ module mbist_miter
   always_comb begin
     register_state : assert (u_level.state == u_rev2.state);
     register_wait_count : assert (u_level.wait_count == u_rev2.wait_count);
-    register_settle : assert (u_level.settle == u_rev2.settle);
     register_start_last : assert (u_level.start_last == u_rev2.start_last);
     register_abort_last : assert (u_level.abort_last == u_rev2.abort_last);
     register_start_sync : assert (u_level.u_start_sync.stage1 == u_rev2.u_start_sync.stage1);

@@ -4,8 +4,8 @@ module rx_fifo_miter (
   input  logic        clk,
   input  logic        async_rst_n,
   input  logic        push,
-  input  logic [31:0] push_data,
-  input  logic [31:0] other_push_data
+  input  logic [32:0] push_data,
+  input  logic [32:0] other_push_data
 );
 
   localparam int DEPTH = 8;
@@ -50,18 +50,18 @@ module rx_fifo_miter (
 
   // INPUTS
   // A pushed word is stored only with push.
-  logic [31:0] level_push_data;
+  logic [32:0] level_push_data;
 
   assign level_push_data = push ? push_data : other_push_data;
 
   // UNITS
   logic        rev2_drop;
   logic        rev2_word_valid;
-  logic [31:0] rev2_word;
+  logic [32:0] rev2_word;
   logic        rev2_rx_ready;
   logic        level_drop;
   logic        level_word_valid;
-  logic [31:0] level_word;
+  logic [32:0] level_word;
   logic        level_rx_ready;
 
   rev2_rx_fifo u_rev2 (
