@@ -400,9 +400,11 @@ specification's section Clocks, resets and modes.
 * ``rst_n`` is held low until ``clk`` runs and then for at least its
   minimum length. It asserts at once in every domain and is released
   through a synchronizer in each, so ``rx_clk`` may start later.
-* The receive side opens a few ``rx_clk`` cycles after the release. Words
-  that arrive before that are dropped and counted in ``RX_DROPS``, and
-  ``STATUS.rx_ready`` reads 0 until then.
+* Counting rising ``rx_clk`` edges from the rise of ``rst_n``, a word
+  whose rising-edge half comes at the first two is lost and not counted,
+  one at the third is dropped and counted in ``RX_DROPS``, and words from
+  the fourth on enter the FIFO. ``STATUS.rx_ready`` reads 0 until the
+  FIFO's write side has opened.
 * ``tx_clk`` starts once ``rst_n`` is released. ``tx_valid`` and
   ``tx_data`` stay 0 until the first packet.
 * ``CONTROL.rx_reset`` and ``CONTROL.dp_reset`` are issued by the chip

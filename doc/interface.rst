@@ -88,8 +88,9 @@ Ports
      - north
      - IOPadIn
      - sampled by ``clk``
-     - low for one transaction, high for at least 4 ``clk`` cycles between
-       transactions
+     - low for one transaction, falling at least 4 ``clk`` cycles before
+       the first rising edge of ``spi_sclk``; high for at least 4 ``clk``
+       cycles between transactions
    * - ``spi_mosi``
      - in
      - north
@@ -102,7 +103,7 @@ Ports
      - IOPadOut16mA
      - ``clk``
      - changes within 4 ``clk`` cycles after the falling edge of
-       ``spi_sclk``
+       ``spi_sclk``; 0 within 4 ``clk`` cycles after ``spi_cs_n`` rises
    * - ``tck``
      - in
      - north
@@ -264,6 +265,9 @@ the specification's TAP section. Its requests to the core cross to
      - abort
    * - abort while BIST is idle
      - ignored
+   * - abort while a BIST start waits for a frame's passes
+     - the start is cancelled, ``BIST_STATUS`` reads 12'h002, and the
+       frame's packet is sent
    * - BIST start while a frame is in its passes
      - BIST waits until the passes, the state pipeline and the select
        buffer have finished, then runs; the frame's packet is sent
@@ -319,13 +323,16 @@ Resets
      - a frame in progress is abandoned with no packet; a packet being
        sent ends at the next falling edge of ``tx_clk``, shorter than its
        byte 3 announces, and the host discards it; counters clear; the
-       configuration is kept; the next accepted frame is a restart frame
+       configuration is kept; every accepted frame is a restart frame
+       until one completes its fill
    * - leaving BIST, done or aborted
      - as ``CONTROL.dp_reset``, with the words at the receive port as in
        the TAP section's table
 
-An SPI transaction, a frame's first word and a TAP access may begin in the
-first cycle after any reset ends.
+An SPI transaction and a TAP access may begin in the first cycle after any
+reset ends. The receive port takes a frame's first word from the fourth
+rising ``rx_clk`` edge after ``rst_n`` rises or after the hold of an issued
+reset or of the reset on leaving BIST.
 
 Derivative with 256 range bins
 ------------------------------
@@ -346,9 +353,9 @@ the pins differ:
      - high and low at least 5 ``clk`` cycles each (43.4 ns)
    * - ``spi_miso``
      - changes within 4 ``clk`` cycles after the falling edge of
-       ``spi_sclk``
+       ``spi_sclk``; 0 within 4 ``clk`` cycles after ``spi_cs_n`` rises
      - changes within 5 ``clk`` cycles after the falling edge of
-       ``spi_sclk``
+       ``spi_sclk``; 0 within 5 ``clk`` cycles after ``spi_cs_n`` rises
    * - frame at the receive port
      - three slots of a header and 512 sample words
      - three slots of a header and 1,024 sample words

@@ -121,16 +121,17 @@ Ingest is a state machine in ``clk``:
   acceptance decision below. Any other word is discarded.
 * The acceptance decision is taken once per frame, at its slot-0 header.
   The frame is accepted when the data path is enabled (``CONTROL.enable``),
-  BIST is not running and the cube is free (the previous frame's last pass
-  has read its last sample). An accepted frame goes to FILL. A refused
-  frame counts one ``OVERRUNS`` when the cube was busy (not when the path
-  is disabled or BIST runs) and returns to SEARCH, so all of its words up
-  to the next slot-0 header are discarded.
+  BIST is not running and the data path is idle (the passes, the state
+  pipeline and the select buffer have finished). An accepted frame goes to
+  FILL. A refused frame counts one ``OVERRUNS`` when the data path was
+  busy (not when the path is disabled or BIST runs) and returns to SEARCH,
+  so all of its words up to the next slot-0 header are discarded.
 * FILL: 512 samples are written, then the next word must be a header of
   the next slot (1, then 2) with the same frame number. Any other word
   there is a header error: ``HEADER_ERRORS`` counts one, the partly
   written frame is abandoned (no passes, no packet) and ingest returns to
-  SEARCH.
+  SEARCH. That word is not tested again as a header, so a slot-0 header
+  there opens no frame.
 * After the 512th sample of slot 2 the frame is complete and the passes
   start.
 
@@ -146,8 +147,9 @@ where last is the frame number of the last frame that completed its fill.
 A frame abandoned after its acceptance leaves last as it was. The frame
 restarts the cell history (restart frame) when any of these holds:
 
-* it is the first accepted frame after a reset of the data path (``rst_n``,
-  ``CONTROL.dp_reset``) or after BIST,
+* it is accepted after a reset of the data path (``rst_n``,
+  ``CONTROL.dp_reset``) or after BIST, until one frame has completed its
+  fill,
 * a commit took effect at its slot-0 header, or at the slot-0 header of
   an abandoned frame since the last completed one,
 * g is 0 or greater than 4.
@@ -414,13 +416,17 @@ Mode 0: ``spi_sclk`` idles low, MOSI is sampled at the rising edge and
 MISO changes after the falling edge. ``spi_sclk``, ``spi_cs_n`` and
 ``spi_mosi`` are synchronized into ``clk`` by two flops and their edges
 are detected there, so ``spi_sclk`` must stay high and low for at least 4
-``clk`` cycles each (at most 14.4 MHz; 10 MHz is the rated rate). A
-transaction is 24 bits while ``spi_cs_n`` is low: bit 23 is 1 for a
+``clk`` cycles each (at most 14.4 MHz; 10 MHz is the rated rate).
+``spi_cs_n`` must fall at least 4 ``clk`` cycles before the first rising
+edge of ``spi_sclk``, because an edge counts only once ``spi_cs_n`` is seen
+low. A transaction is 24 bits while ``spi_cs_n`` is low: bit 23 is 1 for a
 write, bits [22:16] the address, bits [15:0] the data, MSB first. A read
 shifts out the register's value during bits [15:0]; the value is taken
 when bit 16 is sampled. A write takes effect when bit 0 is sampled. A
-transaction cut short by ``spi_cs_n`` rising does nothing. ``spi_miso``
-is 0 outside a read's data bits.
+transaction cut short by ``spi_cs_n`` rising does nothing. A transaction
+whose ``spi_cs_n`` fell while ``rst_n`` was low is carried out whole or not
+at all, and never changes another register. ``spi_miso`` is 0 outside a
+read's data bits.
 
 Register map
 ~~~~~~~~~~~~
@@ -440,12 +446,14 @@ Register map
      - ``CONTROL``
      - RW
      - [0] enable, [1] commit (write 1 to request; reads 0), [2] rx_reset
-       (write 1: pulse), [3] dp_reset (write 1: pulse); [3:1] read 0
+       (write 1: pulse), [3] dp_reset (write 1: pulse); [15:1] read 0
    * - 0x02
      - ``STATUS``
      - RO
-     - [0] frame in progress (FILL or passes or packet), [1] commit_pending,
-       [2] bist_running, [3] rx_ready (FIFO write side open)
+     - [0] frame in progress (FILL, passes, state pipeline or select
+       buffer; it falls before the packet's first byte leaves),
+       [1] commit_pending, [2] bist_running, [3] rx_ready (FIFO write side
+       open)
    * - 0x03
      - ``FRAMES``
      - RO
@@ -473,7 +481,8 @@ Register map
    * - 0x09
      - ``MOTION``
      - RO
-     - the active motion term M
+     - the active motion term M, which takes each frame's new M after the
+       frame's passes and before its packet's first byte
    * - 0x0A
      - ``REVISION``
      - RO
@@ -522,7 +531,8 @@ Shift-IR and Shift-DR; its pad is a tristate output.
        0, bit 0 = 1)
    * - 4'b0100
      - ``BIST_CTRL``
-     - 2 bits: Update-DR with [0] = 1 starts BIST, with [1] = 1 aborts it
+     - 2 bits: Update-DR with [0] = 1 starts BIST, with [1] = 1 aborts it;
+       Capture-DR loads 0
    * - 4'b0101
      - ``BIST_STATUS``
      - 12 bits: [0] done, [1] aborted, [11:2] fail of banks 0 to 9 (cube
@@ -530,14 +540,23 @@ Shift-IR and Shift-DR; its pad is a tristate output.
    * - 4'b0110
      - ``MON_CTRL``
      - 16 bits: Update-DR sets the window to the value x 256 ``clk``
-       cycles and starts a count (0 stops)
+       cycles and starts a count (0 stops). The window is counted once per
+       Update-DR, not repeated, and its count holds until the next
+       Update-DR. Capture-DR loads the window word that the TAP holds, that
+       of the last Update-DR (0 after ``trst_n``)
    * - 4'b0111
      - ``MON_COUNT``
      - 17 bits: [16] valid, [15:0] rising edges of the monitor output in
-       the last window, saturating
+       the last window, saturating; 17'h00000 after a ``MON_CTRL`` update
+       with 0
    * - 4'b1111 and all others
      - ``BYPASS``
      - 1 bit, captures 0
+
+An Update-DR of ``BIST_CTRL`` or ``MON_CTRL`` acts at the rising edge of
+``tck`` that leaves Update-DR, half a ``tck`` period after the falling edge
+at which IEEE 1149.1 updates a parallel output. Only the time at which the
+request reaches ``clk`` depends on that edge.
 
 The device has no boundary-scan register. EXTEST and SAMPLE/PRELOAD are
 not provided because no board test mode is required.
