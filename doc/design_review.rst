@@ -455,8 +455,8 @@ and the flow's stages.
        BIST instruction would do nothing.
      - medium
      - No synchronizer and no register that feeds one sits behind a gate.
-       The BIST controller's synchronizers, ``settle``, ``start_last``,
-       ``abort_last`` and ``status_flag`` stay on the free clock, and only
+       The BIST controller's synchronizers, ``start_last``,
+       ``abort_last`` and ``status_tgl`` stay on the free clock, and only
        its march, request and compare registers are gated by
        ``bist_busy``.
      - the locked bench's ``bist`` and TAP runs; the March C- run from the

@@ -798,8 +798,8 @@ after the start, with the polling through the TAP included.
      - aborted; the fail bits hold what the run had found, and the run does
        not count as a pass
    * - 12'h000
-     - running, not started since ``rst_n``, or captured while the status
-       changed (read again)
+     - running, not started since ``rst_n``, or captured before the result
+       of the last start is held (read again)
 
 Process monitor count
 ~~~~~~~~~~~~~~~~~~~~~

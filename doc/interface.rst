@@ -170,9 +170,10 @@ that it skips or that humahuaca refuses are seen as a gap in those numbers.
    * - a header whose frame number differs from slot 0's
      - as above
    * - ``rx_valid`` high at one edge of a word only
-     - the word is discarded and counted in ``RX_ERRORS``; within a slot it
-       is missing, so the slot's next header comes one word late and is a
-       header error
+     - the word is discarded and counted in ``RX_ERRORS``; inside an
+       accepted frame it is a header error at once, so ``HEADER_ERRORS``
+       counts one and the frame is abandoned with no packet, and the next
+       word is tested in SEARCH
    * - a word while the FIFO is full or its write side is closed
      - dropped and counted in ``RX_DROPS``
    * - a slot-0 header at least 3,641 ``rx_clk`` cycles after the last
@@ -295,11 +296,17 @@ the specification's TAP section. Its requests to the core cross to
    * - ``MON_CTRL`` written while a window runs
      - the window restarts with the new length; ``MON_COUNT.valid`` falls
        at the restart and rises at the end of the new window
-   * - ``BIST_STATUS`` or ``MON_COUNT`` captured while the value changes
-     - the TAP captures the last stable value, which a synchronized flag
-       marks
+   * - ``BIST_STATUS`` or ``MON_COUNT`` captured before the result of the
+       last start or window update is held
+     - 0 (read again); the result is captured from the first Capture-DR
+       after it is held, whether or not ``tck`` ran meanwhile
+   * - ``trst_n`` or Test-Logic-Reset with BIST finished, a window counting
+       or a count held
+     - the BIST result, the window and ``MON_COUNT`` stay as they are
    * - ``rst_n`` in any TAP state
-     - no effect on the TAP; a running BIST stops and its status clears
+     - the TAP's state and instruction stay; the BIST and monitor requests
+       and the window word clear (``MON_CTRL`` captures 0); a running BIST
+       stops and its status clears
 
 Resets
 ------
@@ -315,7 +322,8 @@ Resets
        next complete frame, which is a restart frame
    * - ``trst_n``
      - ``tdo`` high impedance; instruction ``IDCODE``; a running BIST
-       aborts
+       aborts; a finished BIST result, a counting window and ``MON_COUNT``
+       stay
    * - ``CONTROL.rx_reset``
      - words in flight are lost; ``STATUS.rx_ready`` is 0 until the FIFO
        reopens; the next packet follows the next complete frame

@@ -99,8 +99,8 @@ Units and interfaces
      - tck domain. ``tck``, ``tms``, ``tdi``, ``trst_n``, out ``tdo``,
        ``tdo_en``; toward clk: ``bist_start_tgl``, ``bist_abort_tgl``,
        ``tap_reset`` (level), ``mon_window[15:0]``, ``mon_window_tgl``;
-       from clk: ``bist_status[11:0]``, ``bist_status_flag``,
-       ``mon_count[15:0]``, ``mon_valid``
+       from clk: ``bist_status[11:0]``, ``bist_status_tgl``,
+       ``mon_count[15:0]``, ``mon_valid``, ``mon_count_tgl``
    * - ``mbist``
      - in: the TAP's toggles and ``tap_reset``, ``dp_idle``; out:
        ``bist_busy``, ``bist_exit`` (pulse), ``cube_bist``,

@@ -80,9 +80,11 @@ falling-edge sample:
 
 A word is valid when ``rx_valid`` is high at both of its edges. A word with
 ``rx_valid`` high at only one edge is discarded and counted in
-``RX_ERRORS``. Valid words enter an 8-word asynchronous FIFO toward
+``RX_ERRORS``, and a marker of the lost word takes its place in the FIFO.
+Valid words and markers enter an 8-entry asynchronous FIFO toward
 ``clk``. When the FIFO is full, or its write side is still closed after a
-reset, the word is dropped and counted in ``RX_DROPS``. The port rate is
+reset, a word is dropped and counted in ``RX_DROPS``, and a marker is
+dropped and not counted. The port rate is
 one word per ``rx_clk`` cycle (38.4 MHz), which is one word per 3 ``clk``
 cycles, so the FIFO never fills in normal operation.
 
@@ -131,7 +133,9 @@ Ingest is a state machine in ``clk``:
   there is a header error: ``HEADER_ERRORS`` counts one, the partly
   written frame is abandoned (no passes, no packet) and ingest returns to
   SEARCH. That word is not tested again as a header, so a slot-0 header
-  there opens no frame.
+  there opens no frame. A marker of a word lost at the port, anywhere in
+  FILL or where a header is due, is a header error in the same way. In
+  SEARCH a marker is discarded.
 * After the 512th sample of slot 2 the frame is complete and the passes
   start.
 
@@ -515,8 +519,11 @@ TAP
 IEEE 1149.1 controller on ``tck``, ``tms``, ``tdi``, ``tdo`` and
 ``trst_n``, with a 4-bit instruction register (capture value 4'b0001).
 The TAP is reset only by ``trst_n`` and by TMS (five TCK cycles with TMS
-high); ``rst_n`` does not touch it. ``trst_n`` must be asserted at power
-up. ``tdo`` changes on the falling edge of ``tck`` and is driven only in
+high). ``rst_n`` leaves the TAP's state and instruction alone and clears
+only its BIST and monitor requests and the window word, together with the
+``clk`` side that takes them. A TAP reset leaves those, so it aborts a
+running BIST but keeps a finished BIST result, a counting monitor window and
+``MON_COUNT`` as they are. ``trst_n`` must be asserted at power up. ``tdo`` changes on the falling edge of ``tck`` and is driven only in
 Shift-IR and Shift-DR; its pad is a tristate output.
 
 .. list-table::
@@ -543,7 +550,7 @@ Shift-IR and Shift-DR; its pad is a tristate output.
        cycles and starts a count (0 stops). The window is counted once per
        Update-DR, not repeated, and its count holds until the next
        Update-DR. Capture-DR loads the window word that the TAP holds, that
-       of the last Update-DR (0 after ``trst_n``)
+       of the last Update-DR (0 after ``rst_n``)
    * - 4'b0111
      - ``MON_COUNT``
      - 17 bits: [16] valid, [15:0] rising edges of the monitor output in
@@ -552,6 +559,12 @@ Shift-IR and Shift-DR; its pad is a tristate output.
    * - 4'b1111 and all others
      - ``BYPASS``
      - 1 bit, captures 0
+
+``BIST_STATUS`` and ``MON_COUNT`` capture a result once it answers the
+last request: the ``clk`` side returns the level of the request's toggle
+synchronizer when it holds that request's result, and Capture-DR loads the
+word while the two levels agree, else 0. No ``tck`` edge is needed while
+BIST runs or a window counts, so ``tck`` may be stopped then.
 
 An Update-DR of ``BIST_CTRL`` or ``MON_CTRL`` acts at the rising edge of
 ``tck`` that leaves Update-DR, half a ``tck`` period after the falling edge
@@ -1117,12 +1130,15 @@ The three input clocks are mutually asynchronous.
      - what it does alone
    * - ``rst_n``
      - 100 ns
-     - asserts asynchronously in ``clk`` and ``rx_clk``, released through
-       a two-flop synchronizer per domain; clears everything except the
-       TAP. Registers return to their reset values.
+     - asserts asynchronously in ``clk``, ``rx_clk`` and ``tck``, released
+       through a two-flop synchronizer per domain; clears everything except
+       the TAP's state, instruction and shift register. Registers return
+       to their reset values.
    * - ``trst_n``
      - 50 ns
-     - resets the TAP alone; aborts a running BIST
+     - resets the TAP's state, instruction and shift register; aborts a
+       running BIST and keeps the BIST and monitor requests, results and
+       window
    * - ``CONTROL.rx_reset``
      - 16 ``clk`` cycles (issued)
      - resets the receive port and the FIFO in both domains; the data path

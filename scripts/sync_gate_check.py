@@ -15,7 +15,7 @@ from gate_netlist import Library, Netlist
 SYNCHRONIZERS = ("sync_2ff", "reset_sync", "gray_counter_sync")
 FIRST_STAGE = ("sync_2ff", "reset_sync")
 BIST_CONTROLLER = "mbist"
-BIST_REGISTERS = ("settle", "start_last", "abort_last", "status_flag")
+BIST_REGISTERS = ("start_last", "abort_last", "status_tgl")
 CROSSING_SCHEMES = ("synchroniser", "reset")
 
 
