@@ -112,8 +112,8 @@ netsim-lp-open-bad: $(LP_NETSIM_DEF)
 
 # SYNCHRONIZERS AND CLOCK GATES
 # No flop of a synchronizer (sync_2ff, reset_sync and gray_counter_sync
-# instances of the RTL, the BIST controller's settle, start_last,
-# abort_last and status_flag, and the crossings' launch flops that the
+# instances of the RTL, the BIST controller's start_last, abort_last and
+# status_tgl, and the crossings' launch flops that the
 # sign-off configuration names) and no flop in the cone of a first stage
 # may be clocked through a clock gate. The clock of each is traced through
 # buffers, inverters, pads and multiplexers to a port. The bad inputs are
