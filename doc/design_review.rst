@@ -565,3 +565,52 @@ and the flow's stages.
        sample replays in slices that each start with their own load, and
        both runs are timed against 30 minutes each.
      - the run times in the release 1.6 record
+   * - P1
+     - With ``tck`` held low while BIST runs or a monitor window counts,
+       ``BIST_STATUS`` and ``MON_COUNT`` read 0 for ever, because the TAP
+       cleared its stale mark only when ``tck`` sampled the result flag low.
+     - high
+     - The BIST controller and the monitor counter return the level of the
+       request toggle once they hold that request's result, and the TAP
+       captures the word while the levels agree. No ``tck`` edge is needed
+       during the run or the window.
+     - the ``bist`` and ``monitor`` runs, which hold ``tck`` low through a
+       BIST run and through two windows
+   * - P2
+     - A word of slot 2 with ``rx_valid`` at one edge is dropped, slot 2
+       completes with the next frame's slot-0 header as its last sample,
+       that packet leaves as good and the next frame is lost uncounted.
+     - high
+     - The port writes a marker of the lost word into the FIFO, and ingest
+       takes a marker inside an accepted frame as a header error at once.
+     - the ``headers`` run (sample 200 of slot 2) and the ``ddr`` run
+       (a word lost in slot 1)
+   * - P3
+     - ``CONTROL.commit`` written in the cycle of a slot-0 acceptance is
+       copied into that frame, which is not a restart frame, and is
+       cleared.
+     - high
+     - Ingest passes its copy decision with the acceptance, the copy
+       follows it, and a commit written in the acceptance cycle stays
+       pending.
+     - the ``headers`` run, which sweeps the commit's last SCLK edge over
+       nine ``clk`` cycles around an acceptance
+   * - P4
+     - A restart that a frame's gap causes is carried past that frame when
+       it is abandoned, so the next frame restarts every cell.
+     - medium
+     - Only a commit is carried to the next accepted frame.
+     - the ``headers`` run (a frame with gap 0 abandoned, then gap 1)
+   * - P5
+     - ``trst_n`` clears the request toggles as it sets the TAP reset, and
+       the two cross into ``clk`` through separate synchronizers, so a
+       finished result can read 12'h002 and a counting window stops or not
+       by the number of earlier updates.
+     - medium
+     - The requests and the window word are reset by ``rst_n`` through a
+       synchronizer in ``tck``, with the ``clk`` side that takes them, and
+       never by a TAP reset.
+     - the ``monitor`` run (``trst_n`` during a window after one update)
+       and the ``bist`` run (a result read after ``trst_n``); the race of
+       the two synchronizers itself is not reproduced by a zero-delay
+       simulation
