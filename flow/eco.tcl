@@ -117,10 +117,14 @@ repair_timing -hold -hold_margin $eco_hold_margin -hold_missed_only
 
 # LEGALIZATION
 # Cells that the edits left alone are locked, so that only new and resized
-# cells move.
+# cells move. Decap cells stay free: on the derivative's dense rows a hold
+# buffer found no gap between locked cells, and a decap moves aside for it.
 set unchanged {}
 foreach inst [$block getInsts] {
   set name [$inst getName]
+  if {[string match sg13g2_decap_* [[$inst getMaster] getName]]} {
+    continue
+  }
   if {[dict exists $cells_before $name] && [dict get $cells_before $name] eq \
       [list [[$inst getMaster] getName] [$inst getLocation] [$inst getOrient]] && \
       [$inst getPlacementStatus] eq "PLACED"} {
