@@ -26,6 +26,13 @@ set bank_trim_cell sg13g2_buf_2
 set grade_setup_margin_cts 0.05
 set grade_setup_margin_route 0.05
 
+# The ECO round's own repair keeps 0.12 ns on estimated wires, and on the
+# grade's layouts the wires that it lays anew cost up to 0.10 ns more once
+# routed and extracted (+0.12 ns estimated, +0.017 ns after its route, at
+# the unwrapper's step prediction). Its first repair, in the grade's ECO
+# edits, therefore aims 0.25 ns past zero.
+set grade_eco_setup_margin 0.25
+
 # DECOUPLING
 # Derived for the grade's virus power in the power grid notes (Decoupling at
 # 134.4 MHz): 976 pF from release 1.1's figures scaled to 134.4 MHz before

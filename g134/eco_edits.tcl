@@ -6,41 +6,13 @@
 # also buffer, unbuffer, swap pins and rebuild cones; the moves that the
 # router names for it come from the make include, as its options of
 # repair_timing. The round's own repairs then take what is left.
-set grade_moves {}
-if {[info exists ::env(LAYOUT_TOOL_ARGS)] && [dict exists $::env(LAYOUT_TOOL_ARGS) repair_timing]} {
-  set grade_moves [dict get $::env(LAYOUT_TOOL_ARGS) repair_timing]
-}
-repair_timing -setup -setup_margin $eco_setup_margin {*}$grade_moves
-
-# RESET AND SCAN ENABLE TREES
-# Their buffers are dont_touch (flow/trees.tcl), so no repair sizes them.
-# A buffer whose routed load lies over its capacitance limit is sized up one
-# step here, and stays dont_touch.
-set tree_steps {sg13g2_buf_1 sg13g2_buf_2 sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_4 sg13g2_buf_8}
-sta::redirect_string_begin
-report_check_types -max_capacitance -violators
-set cap_report [sta::redirect_string_end]
-foreach line [split $cap_report "\n"] {
-  if {![regexp {^\s*(\S+_tree_\S+)/X\s} $line -> name]} {
-    continue
-  }
-  set inst [$block findInst $name]
-  if {$inst eq "NULL" || ![dict exists $tree_steps [[$inst getMaster] getName]]} {
-    error "eco edits: the tree buffer $name has no larger size"
-  }
-  set larger [dict get $tree_steps [[$inst getMaster] getName]]
-  $inst setDoNotTouch 0
-  $inst swapMaster [[ord::get_db] findMaster $larger]
-  $inst setDoNotTouch 1
-  puts "eco edits: tree buffer $name sized up to $larger"
-}
 
 # SLIP DECISION CLOCK
 # The unwrapper's slip decision flops take their data from the state banks'
 # read flops, whose clock runs late by the banks' lead, through the slip
-# test of both neighbours. Where the round's repairs leave those ends short,
-# a delay cell on the decision flops' clock pin moves their capture later;
-# the paths that leave them keep over 1 ns at 7.44 ns.
+# test of both neighbours. Where those ends are short, a delay cell on the
+# decision flops' clock pin moves their capture later; the paths that leave
+# them keep over 1 ns at 7.44 ns.
 set decision_flops [lmap inst [$block getInsts] {
   if {![regexp {^u_core\.u_unwrap\.decide_slip_(up|down)\$} [$inst getName]]} continue
   set inst
@@ -52,7 +24,7 @@ set decision_short 0
 foreach inst $decision_flops {
   set data_pin [get_pins [$inst getName]/D]
   set path [lindex [find_timing_paths -to $data_pin -path_delay max -scenes func_slow] 0]
-  if {[get_property $path slack] < $eco_setup_margin} {
+  if {[get_property $path slack] < $grade_eco_setup_margin} {
     set decision_short 1
   }
 }
@@ -82,6 +54,36 @@ if {$decision_short} {
     puts "eco edits: slip decision clock on $leaf_name delayed through [$delay_cell getName]"
     incr index
   }
+}
+
+# FIRST REPAIR
+set grade_moves {}
+if {[info exists ::env(LAYOUT_TOOL_ARGS)] && [dict exists $::env(LAYOUT_TOOL_ARGS) repair_timing]} {
+  set grade_moves [dict get $::env(LAYOUT_TOOL_ARGS) repair_timing]
+}
+repair_timing -setup -setup_margin $grade_eco_setup_margin {*}$grade_moves
+
+# RESET AND SCAN ENABLE TREES
+# Their buffers are dont_touch (flow/trees.tcl), so no repair sizes them.
+# A buffer whose routed load lies over its capacitance limit is sized up one
+# step here, and stays dont_touch.
+set tree_steps {sg13g2_buf_1 sg13g2_buf_2 sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_4 sg13g2_buf_8}
+sta::redirect_string_begin
+report_check_types -max_capacitance -violators
+set cap_report [sta::redirect_string_end]
+foreach line [split $cap_report "\n"] {
+  if {![regexp {^\s*(\S+_tree_\S+)/X\s} $line -> name]} {
+    continue
+  }
+  set inst [$block findInst $name]
+  if {$inst eq "NULL" || ![dict exists $tree_steps [[$inst getMaster] getName]]} {
+    error "eco edits: the tree buffer $name has no larger size"
+  }
+  set larger [dict get $tree_steps [[$inst getMaster] getName]]
+  $inst setDoNotTouch 0
+  $inst swapMaster [[ord::get_db] findMaster $larger]
+  $inst setDoNotTouch 1
+  puts "eco edits: tree buffer $name sized up to $larger"
 }
 
 # SLEW AND CAPACITANCE
