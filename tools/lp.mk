@@ -350,8 +350,8 @@ $(LP_BACKEND)/bank_skew.rpt: scripts/bank_skew.tcl $(LP_BACKEND)/eco.odb \
 # and every clock gate's own subtree, on the clock stage's and the final
 # layout. It fails where a clock net drives more loads than the fanout
 # limit, which is what a net left without a tree does. The case must fail on
-# the placed layout, which has no trees yet. Release 1.1's final layout,
-# whose trees revision 2 keeps, gives the same figures before the gates.
+# the placed layout, which has no trees yet. Release 1.1's final layout
+# gives the same figures without the gates.
 lp_levels = $(LP_ENV) LAYOUT_DIR=$(abspath $(LP_STA)) LEVELS_DEF=$(abspath $(1)) LEVELS_REPORT=$(abspath $(2)) \
   $(PIN) openroad -no_splash -no_init -exit scripts/clock_levels.tcl > $(2:.rpt=.log) 2>&1
 

@@ -192,7 +192,7 @@ patterns-bad: patterns-bad-flip patterns-bad-chain patterns-bad-net patterns-bad
 # netlist checks take them; its pattern program is made first.
 PATTERN_RELEASE = PATTERN_LEVEL=release PATTERN_DIR=$(BUILD)/patterns PATTERN_NAME=$(TOP) \
   PATTERN_CHAINS=$(LAYOUT_DIR)/chains.txt
-PATTERN_REV2 = PATTERN_LEVEL=rev2 PATTERN_CHAINS=$(LAYOUT_DIR)/chains.txt
+PATTERN_REV2 = PATTERN_LEVEL=rev2 PATTERN_CHAINS=$(REV2_NETSIM_CHAINS)
 PATTERN_G134 = PATTERN_LEVEL=g134 PATTERN_NAME=$(TOP)_134 PATTERN_CHAINS=$(G134_LAYOUT)/chains.txt
 PATTERN_D256 = PATTERN_LEVEL=d256 PATTERN_NAME=$(TOP)_256 PATTERN_CHAINS=$(D256_LAYOUT)/chains.txt \
   PATTERN_SRAMS="$(D256_SRAMS)" PATTERN_LIBERTY="$(call pattern_liberty,$(D256_SRAMS))"

@@ -198,12 +198,13 @@ netsim-marks-bad: $(NETSIM_NETLIST)
 	$(call netsim_bad,xcheck_revision,xcheck_tb,tests/xcheck/xcheck_tb.sv,$<,tb,$(NETSIM_SRAM_CORE),+idcode=$(NETSIM_IDCODE) +revision=$(NETSIM_OTHER_REVISION),$(NETSIM_REVISION_FINDING))
 
 # REVISION 2 NETLIST
-# The same checks on the revision's layout, with its IDCODE and REVISION. The
-# ECO adds, moves and restitches no flop, so release 1.1's chain list and
-# stitch report stand.
+# The same checks on the revision's layout, with its own chain list and
+# stitch report, and its IDCODE and REVISION.
 REV2_NETSIM_DEF := $(REV2_BACKEND)/eco.def
 REV2_NETSIM_DIR := $(REV2_DIR)/netsim_final
-REV2_NETSIM = NETSIM_DEF=$(REV2_NETSIM_DEF) NETSIM_DIR=$(REV2_NETSIM_DIR) NETSIM_IDCODE=24855001 NETSIM_REVISION=2 \
+REV2_NETSIM_CHAINS := $(REV2_LAYOUT)/chains.txt
+REV2_NETSIM = NETSIM_DEF=$(REV2_NETSIM_DEF) NETSIM_DIR=$(REV2_NETSIM_DIR) NETSIM_CHAINS=$(REV2_NETSIM_CHAINS) \
+  NETSIM_STITCH_REPORT=$(REV2_LAYOUT)/scan_stitch.rpt NETSIM_IDCODE=24855001 NETSIM_REVISION=2 \
   NETSIM_OTHER_IDCODE=14855001 NETSIM_OTHER_REVISION=0
 
 .PHONY: netsim-rev2 netsim-rev2-bad
