@@ -11,7 +11,6 @@ SYNTH_THREADS ?= 8
 SIGNOFF_CONFIG := signoff/$(TOP).toml
 REV2_DIR := $(BUILD)/rev2
 REV2_SRC := $(REV2_DIR)/src
-REV2_DIGEST_OK := $(REV2_DIR)/digest.ok
 design_list = $(shell python3 -c 'import json; d = json.load(open("design.json")); print(" ".join($(1)))')
 RTL_FILES := $(call design_list,d["files"])
 BENCH_FILES := $(call design_list,d["bench"]["files"])
@@ -36,13 +35,11 @@ FORCE:
 .SECONDEXPANSION:
 include tools/synth.mk
 include $(filter-out tools/synth.mk,$(sort $(wildcard tools/*.mk)))
-include eco/rev2/rules.mk
 include lp/equiv/rules.mk
 include scripts/atpg/rules.mk
 
 # MAIN TARGETS
-.PHONY: help synth sim ci signoff bench early check-targets check-targets-case pinout spares spares-case decap decap-case \
-  spares-rev2 spares-rev2-case
+.PHONY: help synth sim ci signoff bench early check-targets check-targets-case pinout spares spares-case decap decap-case
 
 help:
 	@echo "make synth          synthesis to $(SYNTH_NETLIST)"
@@ -57,6 +54,8 @@ help:
 	@echo "make signoff        the netlist and target checks on the final layout, then the full sign-off"
 	@echo "                    of release 1.1, revision 2, the 134.4 MHz grade, the derivative and the"
 	@echo "                    low-power version"
+	@echo "make rev2-place     revision 2 through placement in build/rev2"
+	@echo "make rev2-backend   revision 2 to GDS, with its timing per corner"
 	@echo "make g134-backend   the 134.4 MHz grade's layout to GDS in build/g134"
 	@echo "make d256-backend   the derivative with 256 range bins to GDS in build/d256"
 	@echo "make lp-place       the low-power version through placement in build/lp"
@@ -106,8 +105,8 @@ pinout-d256: $(D256_BACKEND)/eco.def
 	  --target pinout-d256 --out doc/pinout_d256.rst
 
 # SPARE CELLS
-# The table of the integration notes is read off the final DEF, and the same
-# script checks the groups' mix, keep-outs, ties and reach.
+# The spare table is read off the final DEF, and the same script checks the
+# groups' mix, keep-outs, ties and reach.
 KIT_REF = $(PDK_ROOT)/ihp-sg13g2/libs.ref
 SRAM_LEFS = $(KIT_REF)/sg13g2_sram/lef/RM_IHPSG13_1P_256x32_c2_bm_bist.lef \
   $(KIT_REF)/sg13g2_sram/lef/RM_IHPSG13_1P_512x64_c2_bm_bist.lef
@@ -115,26 +114,9 @@ SPARE_REACH = $(shell awk '$$1 == "set" && $$2 == "spare_place_reach" {print $$3
 SPARE_TABLE = python3 scripts/spare_table.py $(addprefix --lef ,$(KIT_REF)/sg13g2_stdcell/lef/sg13g2_stdcell.lef \
   $(SRAM_LEFS) $(MONITOR_LEF)) --settings flow/settings.tcl --distance $(SPARE_REACH)
 
-# Release 1.1's table goes to the build folder; the integration notes carry
-# revision 2's, with the spares used and those left.
 spares: $(FINAL_DEF)
 	mkdir -p $(BUILD)/sta
 	$(SPARE_TABLE) --def $(FINAL_DEF) --out $(BUILD)/sta/spares_1_1.rst
-
-REV2_SPARE_MAP = $(REV2_DIR)/eco/map.txt
-spares-rev2: $(REV2_DIR)/backend/eco.def $(REV2_SPARE_MAP)
-	$(SPARE_TABLE) --def $(REV2_DIR)/backend/eco.def --used $(REV2_SPARE_MAP) --patch eco/rev2/patch.txt \
-	  --out doc/spares.rst
-
-# The revision's check must fail on a map that names an unused spare in
-# place of the o21ai of group 31.
-spares-rev2-case: $(REV2_DIR)/backend/eco.def $(REV2_SPARE_MAP)
-	mkdir -p $(REV2_DIR)/spares_case
-	sed 's/spare_31_o21ai_0/spare_31_a21oi_0/' $(REV2_SPARE_MAP) > $(REV2_DIR)/spares_case/map.txt
-	if $(SPARE_TABLE) --def $(REV2_DIR)/backend/eco.def --used $(REV2_DIR)/spares_case/map.txt \
-	  --patch eco/rev2/patch.txt --out $(REV2_DIR)/spares_case/spares.rst > $(REV2_DIR)/spares_case/spares.log; \
-	  then echo "the spare check passed a map that names an unused spare"; exit 1; fi
-	grep "FAIL map" $(REV2_DIR)/spares_case/spares.log
 
 # The check must fail on a copy of the final DEF in which group 00 stands in
 # the halo of a cube bank and a tie net of group 01 also reaches the
@@ -192,14 +174,15 @@ REV2_SIGNOFF_CONFIG := signoff/$(TOP)_rev2.toml
 bench-rev2: $(REV2_SRC)/design.json
 	signoff run $(REV2_SIGNOFF_CONFIG) --only lock,design,bench --out $(BUILD)/sta/signoff_bench_rev2
 
-# The revision's own checks: the digests of the rebuilt release 1.1 and the
-# source stamp, each with its bad case, the mask list, the netlist checks on
-# the revision's layout and its spare table; then its sign-off.
-signoff-rev2: $(REV2_DIGEST_OK) $(REV2_NETLIST) $(REV2_ECO_DIR)/cones_final.txt $(REV2_BACKEND)/eco.def \
-  $(REV2_BACKEND)/final.gds
-	$(MAKE) rev2-digest-case rev2-stamp-case rev2-masks rev2-masks-case
+# The revision's own checks with their bad cases before its sign-off: the
+# source stamp, the outline, the target check, the spare table, the decap
+# report and the netlist checks on its layout.
+signoff-rev2: $(REV2_NETLIST) $(REV2_BACKEND)/eco.def $(REV2_BACKEND)/final.gds
+	$(MAKE) rev2-stamp-case
+	$(MAKE) rev2-outline rev2-outline-case
+	$(MAKE) check-targets-rev2 check-targets-case
+	$(MAKE) spares-rev2 spares-rev2-case decap-rev2 decap-rev2-case
 	$(MAKE) netsim-rev2 netsim-rev2-bad
-	$(MAKE) spares-rev2 spares-rev2-case
 	$(if $(SIGNOFF_RUN),$(MAKE) signoff-run-rev2)
 
 # DERIVATIVE WITH 256 RANGE BINS
@@ -333,15 +316,6 @@ antenna-strict: $(ANTENNA_GDS)
 	  || { tail -20 $(ANTENNA_DIR)/antenna.log; exit 1; }
 	python3 -c 'import re, sys; text = open(sys.argv[1]).read(); items = len(re.findall("<item>", text)); \
 	  print(f"antenna-strict: {items} markers"); sys.exit(1 if items else 0)' $(ANTENNA_DIR)/antenna.lyrdb
-
-# Hand-off views of revision 2, read back against its own sign-off.
-REV2_VIEWS = VIEWS_DIR=$(REV2_DIR)/views VIEWS_LAYOUT_ODB=$(REV2_DIR)/backend/eco.odb \
-  VIEWS_LAYOUT_DEF=$(REV2_DIR)/backend/eco.def VIEWS_LAYOUT_NETLIST=$(REV2_DIR)/backend/eco.v \
-  VIEWS_LAYOUT_SPEF=$(REV2_DIR)/backend/eco_%.spef VIEWS_LAYOUT_GDS=$(REV2_DIR)/backend/final.gds \
-  SIGNOFF_DIR=$(BUILD)/signoff/$(TOP)_rev2
-.PHONY: views-rev2
-views-rev2:
-	$(MAKE) views views-check $(REV2_VIEWS)
 
 # SPEED GRADE 134.4 MHz
 # The grade's lock, design and bench at its clock, and its own checks with

@@ -60,7 +60,7 @@ patterns-$(1): $(3)/patterns/$(2).stil $(3)/patterns/coverage.rpt
 endef
 
 $(eval $(call pattern_level,release,$(TOP),$(BUILD),NETSIM_DEF=$(FINAL_DEF),$(LAYOUT_DIR)/chains.txt,$(PATTERN_SRAMS)))
-$(eval $(call pattern_level,rev2,$(TOP)_rev2,$(REV2_DIR),$(REV2_NETSIM),$(LAYOUT_DIR)/chains.txt,$(PATTERN_SRAMS)))
+$(eval $(call pattern_level,rev2,$(TOP)_rev2,$(REV2_DIR),$(REV2_NETSIM),$(REV2_NETSIM_CHAINS),$(PATTERN_SRAMS)))
 $(eval $(call pattern_level,g134,$(TOP)_134,$(G134_DIR),$(G134_NETSIM),$(G134_LAYOUT)/chains.txt,$(PATTERN_SRAMS)))
 $(eval $(call pattern_level,d256,$(TOP)_256,$(D256_DIR),$(D256_NETSIM),$(D256_LAYOUT)/chains.txt,$(D256_SRAMS)))
 $(eval $(call pattern_level,lp,$(TOP)_lp,$(LP_DIR),$(LP_NETSIM),$(LP_NETSIM_CHAINS),$(PATTERN_SRAMS)))
