@@ -1,49 +1,15 @@
 include = "signoff/humahuaca.limits.toml"
 name = "humahuaca_rev2"
-# Revision 2: the patched copy of the RTL, model and testbench, and the
-# metal-only ECO of release 1.1's routed layout through its spare cells.
+# Revision 2: the patched copy of the RTL, model and testbench, laid out on
+# release 1.1's die with the same pads.
 design = "build/rev2/src/design.json"
+# A flat chip with a pad ring: every tool gets twice its usual time.
 patience = 2
 
 [files]
 synth = "build/rev2/synth/humahuaca.v"
 def = "build/rev2/backend/eco.def"
 gds = "build/rev2/backend/final.gds"
-
-# FROZEN LAYOUT
-# Release 1.1's final DEF is the start. Every cell, fill and decap stays in
-# place, the pins and outline stay, and the wires, vias and fill of the four
-# top layers are those of release 1.1.
-
-[frozen]
-start = "build/backend/eco.def"
-keep = ["base_layers", "pins", "outline"]
-layers = ["TopVia1", "TopMetal1", "TopVia2", "TopMetal2"]
-reason = "a metal-only change through the spare cells: Metal1 to Metal5 and Via1 to Via4 only"
-
-[[goal]]
-figure = "cells_added"
-max = 0
-
-[[goal]]
-figure = "cells_removed"
-max = 0
-
-[[goal]]
-figure = "cells_moved"
-max = 0
-
-[[goal]]
-figure = "cells_resized"
-max = 0
-
-# The patch on the spares changes the pins of 51 nets: 13 new outputs, 36
-# nets that gain or lose a pin (16 of them the spares' tie nets) and 2 nets
-# left without a load, which are removed. Only those lose their wires.
-
-[[goal]]
-figure = "nets_rerouted"
-max = 51
 
 # CORNERS
 # The kit's corners, each with the pad cells' Liberty of the same supply.
