@@ -111,7 +111,36 @@ global_route -start_incremental
 if {[info exists ::env(ECO_EDITS)] && $::env(ECO_EDITS) ne ""} {
   source $::env(ECO_EDITS)
 }
-repair_design
+
+# RESET AND SCAN ENABLE TREES
+# Their buffers are dont_touch (flow/trees.tcl), so no repair sizes them.
+# A buffer whose routed load lies over its capacitance limit is sized up one
+# step here, and stays dont_touch.
+set tree_steps {sg13g2_buf_1 sg13g2_buf_2 sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_4 sg13g2_buf_8}
+sta::redirect_string_begin
+report_check_types -max_capacitance -violators
+set cap_report [sta::redirect_string_end]
+foreach line [split $cap_report "\n"] {
+  if {![regexp {^\s*(\S+_tree_\S+)/X\s} $line -> name]} {
+    continue
+  }
+  set inst [$block findInst $name]
+  if {$inst eq "NULL" || ![dict exists $tree_steps [[$inst getMaster] getName]]} {
+    error "eco round: the tree buffer $name has no larger size"
+  }
+  set larger [dict get $tree_steps [[$inst getMaster] getName]]
+  $inst setDoNotTouch 0
+  $inst swapMaster [[ord::get_db] findMaster $larger]
+  $inst setDoNotTouch 1
+  puts "eco round: tree buffer $name sized up to $larger"
+}
+
+# SLEW AND CAPACITANCE
+# The edits change nets that the router then lays anew, and on the grade's
+# first layouts two bank data pins ended 1% over their slew limit and a read
+# flop 6% over its capacitance limit at sign-off. Design rules are repaired
+# here with a margin of 10% on both.
+repair_design -slew_margin 10 -cap_margin 10
 repair_timing -setup -setup_margin $eco_setup_margin
 repair_timing -hold -hold_margin $eco_hold_margin -hold_missed_only
 

@@ -100,6 +100,17 @@ set dont_use_cells {sg13g2_IOPad* sg13g2_lgcp_1
 set place_timing_driven {-timing_driven}
 set density_bin 40.0
 
+# SPARES AND BUFFER TREES
+# Spare groups are placed so that every row point lies within 195 um of
+# one, since the spare check samples row points 20 um apart against its
+# 200 um. The scan enable and reset trees are built again after global
+# placement, with a group at most 800 um in width plus height: a group made
+# before global placement was spread by it, and one system reset leaf of
+# release 1.1's layout of this round drove 360 fF against the 300 fF limit.
+set spare_place_reach 195.0
+set tree_rebuild 1
+set tree_span_um 800
+
 # SPEED GRADE
 # A speed grade's own settings file, named by its make include, comes last
 # and overrides the settings above; the release's layout has none.

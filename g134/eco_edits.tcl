@@ -62,33 +62,3 @@ if {[info exists ::env(LAYOUT_TOOL_ARGS)] && [dict exists $::env(LAYOUT_TOOL_ARG
   set grade_moves [dict get $::env(LAYOUT_TOOL_ARGS) repair_timing]
 }
 repair_timing -setup -setup_margin $grade_eco_setup_margin {*}$grade_moves
-
-# RESET AND SCAN ENABLE TREES
-# Their buffers are dont_touch (flow/trees.tcl), so no repair sizes them.
-# A buffer whose routed load lies over its capacitance limit is sized up one
-# step here, and stays dont_touch.
-set tree_steps {sg13g2_buf_1 sg13g2_buf_2 sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_4 sg13g2_buf_8}
-sta::redirect_string_begin
-report_check_types -max_capacitance -violators
-set cap_report [sta::redirect_string_end]
-foreach line [split $cap_report "\n"] {
-  if {![regexp {^\s*(\S+_tree_\S+)/X\s} $line -> name]} {
-    continue
-  }
-  set inst [$block findInst $name]
-  if {$inst eq "NULL" || ![dict exists $tree_steps [[$inst getMaster] getName]]} {
-    error "eco edits: the tree buffer $name has no larger size"
-  }
-  set larger [dict get $tree_steps [[$inst getMaster] getName]]
-  $inst setDoNotTouch 0
-  $inst swapMaster [[ord::get_db] findMaster $larger]
-  $inst setDoNotTouch 1
-  puts "eco edits: tree buffer $name sized up to $larger"
-}
-
-# SLEW AND CAPACITANCE
-# The rounds above change nets that the router then lays anew, and on the
-# grade's first layouts two bank data pins ended 1% over their slew limit
-# and a read flop 6% over its capacitance limit at sign-off. Design rules
-# are repaired here with a margin of 10% on both.
-repair_design -slew_margin 10 -cap_margin 10

@@ -63,9 +63,11 @@ if {$sdc_mode eq "shift"} {
   set_input_delay -clock tck -max 20.0 [get_ports trst_n]
   set_input_delay -clock tck -min 0.0 [get_ports trst_n]
   # In scan test trst_n holds the TAP in Test-Logic-Reset and tck does not
-  # run, so rst_n, which in test mode resets the TAP's BIST and monitor
-  # requests straight from its pad, is never released against a tck edge.
-  set_false_path -from [get_ports rst_n] -to [get_clocks tck]
+  # run. rst_n, which in test mode resets the TAP's BIST and monitor requests
+  # straight from its pad, changes 20 ns after a shift edge like every scan
+  # input, so its wire into the tck domain is bounded by the shift period
+  # rather than by the core period of the crossings below.
+  set_max_delay 50.0 -ignore_clock_latency -from [get_ports rst_n] -to [get_clocks tck]
 }
 
 # RECEIVE PORT
