@@ -123,6 +123,25 @@ clock_tree_synthesis -clk_nets $rx_nets -sink_clustering_size 8 {*}[tool_args cl
 # deep with 797 ps of skew, against 18 levels and 335 ps.
 set_cts_config -skip_nets $rx_net
 clock_tree_synthesis -sink_clustering_size 8 {*}[tool_args clock_tree_synthesis]
+
+# RECEIVE MUX FANOUT
+# The core tree can still copy the receive root buffer: on revision 2's first
+# layout of release 1.7 it made eight copies, and the mux drove nine loads.
+# Where the mux drives more than 8, its loads are split by place into the
+# fewest groups of at most 8, each behind a buffer of its own.
+set rx_loads [get_pins -of_objects [get_nets $rx_net] -filter "direction == input"]
+if {[llength $rx_loads] > 8} {
+  set groups [expr {([llength $rx_loads] + 7) / 8}]
+  set size [expr {([llength $rx_loads] + $groups - 1) / $groups}]
+  set placed [lsort -integer -index 1 [lmap pin $rx_loads {
+    list $pin [lindex [[[ord::get_db_block] findInst [get_full_name [get_cells -of_objects $pin]]] getLocation] 1]
+  }]]
+  for {set first 0} {$first < [llength $placed]} {incr first $size} {
+    set pins [lmap item [lrange $placed $first [expr {$first + $size - 1}]] {lindex $item 0}]
+    insert_buffer -buffer_cell sg13g2_buf_8 -load_pins $pins -buffer_name rx_root_buffer -net_name rx_root_clock
+  }
+  puts "receive clock mux: [llength $rx_loads] loads split behind $groups buffers"
+}
 foreach inst $spare_flops {
   $inst setDoNotTouch 1
 }
