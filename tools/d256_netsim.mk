@@ -31,8 +31,23 @@ netsim-d256: $(D256_BACKEND)/eco.def
 	  printf "chain lengths:%s, %d flops, longest minus shortest %d\n", lengths, flops, longest - shortest}' \
 	  $(D256_NETSIM_DIR)/chain_lengths.txt | tee $(D256_NETSIM_DIR)/chains.rpt
 
+# The release's capture bad case ties the scan enable of chain 3's flop 400.
+# In the derivative's layout of release 1.7 that flop took the same bit from
+# its D and its scan input under the bench's pattern, so the bad input did
+# not fail. The level's bad flop is the first from 400 that no gate clocks
+# and whose D and scan input differ, picked as the low-power level picks it.
+D256_LIBERTY = $(KIT)/sg13g2_stdcell/lib/sg13g2_stdcell_typ_1p20V_25C.lib \
+  $(KIT)/sg13g2_io/lib/sg13g2_io_typ_1p2V_3p3V_25C.lib \
+  $(KIT)/sg13g2_sram/lib/RM_IHPSG13_1P_512x32_c2_bm_bist_typ_1p20V_25C.lib \
+  $(KIT)/sg13g2_sram/lib/RM_IHPSG13_1P_1024x64_c2_bm_bist_typ_1p20V_25C.lib \
+  views/process_monitor.lib
+D256_NETSIM_CAPTURE_BAD = NETSIM_CAPTURE_BAD_INDEX=$(shell python3 tests/scan/capture_bad_flop.py \
+  $(D256_NETSIM_DIR)/$(TOP).v $(D256_LAYOUT)/chains.txt $(D256_LAYOUT)/scan_stitch.rpt 3 400 \
+  $(addprefix --liberty ,$(D256_LIBERTY)) $(addprefix --port ,$(OPEN_PORTS)))
+
 netsim-d256-bad: $(D256_BACKEND)/eco.def $(FINAL_DEF)
-	$(MAKE) netsim-bad netsim-marks-bad netsim-capture-bad $(D256_NETSIM)
+	rm -f $(D256_NETSIM_DIR)/bad/$(TOP)_scan_enable.v
+	$(MAKE) netsim-bad netsim-marks-bad netsim-capture-bad $(D256_NETSIM) $(D256_NETSIM_CAPTURE_BAD)
 	$(MAKE) netsim-depth-bad $(D256_NETSIM_SHALLOW)
 
 netsim-depth-bad: $$(NETSIM_NETLIST)
