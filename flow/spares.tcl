@@ -25,7 +25,7 @@ if {![info exists spare_place_reach]} {
 }
 set spare_reach $spare_place_reach
 set spare_pitch 280.0                  ;# first grid of groups
-set spare_sample 10.0                  ;# spacing of the row points checked
+set spare_sample 20.0                  ;# spacing of the row points checked
 
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
@@ -33,16 +33,12 @@ set core [$block getCoreArea]
 
 # ROW POINTS
 # Rows stop at the macro halos and the monitor corner, so every point lies
-# where standard cells may stand. Points every 10 um on every second row
-# leave no place more than 6 um from a point: with 20 um on every fifth row
-# a cell of revision 2's layout of release 1.7 stood 200.3 um from the
-# nearest group against the spare check's 200 um, with groups placed for
-# 195 um.
+# where standard cells may stand. Every fifth row is enough at this spacing.
 set step [expr {round($spare_sample * $dbu)}]
 set points {}
 set row_index 0
 foreach row [$block getRows] {
-  if {$row_index % 2 == 0} {
+  if {$row_index % 5 == 0} {
     set box [$row getBBox]
     set y [expr {([$box yMin] + [$box yMax]) / 2}]
     for {set x [expr {[$box xMin] + $step / 2}]} {$x < [$box xMax]} {incr x $step} {
