@@ -7,13 +7,15 @@ over SPI, and sends the displacement packets to the host on an 8-bit port
 with a forwarded clock. It is tested through full scan and a JTAG TAP,
 which also starts the memory BIST and reads the process monitor at wafer
 sort. These notes give chip integration and the package, board and test
-teams what they need for releases 1.2, 1.3, 1.4 and 1.5. The specification defines the
+teams what they need for releases 1.2 to 1.7. The specification defines the
 behavior, the interface notes give the timing at each pin, and the budget
 notes derive the margins that these notes rely on.
 
-Release 1.2 is revision 2 of the chip, a change of the metal and via masks
-alone on the base layers of release 1.1 (section Revision 2). Release 1.1
-is commit 80c85ad and release 1.0 commit 1c9d729. None of them is signed
+Release 1.2 is revision 2 of the chip (section Revision 2). From release
+1.7 every level, revision 2 included, is laid out from its own sources on
+its own base layers; the pins, pads, die and timing at the pins of release
+1.1's die are unchanged. Release 1.1 is commit 80c85ad and release 1.0
+commit 1c9d729. None of them is signed
 off: each sign-off ends SIGNOFF OPEN on the same two rows, which are listed
 with the known weaknesses at the end of these notes.
 
@@ -38,41 +40,10 @@ Host software reads ``REVISION`` once after power-up, before it trusts bits
 Pins, pads, timing at the pins, power and the board requirements are those
 of release 1.1.
 
-The change is built on release 1.1's routed layout through 13 of its 612
-spare cells, in six groups (table in section Spare cells). No cell was
-added, removed, moved or resized, fill and decap stay, and only the 51 nets
-whose pins changed were routed again, on Metal2 to Metal5. These masks
-change, by the per-layer comparison of the two final GDS (``make
-rev2-masks``):
-
-.. list-table::
-   :header-rows: 1
-
-   * - layers
-     - drawn shapes
-     - fill shapes
-   * - Metal1
-     - 5,393,670 to 5,393,681
-     - 111,056 to 111,057
-   * - Metal2
-     - 2,619,306 to 2,619,411
-     - 188,098 to 188,080
-   * - Metal3
-     - 1,091,810 to 1,092,013
-     - 151,061 to 150,939
-   * - Metal4
-     - 141,676 to 141,846
-     - 165,069 to 165,295
-   * - Metal5
-     - 38,283 to 38,362
-     - 240,199 to 240,414
-   * - Via1 to Via4
-     - 11, 48, 59 and 42 cuts added
-     - none
-
-Every front-end layer, TopVia1, TopMetal1, TopVia2 and TopMetal2 and the
-seal ring are the same as in release 1.1. The metal fill was redone only in
-windows around the wires that changed.
+Revision 2 is a full layout of its own on release 1.1's die, with the same
+pads in the same places. Releases 1.2 to 1.6 built it as a metal-only
+change of release 1.1 through the spare cells; release 1.7 changes the
+base layers of every level, so that route is no longer taken.
 
 Speed grade 134.4 MHz
 ---------------------
@@ -338,20 +309,17 @@ give at rest.
 Spare cells
 ~~~~~~~~~~~
 
-From release 1.1 the base layers hold 34 groups of spare cells for metal
+The base layers of every level hold groups of spare cells for metal
 fixes, so that a logic fix after tapeout needs new metal and via masks
-only. The mix and reach are derived in the budget notes (section Spare
+only (36 groups of 18 cells in release 1.1's function, the grade and the
+low-power version, 46 in revision 2 and 41 in the derivative, in release
+1.7). The mix and reach are derived in the budget notes (section Spare
 cells). Every unused spare input is tied low by a tie cell of its group,
 outputs are open, and the spare flop is held in reset. A fix takes the
 nearest group's cells, moves their inputs off the tie nets and routes them
 on Metal2 to Metal5. The spares are in no scan chain, so a spare flop used
-in a fix is not scanned. Revision 2 uses 13 spares and no flop. After it,
-a multiplexer, a NOR2 and an O21AI are no longer within 200 um of every
-cell (357, 281 and 281 um at the farthest), while every other kind still
-is. The tables below are generated from revision 2's final DEF and its
-spare map.
-
-.. include:: spares.rst
+in a fix is not scanned. No level of release 1.7 uses a spare, and every
+named cell lies within 200 um of a group.
 
 Clocks
 ------

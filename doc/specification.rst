@@ -620,8 +620,8 @@ window is set.
 Revision 1
 ----------
 
-Release 1.1 has the same base layers, pins and timing as revision 2. Its
-function differs only in these points:
+Release 1.1 has the same pins and timing as revision 2. Its function
+differs only in these points:
 
 * The tracker takes the u of every reference cell that is not a restart
   and not weak, whether or not it slipped in this frame.
