@@ -368,3 +368,13 @@ standard-cell area.
      - 0
      - 760,693 (low-power level)
      - release_1_6
+   * - release 1.7, clean clone, five levels
+     - d201433
+     - GDS of each level, every level laid out again; sign-off with record; patterns and replay of every level
+     - +0.234 (humahuaca), +0.519 (humahuaca_rev2), +0.253 (humahuaca_134), +0.371 (humahuaca_256), +0.187 (humahuaca_lp)
+     - 0
+     - +0.080 (humahuaca), +0.071 (humahuaca_rev2), +0.064 (humahuaca_134), +0.067 (humahuaca_256), +0.077 (humahuaca_lp)
+     - none
+     - 0
+     - 770,639 (low-power level)
+     - release_1_7
