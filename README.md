@@ -11,26 +11,76 @@ one flat level with 59 pads, ten SRAM macros and a black-box process monitor
 in the southwest corner, configured over SPI and tested through eight scan
 chains and a JTAG TAP that starts a March C- memory BIST.
 
-This is **release 1.6**: **manufacturing test patterns** for all five
-levels. For each level's signed-off netlist, `make patterns` writes a
-single stuck-at scan program in STIL (a chain test, then the scan patterns)
-with its fault and test coverage by class, cause and unit, and the sort
-program's time; `make patterns-replay-all` replays every pattern of every
-level from the STIL file itself on the final netlist through the pads, and
-`make patterns-crosscheck-all` checks the generator's classes on samples
-with one pin tied per fault and the SRAMs' read data unknown. No RTL, layout, constraint or sign-off input
-changes, and the five final DEF digests are as released. `make signoff` on
-a clean clone runs the sign-off of all five levels: `humahuaca` (release
-1.1), `humahuaca_rev2` (release 1.2), `humahuaca_134` (release 1.3),
-`humahuaca_256` (release 1.4) and `humahuaca_lp` (release 1.5) each end in
-SIGNOFF OPEN on release 1.1's two rows alone (below), so none is signed
-off while those rows stand. The work and the release run are recorded in
-`runs/release_1_6.rst`; the figures of every level are in
-`doc/test_patterns.rst` (generated), the test protocol in the
-specification's section Test, and the sort program in the integration
-notes (section Scan test).
+This is **release 1.7**: five faults that the pins showed are mended in the
+RTL that every level shares, and every level is laid out again. A BIST
+result or monitor count reached with TCK stopped is now read, a word lost
+at the receive port inside a frame is a header error at once, a commit
+written in the cycle of a slot-0 acceptance stays pending for the next
+frame, a restart caused by a frame's gap is no longer carried past an
+abandoned frame, and a TAP reset no longer races the BIST and monitor
+requests across two synchronizers. Each fault has a testbench case that
+fails on the RTL of release 1.6 and passes now. Revision 2, which was a
+metal-only change of release 1.1 through its spare cells, is a full layout
+of its patched copy on release 1.1's die with the same pads, since release
+1.1's base layers change too. `make signoff` on a clean clone builds and
+signs off all five levels: `humahuaca` (release 1.1's function),
+`humahuaca_rev2` (revision 2), `humahuaca_134` (the 134.4 MHz grade),
+`humahuaca_256` (the derivative) and `humahuaca_lp` (the low-power
+version). Each ends in SIGNOFF OPEN on release 1.1's two rows alone
+(below), so none is signed off while those rows stand. The faults, their
+tests, the layout round and the release run are recorded in
+`runs/release_1_7.rst`.
 
-<img src="doc/figures/layout_lp.png" width="400" alt="routed layout of the low-power version">
+<img src="doc/figures/layout.png" width="400" alt="routed layout of humahuaca, release 1.7">
+
+## Release 1.7: targets and results of the five levels
+
+The figures are from the release 1.7 run, `make signoff
+SIGNOFF_FLAGS=--record` on a clean clone of commit d201433 (the layouts'
+last input; later commits change documents, pictures and generated
+tables), at the slow, typical and fast corners in func, shift and mbist,
+and from the own checks of the same run (`runs/release_1_7.rst`). Setup is
+at the slow corner; hold is the worst over the three corners.
+
+| target | specification | `humahuaca` | `humahuaca_rev2` | `humahuaca_134` | `humahuaca_256` | `humahuaca_lp` | source |
+|---|---|---|---|---|---|---|---|
+| core clock, all modes | 8.6806 ns (grade 7.4405 ns), 1.08 V, 125 C, 5% OCV, 0.3 ns setup uncertainty; the project's aim +0.1 ns | +0.234 ns (func, mbist), +1.455 ns (shift) | +0.519 ns (func, mbist), +0.827 ns (shift) | +0.253 ns (func, mbist), +1.243 ns (shift) | +0.371 ns (func, mbist), +1.921 ns (shift) | +0.187 ns (func, mbist), +1.939 ns (shift) | sign-off slack |
+| hold | every corner, 50 ps uncertainty, at least +0.05 ns | +0.080 ns | +0.071 ns | +0.064 ns | +0.067 ns | +0.077 ns | sign-off slack |
+| virus power | the low-power level at most 40.8 mW | 45.61 mW | 45.81 mW | 53.95 mW | 46.12 mW | 36.22 mW | sign-off power |
+| static IR drop | 1.6% per rail at the virus power | 0.26% (VDD), 0.32% (VSS) | 0.28% (VDD), 0.33% (VSS) | 0.29% (VDD), 0.37% (VSS) | 0.31% (VDD), 0.36% (VSS) | 0.23% (VDD), 0.26% (VSS) | sign-off ir |
+| die | release 1.1's 2,324.70 um square; the derivative 2,521.26 um | 5,404,230 um2 | 5,404,230 um2 | 5,404,230 um2 | 6,356,752 um2 | 5,404,230 um2 | sign-off goals |
+| throughput | fill at most 160 cycles, 3 to 5 lanes | 4 lanes, 6,216 cycles, fill 72 | 4 lanes, 6,216 cycles, fill 72 | 4 lanes, 6,218 cycles, fill 74 | 4 lanes, 12,361 cycles, fill 73 | 4 lanes, 6,216 cycles, fill 72 | sign-off goals |
+| utilization | 53% of the free area within one point, spares as cells, decap as fill | 53.6% (750,245 um2) | 53.7% (751,579 um2) | 54.2% (758,323 um2), listed miss | 53.4% (751,866 um2) | 55.0% (770,639 um2), listed miss | own target check |
+| spares | 1 to 2% of the cells, every named cell within 200 um | 648 cells in 36 groups, within 193.4 um | 828 cells in 46 groups, within 191.7 um | 648 cells in 36 groups, within 198.9 um | 738 cells in 41 groups, within 194.4 um | 648 cells in 36 groups, within 193.3 um | own spare check |
+| decap | derived for the virus power | 1,025.1 pF (target 1025 pF) | 1,025.1 pF (target 1025 pF) | 994.1 pF (target 994 pF) | 1,168.1 pF (target 1168 pF) | 415.0 pF (target 415 pF) | own decap check |
+| scan chains | eight, balanced within one flop | 8 of 807 to 808 | 8 of 807 to 808 | 8 of 807 to 808 | 8 of 821 to 822 | 8 of 810 to 811 | own target check |
+| DRC, LVS, antenna | clean, with fill | clean | clean | clean | clean | clean | sign-off |
+| bench | every run passes | 12 runs pass | 12 runs pass | 12 runs pass | 12 runs pass | 12 runs pass | sign-off bench |
+| coverage, mutants | 90% lines and branches; mutants caught | 100.0% / 100.0%; 30 of 30, 18 of 20 | 100.0% / 100.0%; 30 of 30, 18 of 20 | 100.0% / 100.0%; 30 of 30, 18 of 20 | 100.0% / 100.0%; 30 of 30, 18 of 20 | 100.0% / 99.8%; 30 of 30, 18 of 20 | sign-off coverage, mutants |
+| gate simulation, equivalence | netlists equal the RTL | 24 of 24; equiv and rtl pass | 24 of 24; equiv and rtl pass | 24 of 24; equiv and rtl pass | 24 of 24; equiv and rtl pass | 24 of 24; equiv and rtl pass | sign-off gatesim, equiv, rtl |
+| board load of `tdo` | 10 pF | 10.25 pF seen, open | 10.25 pF seen, open | 10.25 pF seen, open | 10.25 pF seen, open | 10.25 pF seen, open | sign-off electrical |
+| layers | signals on Metal1 to Metal5 | ports are bond pads on TopMetal2, open (tool) | ports are bond pads on TopMetal2, open (tool) | ports are bond pads on TopMetal2, open (tool) | ports are bond pads on TopMetal2, open (tool) | ports are bond pads on TopMetal2, open (tool) | sign-off routing; own `signal_layers` |
+
+Status: met everywhere but the open rows below and utilization, which
+the grade and the low-power level miss on release 1.1's fixed die and list
+as a miss (their target checks run with utilization as the one failing
+item allowed). The hand-off views, the idle power of the low-power level
+and the state banks' lead of the derivative and the grade were not
+measured again in release 1.7; the figures of releases 1.3.1 to 1.5 in
+the records stand for layouts that no longer exist.
+
+Open rows of each level's sign-off (`signoff/pending`), release 1.1's two:
+
+- `electrical`: `tdo`'s tristate pad sees 10.25 pF, the specification's
+  10 pF board load and the pad pin's own 0.25 pF. The row covers the whole
+  electrical check, so each level's electrical items were read one by one
+  in the release run: every failing item is `tdo`'s pad.
+- `routing:top_layer`, a fault of the command listed with `tool:`: it
+  judges the top layer on the chip's ports, which are the kit's bond pads
+  on TopMetal2. It was run again with version 1.6d in the release 1.7 run,
+  for all five levels, and is unchanged. The own target check
+  (`signal_layers` in each level's target check) stands in and finds no
+  signal or clock wire above Metal5.
 
 ## Manufacturing test: targets and results
 
@@ -39,23 +89,24 @@ pads' core-side pins, counted uncollapsed; the SRAM arrays (March C-), the
 process monitor (black box) and the pad drivers (continuity and
 parametric tests) are outside the list. Fault coverage is detected over
 all faults, test coverage detected over all faults less those proven
-untestable. The figures are from the release 1.6 run on a clean clone
-(`make patterns` at commit 4485444, `runs/release_1_6.rst`); every level's
-program passed its replay, and the cross-check of its classes is in the
-record. The scan patterns' column counts 5 to 8 faults a level that only
-the program run from its start shows (marked `program` in the fault
-list). The aim is a test coverage of at least 95% at every level.
+untestable. The figures are from `make patterns` on release 1.7's final
+netlists (the layouts of commit d201433, 8 threads, seed 1,
+`runs/release_1_7.rst`); every level's program passed its replay from the
+STIL file, and the four bad cases of each level failed as they must. The
+scan patterns' column counts 7 to 22 faults a level that only the program
+run from its start shows (marked `program` in the fault list). The aim is
+a test coverage of at least 95% at every level.
 
 | level | faults | scan patterns | chain test | tied | unused | redundant | not detected | fault coverage | test coverage | patterns | scan program at 20 MHz | sort program |
 |---|---|---|---|---|---|---|---|---|---|---|---|---|
-| `humahuaca` | 286,176 | 197,737 | 65,075 | 7,708 | 2,550 | 2,525 | 10,581 | 91.84% | 96.13% | 627 | 25.56 ms | 27.86 ms |
-| `humahuaca_rev2` | 286,176 | 197,859 | 65,075 | 7,666 | 2,518 | 2,530 | 10,528 | 91.88% | 96.15% | 636 | 25.92 ms | 28.23 ms |
-| `humahuaca_134` | 289,424 | 204,159 | 63,640 | 7,654 | 2,584 | 2,610 | 8,777 | 92.53% | 96.83% | 653 | 26.61 ms | 28.59 ms |
-| `humahuaca_256` | 286,828 | 200,566 | 64,258 | 7,614 | 2,386 | 2,764 | 9,240 | 92.33% | 96.63% | 639 | 26.49 ms | 28.84 ms |
-| `humahuaca_lp` | 293,304 | 203,875 | 65,823 | 7,502 | 2,580 | 3,051 | 10,473 | 91.95% | 96.26% | 732 | 29.92 ms | 32.23 ms |
+| `humahuaca` | 289,362 | 201,130 | 65,108 | 7,734 | 2,506 | 2,489 | 10,395 | 92.01% | 96.24% | 654 | 26.560 ms | 28.989 ms |
+| `humahuaca_rev2` | 288,020 | 200,296 | 64,122 | 7,974 | 3,056 | 2,513 | 10,059 | 91.81% | 96.34% | 644 | 26.155 ms | 28.583 ms |
+| `humahuaca_134` | 291,884 | 206,366 | 64,027 | 7,620 | 2,800 | 2,460 | 8,611 | 92.64% | 96.91% | 674 | 27.371 ms | 29.476 ms |
+| `humahuaca_256` | 289,102 | 203,305 | 63,731 | 7,601 | 2,471 | 2,796 | 9,198 | 92.37% | 96.67% | 596 | 24.626 ms | 27.101 ms |
+| `humahuaca_lp` | 297,328 | 207,383 | 66,613 | 7,502 | 2,508 | 3,190 | 10,132 | 92.15% | 96.43% | 750 | 30.566 ms | 32.995 ms |
 
 The aim is met at every level. The faults not detected are mostly the
-logic seen only at the SRAMs' inputs (1.5 to 1.9% of all faults) and fed
+logic seen only at the SRAMs' inputs (1.5 to 2.0% of all faults) and fed
 only by their outputs (0.5 to 0.7%), because the macros are not bypassed
 in test mode; the TAP, held in reset, aborted searches and possibly
 detected shift faults (0.2 to 0.3%) make up most of the rest
@@ -65,16 +116,16 @@ period.
 
 What stays open for test:
 
-- The cross-check agrees at every level in the final pass (200 scan, 50
-  chain-test and 50 other faults a level, and the 5 to 8 faults detected
-  from the program's start). Its two earlier passes disagreed on five
-  faults and could not run one, each from a fault of the generator or of
-  the cross-check that is now corrected (`runs/release_1_6.rst`, sections Release run, Second
-  pass and Final pass). The rest of the fault list rests on the
-  generator's simulation; the replay covers every strobe of every program.
+- The cross-check of the generator's classes (one pin tied per sampled
+  fault) agreed at every level on release 1.6's netlists
+  (`runs/release_1_6.rst`) and was not run again on release 1.7's; the
+  fault lists rest on the generator's simulation, and the replay covers
+  every strobe of every program.
+- 30 to 36 faults a level now end as not detected with cause `other`
+  (none in release 1.6); they were not traced.
 - The faults detected from the program's start need the patterns in the
   program's order after its chain test; a tester that reorders or splits
-  the program may miss them (at most 8 faults a level).
+  the program may miss them (at most 22 faults a level).
 - No SRAM bypass or observe point in test mode; a later revision could
   recover most of the SRAM-bound faults with one.
 - A shift fault whose simulated unload differs from the good one only in
@@ -84,7 +135,8 @@ What stays open for test:
 - The sort program's continuity and parametric steps, and the TAP rate of
   10 MHz, are the tester's; their time is not counted.
 
-Releases: 1.5 is commit 04b4133 (`runs/release_1_5.rst`), 1.4 commit
+Releases: 1.7 is commit d201433 (the layouts' last input, `runs/release_1_7.rst`), 1.6 commit
+aa91745 (`runs/release_1_6.rst`), 1.5 commit 04b4133 (`runs/release_1_5.rst`), 1.4 commit
 b0c88d7 (`runs/release_1_4.rst`), 1.3.1 commit 54cf5d0
 (`runs/release_1_3_1.rst`), 1.3 commit 9fdc859 (`runs/release_1_3.rst`),
 1.2 commit e507d2b (`runs/release_1_2.rst`), 1.1 commit 80c85ad
@@ -97,49 +149,22 @@ function bit for bit and cycle for cycle at 115.2 MHz with 44 clock gates
 on the data registers, on release 1.1's die with the same pads, so a board
 and its package take it in place of revision 2. It reads revision 2's
 `IDCODE` 32'h24855001, `ID` 16'h4855 and `REVISION` 16'h0002, and is told
-apart by its package marking and test program. The sign-off's virus power
-falls from 45.35 mW to 36.36 mW and the idle power from 24.70 to 11.31 mW.
-The specification's section Low-power version lists every gate, and the
-power table `doc/power_table.rst` gives the power by unit and class.
+apart by its package marking and test program. In release 1.7 the
+sign-off's virus power is 36.22 mW against revision 2's 45.81 mW. The
+idle power, 11.31 mW against 24.70 mW in release 1.5, and the power table
+`doc/power_table.rst` by unit and class are of release 1.5's layouts and
+were not measured again. The specification's section Low-power version
+lists every gate.
 
-The figures are from the `humahuaca_lp` sign-off of the release 1.5 run on
-a clean clone at commit f2255f7 (the layout's last input; later commits
-change documents, the views read-back and the power table), whose final
-DEF (sha256 f3361e37...) is the working build's layout run 7, at the slow,
-typical and fast corners in func, shift and mbist, and from the own
-checks of the same run; the idle figure and the views are of the working
-build's run 7.
-
-| target | specification | low-power version | source | status |
-|---|---|---|---|---|
-| function | revision 2's, bit for bit and cycle for cycle | the locked bench passes every run on the RTL and in gate simulation; outputs proved equal where read, unit by unit, for every gated unit | sign-off bench, gatesim; `make lp-equiv` | met |
-| virus power | at most 40.8 mW | 36.36 mW (revision 2: 45.35 mW) | sign-off power | met |
-| idle power | half of revision 2's or less (the specification's aim) | 11.31 mW against 24.70 mW (46%) | `make power-table` | met |
-| core clock, all modes | 8.6806 ns, at least +0.1 ns at slow | +0.184 ns (func, mbist), +0.562 ns (shift) | sign-off slack | met |
-| hold | at least +0.05 ns at every corner | +0.075 ns (fast) | sign-off slack | met |
-| board load of `tdo` | 10 pF | 10.25 pF seen | sign-off electrical | open (as release 1.1) |
-| throughput | fill at most 160 cycles, 3 to 5 lanes | 4 lanes, 6,216 cycles, fill 72 | sign-off goals | met |
-| die | release 1.1's, 2,324.70 um square | 5,404,230 um2, the same pads | sign-off goals; `make lp-outline` | met |
-| utilization | 53% of the free area within one point | 54.3% (760,693 um2, spares as cells, decap as fill) | own target check | missed, listed (the die is fixed) |
-| spares | as release 1.1 | 648 cells in 36 groups (1.5%), every named cell within 191.3 um | `make spares-lp` | met |
-| decap | derived for the virus power | 415.0 pF placed, 432 pF from the final figures (-3.9%) | `make decap-lp` | met |
-| static IR drop | 1.6% per rail at the virus power | 0.26% (VDD), 0.28% (VSS) | sign-off ir | met |
-| layers | signals on Metal1 to Metal5 | ports are bond pads on TopMetal2 | sign-off routing; own `signal_layers` | open (tool) |
-| DRC, LVS, antenna | clean, with fill | clean | sign-off | met |
-| coverage, mutants | 90% lines and branches; mutants caught | 100%; 30 of 30 and 19 of 20; the 12 gate mutants caught in both simulators | sign-off; `make lp-mutants` | met |
-| gate simulation, equivalence | netlists equal the RTL | 24 of 24; equiv and rtl pass | sign-off | met |
-| scan, capture, BIST, four-state on the netlist | pass, each failing on a bad input | eight chains of 809 and 810 flops; capture with closed and with opened gates; March C- from the TAP | `make netsim-lp`, `netsim-lp-open` and their bad cases | met |
-| no gated synchronizer | structural check on the final netlist | 228 synchronizer flops and 53 sources, none behind a gate | `make sync-gates-lp` (fails on a gated copy) | met |
-| hand-off views | read back by a consumer's tool | 44 read-back steps pass | `make views-lp` | met |
-
-Known weaknesses of the low-power version: utilization is 1.3 points
-above 53% on the fixed die (the gates' subtrees and enables); the
+Known weaknesses of the low-power version: utilization is 2.0 points
+above 53% on the fixed die (the gates' subtrees and enables), a listed
+miss; the
 equivalence tool could not prove the gated units, so the comparison of
 the RTL rests on the project's own per-unit proofs, which assume a
 drained pipeline in BIST and alike FIFO storage at power-up and leave the
 ungated units out; the BIST compare path crossed a bank in the first
 layouts and depends on its clock lead; the open rows, the surviving
-control mutant and the equivalence at `scan_en` and `test_mode` 0 are
+control mutants and the equivalence at `scan_en` and `test_mode` 0 are
 release 1.1's.
 
 ## Derivative: targets and results
@@ -167,101 +192,32 @@ What the derivative changes against revision 2:
 - `SEL` and `REF` take an 8-bit bin ([11:8] angle, [7:0] bin); BIST sweeps
   the state banks' 1,024 words (10,248 cycles); `spi_sclk` high and low
   for at least 5 `clk` cycles, which gives `spi_miso` two periods.
-- The state banks' clock pins take an earlier branch of the tree, 0.72 to
-  0.78 ns before their read flops at slow after routing, within the aim of
-  0.6 to 0.8 ns. The lead is now measured again once every bank's branch
-  is tapped, which closes the 0.15 ns that release 1.3 landed past its aim
-  (its cause is in the release 1.4 record).
+- The state banks' clock pins take an earlier branch of the tree, aimed
+  at 0.6 to 0.8 ns before their read flops at slow (0.72 to 0.78 ns after
+  routing in release 1.4; not measured again in release 1.7).
 - The scan enable and reset trees are built again from the placed sinks,
   decap of 1,168 pF is derived from its own 46.50 mW, and a scan capture
   run joins the netlist checks.
 
-The figures are from the `humahuaca_256` sign-off of the release 1.4 run
-on a clean clone at commit c381460 (the layout's last input; later commits
-change documents, the views read-back and the bond pad table), at the
-slow, typical and fast corners in func, shift and mbist, and from the own
-checks of the same run.
+Known weaknesses of the derivative: the capture run holds about half of
+the flops behind closed clock gates and checks them only for keeping their
+bit; the bench takes 44 s in the sign-off, over its 40 s advice. The
+open rows, the surviving control mutants and the equivalence at `scan_en`
+and `test_mode` 0 are release 1.1's, above.
 
-| target | specification | derivative | source | status |
-|---|---|---|---|---|
-| core clock, all modes | 8.6806 ns, 1.08 V, 125 C, 5% OCV, 0.3 ns setup uncertainty | +0.723 ns (func, mbist; an unwrapper prediction step), +1.178 ns (shift) | sign-off slack | met |
-| hold | every corner, at least +0.05 ns | +0.078 ns (fast) | sign-off slack | met |
-| state and cube reads | within the cycle | +0.939 ns (state bank 2), +1.148 ns (cube); bank inputs +2.818 ns | sign-off slack | met |
-| state banks' lead | 0.6 to 0.8 ns at slow, aimed before the pass | 0.719 to 0.778 ns (fast 0.280 to 0.315 ns) | `make d256-clocks` | met |
-| output port | 14 ns against tx_clk, 10 pF, propagated forwarded clock | +3.503 ns (slow), +3.078 ns (fast) | sign-off slack | met |
-| `spi_miso` | two periods with 5-cycle SCLK, 10 pF | met; `miso_two_periods` fires at 4.2 cycles | sign-off slack; `make d256-miso-case` | met |
-| board load of `tdo` | 10 pF | 10.25 pF seen | sign-off electrical | open (as release 1.1) |
-| throughput | fill at most 160 cycles, 3 to 5 lanes | 4 lanes, 12,361 cycles, fill 73 | sign-off goals | met |
-| die | 2,521.26 um square, 6,290,000 to 6,420,000 um2 | 6,356,752 um2 | sign-off goals | met |
-| utilization | 53% of the free area within one point | 53.3% (750,986 um2, spares as cells, decap as fill) | own target check | met |
-| spares | 1 to 2% near every unit | 720 cells in 40 groups (1.8%), every named cell within 193.9 um | `make spares-d256` | met |
-| decap | derived for the virus power | 1,168.09 pF for 46.50 mW | `make decap-d256` | met |
-| static IR drop | 1.6% per rail at the virus power | 0.30% (VDD), 0.36% (VSS) at 46.55 mW | sign-off ir, power | met |
-| layers | signals on Metal1 to Metal5 | ports are bond pads on TopMetal2 | sign-off routing; own `signal_layers` | open (tool) |
-| DRC, LVS, antenna | clean, with fill | clean; stricter antenna deck 0 markers | sign-off, `make antenna-strict` | met |
-| bench | every run passes | 12 of 12 at 256 bins (51 s in all in the release run) | sign-off bench | met |
-| coverage, mutants | 90% lines and branches; mutants caught | 100%; 30 of 30 and 19 of 20; five named mutants caught in both simulators | sign-off; `make d256-mutants` | met |
-| gate simulation, equivalence | netlists equal the RTL | 24 of 24; equiv and rtl pass | sign-off | met |
-| scan, capture, BIST, four-state on the netlist | pass, each failing on a bad input | eight chains of 820 and 821 flops; capture 6,564 flops; March C- over 1,024 words in 10,426 cycles | `make netsim-d256`, `netsim-d256-bad` | met |
-| hand-off views | read back by a consumer's tool | 44 steps pass | `make views-d256` | met |
-
-Known weaknesses of the derivative: the capture run holds 47% of the flops
-behind closed clock gates and checks them only for keeping their bit; the
-final layout's figures would ask for 1,216 pF of decap, 4.1% above what
-is placed (inside the 5% of the decap check); the bench takes 51 s in the
-sign-off, over its 40 s advice; the routing stage's reduced-capacity
-global route still shows 167 edges over in the lower state channel, which
-detailed routing routes clean. The open rows, the surviving control
-mutant and the equivalence at `scan_en` and `test_mode` 0 are release
-1.1's, below.
-
-## Released levels: targets and results
+## Revision 2 and the grade
 
 Release 1.3.1 is the 134.4 MHz speed grade of revision 2 (level
 `humahuaca_134`, `g134/rtl.patch`, settings `flow/grade_134.tcl`) on
-release 1.1's die and pads, release 1.2 is revision 2 as a metal-only
-change of release 1.1, and release 1.1 the base layers. These are release
-1.3.1's figures, which the release 1.4 run gives again.
-The grade's figures are from the `humahuaca_134` sign-off of the release
-1.3.1 run at the slow, typical and fast corners in func, shift and mbist;
-revision 2's from the `humahuaca_rev2` sign-off of the same run, on
-release 1.2's layout.
-
-| target | specification | revision 2 (115.2 MHz) | grade (134.4 MHz) | source | status of the grade |
-|---|---|---|---|---|---|
-| core clock, all modes | 8.6806 ns (revision 2), 7.4405 ns (grade), 1.08 V, 125 C, 5% OCV, 0.3 ns setup uncertainty | +0.307 ns (func, mbist), +1.274 ns (shift) | +0.137 ns (func, mbist; a lane multiply), +0.689 ns (shift) | sign-off slack | met |
-| hold | every corner, 50 ps uncertainty, at least +0.05 ns | +0.069 ns | +0.074 ns (fast) | sign-off slack | met |
-| flow against sign-off | within 50 ps | within 4 ps | within 11 ps (release 1.3) | `runs/release_1_3.rst` | met |
-| receive port | 5.5 / 1.0 ns per edge against rx_clk | met | met | sign-off slack | met |
-| output port | 14 ns against tx_clk, 10 pF | met | met, +0.353 ns at fast with the delay cell | sign-off slack | met |
-| `spi_miso` | 10 pF; one period (revision 2), two periods with 5-cycle SCLK (grade) | met | met | sign-off slack | met |
-| board load of `tdo` | 10 pF | 10.25 pF seen | 10.25 pF seen | sign-off electrical | open (as release 1.1) |
-| throughput | fill at most 160 cycles, 3 to 5 lanes | 4 lanes, 6,216 cycles, fill 72 | the same, cycle for cycle | sign-off goals | met |
-| utilization | 53% of the free area within one point | 53.3% | 53.6% (750,519 um2) | own target check | met |
-| decap | derived for the virus power | 1,025 pF | 994 pF | own decap check | met |
-| static IR drop | 1.6% per rail at the virus power | 0.33% at 45.35 mW | 0.36% at 53.05 mW | sign-off ir, power | met |
-| die | release 1.1's, 2,324.70 um square | the same | the same | sign-off goals | met |
-| layers | signals on Metal1 to Metal5 | ports are bond pads on TopMetal2 | the same | sign-off routing; own `signal_layers` | open (tool) |
-| DRC, LVS, antenna | clean, with fill | clean | clean; stricter antenna deck 0 markers | sign-off, `make antenna-strict` | met |
-| bench | every run passes | 12 runs pass | 12 of 12 pass at 7.4405 ns; `bist` reads `RX_DROPS` 1 as the model gives; `gap` sends four frames at 3,341 `rx_clk` cycles | sign-off bench | met |
-| coverage, mutants | 90% lines and branches; mutants caught | 100%; 30 of 30 and 19 of 20 | 99.7% lines, 99.8% branches; 30 of 30 and 19 of 20; the two receive FIFO mutants caught at both clocks | sign-off; `make fifo-mutants` | met |
-| gate simulation | netlists equal the RTL in simulation | pass | pass, 24 of 24 | sign-off gatesim | met |
-| equivalence | netlists equal to the RTL | pass | pass | sign-off equiv, rtl | met |
-| scan, BIST, four-state on the netlist | pass, each failing on a bad input | pass | pass at 7.4405 ns | own netlist checks | met |
-| hand-off views | read back by a consumer's tool | 44 steps pass (release 1.2) | 44 pass; slow setup over the ports 0.1 ps from flat | `make views-g134` | met |
-| digests of release 1.1 | the rebuild equals the layout sent to masks | pass | pass with the grade's script changes | `make rev2-digest` | met |
-
-Open rows of each level's sign-off (`signoff/pending`), release 1.1's two:
-
-- `electrical`: `tdo`'s tristate pad sees 10.25 pF, the specification's
-  10 pF board load and the pad pin's own 0.25 pF.
-- `routing:top_layer`, a fault of the command listed with `tool:`: it
-  judges the top layer on the chip's ports, which are the kit's bond pads
-  on TopMetal2. It was run again with version 1.6d in the release 1.3.1
-  and 1.4 runs, for all four levels, and is unchanged. The own target
-  check (`signal_layers` in `make check-targets-g134` and
-  `check-targets-d256`) stands in and finds no signal or clock wire above
-  Metal5.
+release 1.1's die and pads. Revision 2 (release 1.2) was a metal-only
+change of release 1.1 through its spare cells until release 1.6; since
+release 1.7 it is a full layout of its patched copy (`eco/rev2/rtl.patch`,
+settings `flow/revision_2.tcl`) on the same die and pads, since the mend
+changes release 1.1's base layers too. The metal-only ECO of releases 1.2
+to 1.6 (`eco/rev2/`: the patch on the spares, the ECO and splice scripts,
+release 1.1's digest record, the refill and the mask list) stays in the
+tree outside the build and CI, and runs at commit aa91745 (release 1.6);
+`doc/spares.rst`, the table of the spares that it used, is of that layout.
 
 Release 1.3.1 closed the grade's other open items (`runs/release_1_3_1.rst`):
 
@@ -278,51 +234,57 @@ Release 1.3.1 closed the grade's other open items (`runs/release_1_3_1.rst`):
   removed the 7.1 ps read-back miss (G3); the shortest spacing of 3,341
   `rx_clk` cycles is tested (F5).
 
-Known weaknesses of the grade: the banks' skew is aimed on placement
-parasitics and lands 0.15 ns past the aim after routing (0.91 to 0.96 ns),
-by the measuring order that the release 1.4 record finds and closes for
-the derivative, while the grade's layout stays as released;
-the grade's coverage misses an abort in BIST's 4 waiting cycles, which no
-run takes at 7.4405 ns; utilization is 53.6%, 5,600 um2 short of the
-bound's edge.
+Known weaknesses of the grade: utilization is 54.2% on the fixed die, a
+listed miss (53.6% in release 1.3.1); its ECO edits delay the clock of the
+unwrapper's two slip decision flops, which take the state banks' read
+data, by a delay cell where those ends are short; the banks' skew is aimed
+on placement parasitics (0.91 to 0.96 ns after routing in release 1.3.1;
+not measured again); the grade's coverage misses an abort in BIST's 4
+waiting cycles, which no run takes at 7.4405 ns.
 
-Release 1.2's known weaknesses:
+Known weaknesses of every level:
 
-- The views check of release 1.1 failed at `tdi` because the sign-off's
-  table lacks the worst hold path through that port; the check now takes
-  flat timing of the views as its reference. The `rx_data` holds that the
-  slow views read 8.1 to 8.4 ps under flat timing came from the views'
-  slew thresholds, corrected in release 1.3.1.
+- Two control mutants survive (18 of 20 caught). Bank 3's write select in
+  the unwrapper stuck at 1 (`rtl/unwrap.sv`, the `write` term of
+  `g_bank[3]`) is stopped by the assertion `write_back_of_own_read` with
+  assertions on (`runs/mutant_107.rst`). The inverted condition under
+  which the monitor counter returns its toggle (`rtl/mon_count.sv`)
+  cannot be seen at the pins, since the TAP captures the count only with
+  `valid`, which is 0 whenever the two conditions differ
+  (`runs/release_1_7.rst`).
+- The race of the TAP reset against the request toggles needs two
+  synchronizers to resolve a cycle apart, which a zero-delay simulation
+  does not do; the bench checks a result after `trst_n` and a window
+  across `trst_n`, and the mend removes the race by construction.
 - The decap is sized by a charge model (power grid notes), not by a
   simulated droop.
-- After revision 2 a mux2, a nor2 and an o21ai are no longer within 200 um
-  of every cell. The cone comparison of the change rests on simulation for
-  cones of more than 24 sources; the sign-off's equiv and rtl are the
-  proofs. `REVISION` is not read in the cycle after the BIST's data-path
-  reset.
-- One control mutant survives (19 of 20 caught): bank 3's write select in
-  the unwrapper stuck at 1 (`rtl/unwrap.sv`, the `write` term of
-  `g_bank[3]`); the assertion `write_back_of_own_read` stops it with
-  assertions on (`runs/mutant_107.rst`).
 - The equivalence of the RTL compares with `scan_en` and `test_mode` at 0,
   and a few hundred compare points rest on 20,000 random cycles.
+- The hand-off views, the power table and the bond pad tables were not
+  built again for release 1.7's layouts.
+- Revision 2's spares take 828 cells in 46 groups, 2.0% of its cells, at
+  the top of the 1 to 2% range, since its groups are placed for 190 um;
+  the grade's farthest named cell stands 198.9 um from a group, against
+  the spare check's 200 um.
 
-The sign-off maps of the static drop are in `doc/power_grid.rst` (release
-1.1's, section Sign-off drop) and `doc/figures/signoff_ir_g134_vdd.png`,
-`signoff_ir_g134_vss.png` (the grade's).
+The sign-off maps of the static drop of release 1.7 are
+`doc/figures/signoff_ir_vdd.png` and `signoff_ir_vss.png` (release 1.1's
+function) and `signoff_ir_g134_*.png`, `signoff_ir_d256_*.png` and
+`signoff_ir_lp_*.png`; the power grid notes keep the maps of the grid's
+design.
 
 ## RTL freeze
 
-The RTL is frozen at commit 4f1ec4d. Since then one assertion was added to
-`rtl/unwrap.sv` (commit 40684cb), which synthesis does not read, and the
-netlist is unchanged. A later change to the RTL's logic is an ECO, made as a
-patch that make applies to a copy, with its own sign-off configuration. The
-areas of release 1.1, from the release run and the target check on its
-final DEF:
+The RTL was frozen at commit 4f1ec4d, and releases 1.2 to 1.6 changed it
+only through patches that make applies to copies. Release 1.7 changes
+`rtl/` itself (commit 836514d) to mend five faults that every level
+shares, and lays every level out again from it, so releases 1.1 to 1.6 are
+rebuilt only at their own commits. The areas of `humahuaca`, from the
+release 1.7 run and the target check on its final DEF:
 
 | item | area (um2) |
 |---|---|
-| standard cells after the clock trees, repair and the ECO round, spares included (fill and decap excluded) | 745,773 |
+| standard cells after the clock trees, repair and the ECO round, spares included (fill and decap excluded) | 750,245 |
 | ten SRAM macros | 897,341 |
 | their 20 um halos inside the core | 234,382 |
 | process monitor corner with its 10 um margin | 67,361 |
@@ -331,7 +293,7 @@ final DEF:
 | die, 2,324.70 um square | 5,404,230 |
 
 The floorplan sizes the core so that the routed cells take 53% of the free
-area. The routed layout reaches 53.3% with the spares.
+area. The routed layout reaches 53.6% with the spares.
 
 The specification, interface, design review, budgets, power grid and
 integration notes are in `doc/`.
@@ -362,10 +324,8 @@ of the low-power version on their patched copies.
 | `make check-targets` | floorplan and scan targets of the placed design |
 | `make rev2-sources` | revision 2's patched copy of the RTL, model and testbench in `build/rev2/src` |
 | `make rev2-synth` | synthesis of the copy, with the source stamp check (`make rev2-stamp-case` shows it failing) |
-| `make rev2-digest` | the rebuilt release 1.1 against its recorded digests (`make rev2-digest-case` shows it failing on one cell moved by one site) |
-| `make rev2-eco` | cone comparison, patch on the spares, route of the changed nets and checks, in `build/rev2` |
-| `make rev2-masks` | the per-layer comparison of the two final GDS, the revision's mask list (`make rev2-masks-case`) |
-| `make spares-rev2` | the table `doc/spares.rst` of spares used and left, from revision 2's DEF (`make spares-rev2-case`) |
+| `make rev2-backend` | revision 2 from its patched copy to GDS on release 1.1's die in `build/rev2` (`make rev2-place`, `rev2-route` stop earlier) |
+| `make signoff-rev2` | revision 2's own checks with their bad cases (source stamp, outline, targets, spares, decap, netlist checks), then its sign-off |
 | `make netsim-rev2` | the netlist checks on revision 2's layout (`make netsim-rev2-bad`), and `make bench-random-rev2` the reset runs from random starts on the copy |
 | `make views-rev2` | revision 2's hand-off views and their read-back |
 | `make g134-backend` | the 134.4 MHz grade from its patched copy to GDS in `build/g134` (`make g134-trial` runs revision 2's RTL through the clock tree) |
@@ -410,7 +370,7 @@ versions and steps.
 | `g134/` | the 134.4 MHz grade: its RTL and bench patch and its ECO edits (its settings are `flow/grade_134.tcl`) |
 | `d256/` | the derivative with 256 range bins: its RTL and bench patches (its settings are `flow/derivative_256.tcl`) |
 | `lp/` | the low-power version: its RTL patch and the comparison with revision 2's RTL (`lp/equiv/`; its settings are `flow/lowpower.tcl`) |
-| `eco/rev2/` | revision 2: its RTL and testbench patches, the patch on the spares, the ECO scripts and release 1.1's digests |
+| `eco/rev2/` | revision 2: its RTL and testbench patches and the copy and stamp scripts that every level uses; the metal-only ECO of releases 1.2 to 1.6 (patch on the spares, ECO scripts, release 1.1's digests, mask list), outside the build |
 | `scripts/` | the project's own checks, the GDS steps and the budget scripts |
 | `tools/` | tool-specific make includes, the synthesis script and the equivalence job |
 | `doc/` | specification, interface, design review, budgets, power grid, integration |
