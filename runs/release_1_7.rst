@@ -251,5 +251,5 @@ table and the low-power level's idle power, the bond pad tables, the
 stricter antenna deck, the random-start reset runs outside the sign-off,
 and the derivative's clock and bank skew reports beyond its own checks.
 
-CI (``.ci/run``, clean clone, empty ``HOME``) is recorded in the commit
-that closes this release.
+CI (``.ci/run`` on a clean clone of commit 98d2c7a with an empty ``HOME``)
+passed in 7 min 37 s.
