@@ -175,8 +175,8 @@ closed and signed off beside the three released levels. It has six 512x32
 cube banks and four 1024x64 state banks on a 2,521.26 um die with the same
 59 pads in the same order, and it reads `IDCODE` 32'h14856001, `ID`
 16'h4856 and `REVISION` 16'h0100. Its RTL is revision 2's patched copy
-with `d256/rtl.patch` and `d256/bench.patch`, frozen in its trial (commit
-0fff5b9) and unchanged since. The full pass and the release run are recorded in
+with `d256/rtl.patch`, changed last in release 1.7; its testbench is
+revision 2's with `d256/bench.patch`. The full pass and the release run are recorded in
 `runs/release_1_4.rst`, the trial in `runs/d256_trial.rst`; the
 specification's section Derivative with 256 range bins gives its function
 and figures, and the integration notes what differs for the board, the
@@ -252,10 +252,6 @@ Known weaknesses of every level:
   cannot be seen at the pins, since the TAP captures the count only with
   `valid`, which is 0 whenever the two conditions differ
   (`runs/release_1_7.rst`).
-- The race of the TAP reset against the request toggles needs two
-  synchronizers to resolve a cycle apart, which a zero-delay simulation
-  does not do; the bench checks a result after `trst_n` and a window
-  across `trst_n`, and the mend removes the race by construction.
 - The decap is sized by a charge model (power grid notes), not by a
   simulated droop.
 - The equivalence of the RTL compares with `scan_en` and `test_mode` at 0,
