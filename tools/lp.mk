@@ -25,15 +25,20 @@ LP_SIGNOFF_DIR := $(BUILD)/signoff/$(TOP)_lp
 # SYNTHESIS
 # The release's synthesis script and memories on the level's copy. The
 # netlist's source stamp must name the copy's files.
+# The level synthesizes with the goal area. With the default goal its
+# release 1.7 netlist kept gatesyn's build of effort 2 (FLOW-047), about
+# 7,000 um2 larger in cells than release 1.6's from nearly the same RTL,
+# and the level missed its utilization by that much.
+LP_SYNTH_GOAL := area
 LP_SYNTH_INPUTS = $(LP_RTL) $(LP_SDCS) tools/synth.tcl $(SLOW_LIBS) $(KIT)/sg13g2_stdcell/lef/sg13g2_tech.lef
 
 $(LP_SYNTH_DIR)/inputs.sha256: $(LP_SRC)/design.json FORCE
-	$(call content_stamp,$(LP_SYNTH_INPUTS),gatesyn --version)
+	$(call content_stamp,$(LP_SYNTH_INPUTS),{ gatesyn --version; echo 'goal $(LP_SYNTH_GOAL)'; })
 
 $(LP_NETLIST): $(LP_SYNTH_DIR)/inputs.sha256
 	rm -rf $(LP_SYNTH_DIR)/stages
 	sha256sum $(LP_RTL) > $(LP_SYNTH_DIR)/sources.sha256
-	SYNTH_THREADS=$(SYNTH_THREADS) $(PIN) gatesyn tools/synth.tcl $(LP_SYNTH_DIR) $(TOP) $(LP_SDC) \
+	SYNTH_GOAL=$(LP_SYNTH_GOAL) SYNTH_THREADS=$(SYNTH_THREADS) $(PIN) gatesyn tools/synth.tcl $(LP_SYNTH_DIR) $(TOP) $(LP_SDC) \
 	  $(LP_RTL) > $(LP_SYNTH_DIR)/synth.log 2>&1 || { tail -30 $(LP_SYNTH_DIR)/synth.log; exit 1; }
 	python3 eco/rev2/source_stamp.py --stamp $(LP_SYNTH_DIR)/sources.sha256 --copy $(LP_SRC)/sources.sha256 \
 	  --design $(LP_SRC)/design.json
@@ -46,7 +51,7 @@ LP_UNITS := $(LP_SYNTH_DIR)/units
 
 $(LP_UNITS)/cells_by_unit.txt: $(LP_SYNTH_DIR)/inputs.sha256
 	mkdir -p $(LP_UNITS)
-	SYNTH_UNITS=1 SYNTH_THREADS=$(SYNTH_THREADS) $(PIN) gatesyn tools/synth.tcl $(LP_UNITS) $(TOP) $(LP_SDC) \
+	SYNTH_UNITS=1 SYNTH_GOAL=$(LP_SYNTH_GOAL) SYNTH_THREADS=$(SYNTH_THREADS) $(PIN) gatesyn tools/synth.tcl $(LP_UNITS) $(TOP) $(LP_SDC) \
 	  $(LP_RTL) > $(LP_UNITS)/synth.log 2>&1 || { tail -30 $(LP_UNITS)/synth.log; exit 1; }
 	cat $@
 

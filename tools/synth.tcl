@@ -10,6 +10,12 @@ if {[info exists ::env(SYNTH_THREADS)]} {
   set threads $::env(SYNTH_THREADS)
 }
 set by_unit [expr {[info exists ::env(SYNTH_UNITS)] && $::env(SYNTH_UNITS)}]
+# SYNTH_GOAL names gatesyn's -goal for a level whose make include asks for
+# one (area: cell area counts most beside the constraints).
+set goal {}
+if {[info exists ::env(SYNTH_GOAL)] && $::env(SYNTH_GOAL) ne ""} {
+  set goal [list -goal $::env(SYNTH_GOAL)]
+}
 set_thread_count $threads
 
 # LIBRARIES
@@ -78,9 +84,9 @@ file mkdir $out_dir
 if {$sdc_file eq "-"} {
   synthesize -effort high -period 8.68055
 } elseif {$by_unit} {
-  synthesize -effort high
+  synthesize -effort high {*}$goal
 } else {
-  synthesize -effort high -stages $out_dir/stages
+  synthesize -effort high {*}$goal -stages $out_dir/stages
 }
 
 # REPORTS
