@@ -112,6 +112,76 @@ if {[info exists ::env(ECO_EDITS)] && $::env(ECO_EDITS) ne ""} {
   source $::env(ECO_EDITS)
 }
 
+# HOLD BUFFER RECOVERY
+# The hold repairs after the tree and on global routes pad every hold end to
+# 0.1 ns on estimated wires, against clock arrivals that the router and the
+# extraction still move. On the extracted layout many padded paths then hold
+# far more than that. A level's settings can ask this round to take such
+# buffers out again (hold_recovery_keep_ns): a hold buffer goes when the
+# worst hold path through it, less the buffer's own delay and that of its
+# output wire on that path, keeps the given slack in each mode at each
+# corner. The largest remainder goes first, and each buffer is measured
+# again after those before it went. The nets that a removal joins are
+# routed again below, and the repairs that follow see them on estimated
+# wires.
+set recovered 0
+if {[info exists hold_recovery_keep_ns]} {
+  proc hold_margin_without {name} {
+    set least 1e9
+    foreach scene {func_slow func_fast shift_slow shift_fast} {
+      set path [lindex [find_timing_paths -through [get_pins $name/X] -path_delay min -scenes $scene \
+        -group_path_count 1] 0]
+      if {$path eq ""} {
+        continue
+      }
+      set arrival {}
+      foreach point [get_property $path points] {
+        set pin [get_full_name [get_property $point pin]]
+        if {$pin eq "$name/A" || $pin eq "$name/X"} {
+          dict set arrival [lindex [split $pin /] end] [get_property $point arrival]
+        }
+      }
+      if {![dict exists $arrival A] || ![dict exists $arrival X]} {
+        error "hold recovery: the hold path through $name in $scene does not pass its input"
+      }
+      set least [expr {min($least, [get_property $path slack] - ([dict get $arrival X] - [dict get $arrival A]))}]
+    }
+    return $least
+  }
+  set hold_buffers {}
+  foreach inst [$block getInsts] {
+    if {[string match hold* [$inst getName]] && ![$inst isDoNotTouch]} {
+      lappend hold_buffers [$inst getName]
+    }
+  }
+  set candidates {}
+  foreach name $hold_buffers {
+    set margin [hold_margin_without $name]
+    if {$margin < 1e9 && $margin >= $hold_recovery_keep_ns} {
+      lappend candidates [list $name $margin]
+    }
+  }
+  set recovered_area 0.0
+  foreach candidate [lsort -real -decreasing -index 1 $candidates] {
+    set name [lindex $candidate 0]
+    if {[hold_margin_without $name] < $hold_recovery_keep_ns} {
+      continue
+    }
+    set inst [$block findInst $name]
+    set master [$inst getMaster]
+    set area [expr {double([$master getWidth]) * [$master getHeight] / ([$block getDbUnitsPerMicron] ** 2)}]
+    remove_buffers [list $name]
+    if {[$block findInst $name] ne "NULL"} {
+      puts "hold recovery: $name stays, the router did not remove it"
+      continue
+    }
+    incr recovered
+    set recovered_area [expr {$recovered_area + $area}]
+  }
+  puts [format "hold recovery: %d of %d hold buffers removed, %.0f um2, keeping %.3f ns; worst hold slack %.3f ns" \
+    $recovered [llength $hold_buffers] $recovered_area $hold_recovery_keep_ns [sta::worst_slack -min]]
+}
+
 # RESET AND SCAN ENABLE TREES
 # Their buffers are dont_touch (flow/trees.tcl), so no repair sizes them.
 # A buffer whose routed load lies over its capacitance limit is sized up one
@@ -247,6 +317,7 @@ puts $report [format "worst_hold_slack_ns before %.3f" [lindex $slack_before 1]]
 puts $report [format "setup_ends func_slow before %d" [dict get $before setup]]
 puts $report [format "hold_ends before %d" [dict get $before hold]]
 puts $report [format "touched_nets %d" [dict size $touched]]
+puts $report [format "hold_buffers_removed %d" $recovered]
 puts $report [format "router_violations %d" $markers]
 puts $report [format "antenna_violations %d" $antennas]
 close $report

@@ -46,3 +46,9 @@ set grade_decap_target_pf 994.0
 if {!([info exists ::env(LAYOUT_GRADE_TRIAL)] && $::env(LAYOUT_GRADE_TRIAL) ne "")} {
   set keep_cells {u_core.u_tx_clk_delay.u_cell}
 }
+
+# HOLD BUFFER RECOVERY
+# The ECO round takes out the hold buffers whose paths keep 0.1 ns of hold
+# slack without them on the extracted layout (flow/eco.tcl), the margin to
+# which the hold repairs pad on estimated wires.
+set hold_recovery_keep_ns 0.1

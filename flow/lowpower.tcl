@@ -58,3 +58,9 @@ set grade_setup_margin_route 0.3
 # output flops along the east pads over 1,250 um.
 set tree_rebuild 1
 set tree_span_um 800
+
+# HOLD BUFFER RECOVERY
+# The ECO round takes out the hold buffers whose paths keep 0.1 ns of hold
+# slack without them on the extracted layout (flow/eco.tcl), the margin to
+# which the hold repairs pad on estimated wires.
+set hold_recovery_keep_ns 0.1
