@@ -251,30 +251,6 @@ lp-sources: $(LP_SRC)/design.json
 
 lp-reference: $(LP_REFERENCE)/design.json
 
-# LISTED MISS
-# The level's final target check misses utilization: the die is release
-# 1.1's, and the clock gates' subtrees and logic take the routed cells above
-# 54% of the free area (release 1.5 record). The check runs as it is, and
-# the sign-off goes on only if utilization is its one failing item.
-LP_TARGETS_FINAL = $(LP_STA)/targets_final.txt
-only_listed_miss = awk -v check=$(2) '/^FAIL/ {fails++; if ($$2 != "utilization") other = other " " $$2} \
-  END {if (fails == 0) {print check ": utilization is met, remove the listed miss"; exit 1} \
-  if (other != "") {print check ": failing besides the listed miss:" other; exit 1} \
-  print check ": utilization is the one failing item, a listed miss"}' $(1)
-lp_only_listed_miss = $(call only_listed_miss,$(1),check-targets-lp)
-
-.PHONY: check-targets-lp-listed check-targets-lp-listed-case
-check-targets-lp-listed: $(LP_BACKEND)/eco.def
-	rm -f $(LP_TARGETS_FINAL)
-	$(MAKE) check-targets-lp || true
-	$(call lp_only_listed_miss,$(LP_TARGETS_FINAL))
-
-check-targets-lp-listed-case: $(LP_BACKEND)/eco.def
-	mkdir -p $(LP_STA)/listed_case
-	sed 's/^PASS scan_chains /FAIL scan_chains /' $(LP_TARGETS_FINAL) > $(LP_STA)/listed_case/targets_final.txt
-	if $(call lp_only_listed_miss,$(LP_STA)/listed_case/targets_final.txt); then \
-	  echo "the listed-miss rule passed a report with a second failing item"; exit 1; fi
-
 .PHONY: bench-lp
 bench-lp: $(LP_SRC)/design.json
 	signoff run $(LP_SIGNOFF_CONFIG) --only lock,design,bench --out $(BUILD)/sta/signoff_bench_lp
@@ -287,7 +263,7 @@ bench-lp: $(LP_SRC)/design.json
 .PHONY: signoff-lp
 signoff-lp: $(LP_NETLIST) $(LP_BACKEND)/eco.def $(LP_BACKEND)/final.gds
 	$(MAKE) lp-outline lp-outline-case
-	$(MAKE) check-targets-lp-listed check-targets-lp-listed-case check-targets-case
+	$(MAKE) check-targets-lp check-targets-case
 	$(MAKE) spares-lp spares-lp-case decap-lp decap-lp-case
 	$(MAKE) lp-clocks lp-levels-case
 	$(MAKE) netsim-lp netsim-lp-bad netsim-lp-open netsim-lp-open-bad
@@ -328,29 +304,9 @@ G134_SIGNOFF_CONFIG := signoff/$(TOP)_134.toml
 bench-g134: $(G134_SRC)/design.json
 	signoff run $(G134_SIGNOFF_CONFIG) --only lock,design,bench --out $(BUILD)/sta/signoff_bench_g134
 
-# The grade's final target check misses utilization as the low-power
-# level's does: the die is release 1.1's, and the grade's routed cells and
-# spares take 54.2% of the free area in release 1.7 (53.6% in release
-# 1.3.1; the synthesis at 7.44 ns came out larger, and there are two more
-# spare groups). The sign-off goes on only if utilization is the check's one
-# failing item.
-G134_TARGETS_FINAL = $(G134_DIR)/sta/targets.txt
-
-.PHONY: check-targets-g134-listed check-targets-g134-listed-case
-check-targets-g134-listed: $(G134_BACKEND)/eco.def
-	rm -f $(G134_TARGETS_FINAL)
-	$(MAKE) check-targets-g134 || true
-	$(call only_listed_miss,$(G134_TARGETS_FINAL),check-targets-g134)
-
-check-targets-g134-listed-case: $(G134_BACKEND)/eco.def
-	mkdir -p $(G134_DIR)/sta/listed_case
-	sed 's/^PASS scan_chains /FAIL scan_chains /' $(G134_TARGETS_FINAL) > $(G134_DIR)/sta/listed_case/targets.txt
-	if $(call only_listed_miss,$(G134_DIR)/sta/listed_case/targets.txt,check-targets-g134); then \
-	  echo "the listed-miss rule passed a report with a second failing item"; exit 1; fi
-
 signoff-g134: $(G134_NETLIST) $(G134_BACKEND)/eco.def $(G134_BACKEND)/final.gds
 	$(MAKE) netsim-g134 netsim-g134-bad
-	$(MAKE) check-targets-g134-listed check-targets-g134-listed-case check-targets-case
+	$(MAKE) check-targets-g134 check-targets-case
 	$(MAKE) spares-g134 spares-g134-case decap-g134 decap-g134-case
 	$(MAKE) g134-miso-case
 	$(MAKE) fifo-mutants fifo-mutants-bad

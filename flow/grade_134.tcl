@@ -30,8 +30,11 @@ set grade_setup_margin_route 0.05
 # grade's layouts the wires that it lays anew cost up to 0.10 ns more once
 # routed and extracted (+0.12 ns estimated, +0.017 ns after its route, at
 # the unwrapper's step prediction). Its first repair, in the grade's ECO
-# edits, therefore aims 0.25 ns past zero.
-set grade_eco_setup_margin 0.25
+# edits, therefore aims past zero: at 0.25 ns the round with the hold buffer
+# recovery, which routes some 780 nets anew, left the worst end at 0.252 ns
+# on the extracted layout (0.254 ns without it); at 0.27 ns it leaves
+# 0.276 ns.
+set grade_eco_setup_margin 0.27
 
 # DECOUPLING
 # Derived for the grade's virus power in the power grid notes (Decoupling at
