@@ -121,9 +121,15 @@ if {[info exists ::env(ECO_EDITS)] && $::env(ECO_EDITS) ne ""} {
 # worst hold path through it, less the buffer's own delay and that of its
 # output wire on that path, keeps the given slack in each mode at each
 # corner. The largest remainder goes first, and each buffer is measured
-# again after those before it went. The nets that a removal joins are
-# routed again below, and the repairs that follow see them on estimated
-# wires.
+# again after those before it went. A buffer stays where it drives an SRAM
+# or monitor pin, whose hold the 0.1 ns margin is for and whose slew limits
+# are tight, or where the net that its removal joins would span more than
+# hold_recovery_span_um in width plus height: such a buffer also repeats a
+# long wire. On the low-power level's first layout with the recovery, a
+# removal joined an inverter to two state banks' data pins over about
+# 700 um, and the pins' slew read 0.69 ns against their 0.595 ns limit at
+# sign-off. The nets that a removal joins are routed again below, and the
+# repairs that follow see them on estimated wires.
 set recovered 0
 if {[info exists hold_recovery_keep_ns]} {
   proc hold_margin_without {name} {
@@ -148,6 +154,38 @@ if {[info exists hold_recovery_keep_ns]} {
     }
     return $least
   }
+  # Whether a buffer drives a macro, and the span in um of the net that its
+  # removal would join: its input net's pins and its loads.
+  proc repeats_or_feeds_macro {inst} {
+    set block [$inst getBlock]
+    set dbu [$block getDbUnitsPerMicron]
+    set input [[$inst findITerm A] getNet]
+    set output [[$inst findITerm X] getNet]
+    set xs {}
+    set ys {}
+    foreach net [list $input $output] {
+      foreach iterm [$net getITerms] {
+        if {[$iterm getInst] eq $inst} {
+          continue
+        }
+        if {$net eq $output && [[[$iterm getInst] getMaster] isBlock]} {
+          return 1
+        }
+        lassign [$iterm getAvgXY] found x y
+        if {!$found} {
+          lassign [[$iterm getInst] getLocation] x y
+        }
+        lappend xs $x
+        lappend ys $y
+      }
+      foreach bterm [$net getBTerms] {
+        return 1
+      }
+    }
+    set span [expr {(([tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]) + \
+      ([tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys])) / double($dbu)}]
+    return [expr {$span > $::hold_recovery_span_um}]
+  }
   set hold_buffers {}
   foreach inst [$block getInsts] {
     if {[string match hold* [$inst getName]] && ![$inst isDoNotTouch]} {
@@ -155,7 +193,12 @@ if {[info exists hold_recovery_keep_ns]} {
     }
   }
   set candidates {}
+  set kept_repeaters 0
   foreach name $hold_buffers {
+    if {[repeats_or_feeds_macro [$block findInst $name]]} {
+      incr kept_repeaters
+      continue
+    }
     set margin [hold_margin_without $name]
     if {$margin < 1e9 && $margin >= $hold_recovery_keep_ns} {
       lappend candidates [list $name $margin]
@@ -178,8 +221,8 @@ if {[info exists hold_recovery_keep_ns]} {
     incr recovered
     set recovered_area [expr {$recovered_area + $area}]
   }
-  puts [format "hold recovery: %d of %d hold buffers removed, %.0f um2, keeping %.3f ns; worst hold slack %.3f ns" \
-    $recovered [llength $hold_buffers] $recovered_area $hold_recovery_keep_ns [sta::worst_slack -min]]
+  puts [format "hold recovery: %d of %d hold buffers removed, %.0f um2, keeping %.3f ns; %d kept at macros or long nets; worst hold slack %.3f ns" \
+    $recovered [llength $hold_buffers] $recovered_area $hold_recovery_keep_ns $kept_repeaters [sta::worst_slack -min]]
 }
 
 # RESET AND SCAN ENABLE TREES

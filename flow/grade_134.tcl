@@ -53,5 +53,7 @@ if {!([info exists ::env(LAYOUT_GRADE_TRIAL)] && $::env(LAYOUT_GRADE_TRIAL) ne "
 # HOLD BUFFER RECOVERY
 # The ECO round takes out the hold buffers whose paths keep 0.1 ns of hold
 # slack without them on the extracted layout (flow/eco.tcl), the margin to
-# which the hold repairs pad on estimated wires.
+# which the hold repairs pad on estimated wires. A buffer whose removal
+# would join a net of more than 200 um in width plus height stays.
 set hold_recovery_keep_ns 0.1
+set hold_recovery_span_um 200.0
