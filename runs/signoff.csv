@@ -23,22 +23,22 @@ humahuaca_134,bench_frame_cycles,6218
 humahuaca_134,bench_lanes,4
 humahuaca_134,bench_pass_end_ns,500798
 humahuaca_134,bench_pass_start_ns,455322
-humahuaca_134,cell_area_um2,758323
+humahuaca_134,cell_area_um2,751356
 humahuaca_134,core_area_um2,2.59928e+06
 humahuaca_134,die_area_um2,5.40423e+06
 humahuaca_134,die_squareness_um,0
 humahuaca_134,excepted_endpoints,1251
 humahuaca_134,exceptions,21
 humahuaca_134,frame_fill_cycles,74
-humahuaca_134,hold_slack_ns,0.064046
+humahuaca_134,hold_slack_ns,0.068538
 humahuaca_134,max_delays_ns,57.44
 humahuaca_134,multicycles,6
 humahuaca_134,period_ns,7.4405
-humahuaca_134,power_mw,53.9546
-humahuaca_134,setup_slack_ns,0.253416
+humahuaca_134,power_mw,53.9357
+humahuaca_134,setup_slack_ns,0.276813
 humahuaca_134,synth_cells,32440
 humahuaca_134,timed_endpoints,58872
-humahuaca_134,wire_length_um,2.49749e+06
+humahuaca_134,wire_length_um,2.49195e+06
 humahuaca_256,bench_frame_cycles,12361
 humahuaca_256,bench_lanes,4
 humahuaca_256,bench_pass_end_ns,881807
@@ -63,22 +63,22 @@ humahuaca_lp,bench_frame_cycles,6216
 humahuaca_lp,bench_lanes,4
 humahuaca_lp,bench_pass_end_ns,508470
 humahuaca_lp,bench_pass_start_ns,455414
-humahuaca_lp,cell_area_um2,770639
+humahuaca_lp,cell_area_um2,751087
 humahuaca_lp,core_area_um2,2.59928e+06
 humahuaca_lp,die_area_um2,5.40423e+06
 humahuaca_lp,die_squareness_um,0
-humahuaca_lp,excepted_endpoints,1275
+humahuaca_lp,excepted_endpoints,1351
 humahuaca_lp,exceptions,19
 humahuaca_lp,frame_fill_cycles,72
-humahuaca_lp,hold_slack_ns,0.076998
+humahuaca_lp,hold_slack_ns,0.078892
 humahuaca_lp,max_delays_ns,58.68
 humahuaca_lp,multicycles,5
 humahuaca_lp,period_ns,8.68055
-humahuaca_lp,power_mw,36.2241
-humahuaca_lp,setup_slack_ns,0.186509
-humahuaca_lp,synth_cells,32717
+humahuaca_lp,power_mw,35.521
+humahuaca_lp,setup_slack_ns,0.648046
+humahuaca_lp,synth_cells,31564
 humahuaca_lp,timed_endpoints,59198
-humahuaca_lp,wire_length_um,2.60052e+06
+humahuaca_lp,wire_length_um,2.49124e+06
 humahuaca_rev2,bench_frame_cycles,6216
 humahuaca_rev2,bench_lanes,4
 humahuaca_rev2,bench_pass_end_ns,508470
