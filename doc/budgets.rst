@@ -1425,41 +1425,16 @@ area and its closure differ.
 Area
 ~~~~
 
-The die is fixed by the package, and the level's routed cells take 54.3%
-of the free area against the release's 53.3% (final target check, ``make
-check-targets-lp``, the working build of 2026-12-24 23:39). Against
-release 1.1's final DEF the cells grew by about 17,400 um2:
-
-.. list-table:: Routed cell area against release 1.1 (um2, fill and decap excluded)
-   :header-rows: 1
-
-   * - group
-     - release 1.1
-     - low-power version
-     - change
-   * - clock tree buffers
-     - 22,959
-     - 28,290
-     - +5,331
-   * - logic, flops and repair buffers
-     - 694,824
-     - 705,979
-     - +11,155
-   * - hold delay cells
-     - 9,540
-     - 10,046
-     - +506
-   * - spare cells
-     - 7,526
-     - 7,969
-     - +443
-
-Synthesis gives 9,038 um2 of it: 44 clock gates, 18 flops of read flags
-and write select, and the enables. The core tree gains 283 buffers, since each
-gate roots a subtree of its own and the builder balances the gated
-subtrees against the free ones. The miss of 0.3 points past the band of
-53% within one point is listed and the die is kept, as the specification
-requires.
+The die is fixed by the package. The level's clock gates each root a
+subtree of their own, and the tree builder balances the gated subtrees
+against the free ones, so its clock tree is larger than the release's.
+Against that, the level synthesizes by area (synthesis notes in
+``tools/README.rst``), and its ECO round takes out the hold buffers that
+its extracted layout no longer needs (``hold_recovery_keep_ns`` in
+``flow/lowpower.tcl``; 868 of 2,146 buffers in the release 1.7.1 run). Its
+routed cells take 53.6% of the free area, as the release's do (final target
+checks of the release 1.7.1 run, ``make check-targets-lp`` and ``make
+check-targets``).
 
 Closure
 ~~~~~~~
@@ -1473,8 +1448,8 @@ stage's global route but -1.3 to -2.6 ns once extracted. The ECO round
 repaired it to -0.09 to +0.19 ns, which was not enough in every run. The
 four mismatch registers are now clocked behind two buffers of the read
 registers' kind (``compare_skew_registers`` in the level's settings), and
-the final layout needed no repair on that path. Hold keeps +0.075 ns at
-the fast corner.
+the final layout needed no repair on that path. Hold keeps +0.079 ns at
+the fast corner (release 1.7.1 run).
 
 Open items
 ----------

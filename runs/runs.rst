@@ -378,3 +378,23 @@ standard-cell area.
      - 0
      - 770,639 (low-power level)
      - release_1_7
+   * - release 1.7.1, clean clone of b5684d1, five levels
+     - b5684d1
+     - own checks of every level passing; sign-off with record; the low-power level's electrical check failed two SRAM data pins on slew besides tdo
+     - +0.234 (humahuaca), +0.519 (humahuaca_rev2), +0.276 (humahuaca_134), +0.371 (humahuaca_256), +0.646 (humahuaca_lp)
+     - 0
+     - +0.080 (humahuaca), +0.071 (humahuaca_rev2), +0.069 (humahuaca_134), +0.067 (humahuaca_256), +0.079 (humahuaca_lp)
+     - none
+     - 0
+     - 751,866 (derivative)
+     - release_1_7_1
+   * - release 1.7.1, clean clone, five levels
+     - ac30749
+     - GDS of each level, the grade and the low-power level laid out again; sign-off with record; patterns and replay of the two
+     - +0.234 (humahuaca), +0.519 (humahuaca_rev2), +0.277 (humahuaca_134), +0.371 (humahuaca_256), +0.648 (humahuaca_lp)
+     - 0
+     - +0.080 (humahuaca), +0.071 (humahuaca_rev2), +0.069 (humahuaca_134), +0.067 (humahuaca_256), +0.079 (humahuaca_lp)
+     - none
+     - 0
+     - 751,866 (derivative)
+     - release_1_7_1

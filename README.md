@@ -11,47 +11,49 @@ one flat level with 59 pads, ten SRAM macros and a black-box process monitor
 in the southwest corner, configured over SPI and tested through eight scan
 chains and a JTAG TAP that starts a March C- memory BIST.
 
-This is **release 1.7**: five faults that the pins showed are mended in the
-RTL that every level shares, and every level is laid out again. A BIST
-result or monitor count reached with TCK stopped is now read, a word lost
-at the receive port inside a frame is a header error at once, a commit
-written in the cycle of a slot-0 acceptance stays pending for the next
-frame, a restart caused by a frame's gap is no longer carried past an
-abandoned frame, and a TAP reset no longer races the BIST and monitor
-requests across two synchronizers. Each fault has a testbench case that
-fails on the RTL of release 1.6 and passes now. Revision 2, which was a
-metal-only change of release 1.1 through its spare cells, is a full layout
-of its patched copy on release 1.1's die with the same pads, since release
-1.1's base layers change too. `make signoff` on a clean clone builds and
-signs off all five levels: `humahuaca` (release 1.1's function),
-`humahuaca_rev2` (revision 2), `humahuaca_134` (the 134.4 MHz grade),
-`humahuaca_256` (the derivative) and `humahuaca_lp` (the low-power
-version). Each ends in SIGNOFF OPEN on release 1.1's two rows alone
-(below), so none is signed off while those rows stand. The faults, their
-tests, the layout round and the release run are recorded in
-`runs/release_1_7.rst`.
+This is **release 1.7.1**: release 1.7's RTL at every level, with the
+grade and the low-power level laid out again to the utilization target of
+53% within one point. The low-power level synthesizes by area, and the ECO
+round of both levels takes out the hold buffers that their extracted
+layouts no longer need. Release 1.7 mended five faults that the pins
+showed, in the RTL that every level shares: a BIST result or monitor count
+reached with TCK stopped is read, a word lost at the receive port inside a
+frame is a header error at once, a commit written in the cycle of a slot-0
+acceptance stays pending for the next frame, a restart caused by a frame's
+gap is not carried past an abandoned frame, and a TAP reset moves no BIST
+or monitor request. Revision 2 is a full layout of its patched copy on
+release 1.1's die with the same pads. `make signoff` on a clean clone
+builds and signs off all five levels: `humahuaca` (release 1.1's
+function), `humahuaca_rev2` (revision 2), `humahuaca_134` (the 134.4 MHz
+grade), `humahuaca_256` (the derivative) and `humahuaca_lp` (the
+low-power version). Each ends in SIGNOFF OPEN on release 1.1's two rows
+alone (below), so none is signed off while those rows stand. Release 1.7's
+faults, tests and layout round are recorded in `runs/release_1_7.rst`, the
+utilization round and the release 1.7.1 run in `runs/release_1_7_1.rst`.
 
-<img src="doc/figures/layout.png" width="400" alt="routed layout of humahuaca, release 1.7">
+<img src="doc/figures/layout.png" width="400" alt="routed layout of humahuaca, release 1.7.1">
 
-## Release 1.7: targets and results of the five levels
+## Release 1.7.1: targets and results of the five levels
 
-The figures are from the release 1.7 run, `make signoff
-SIGNOFF_FLAGS=--record` on a clean clone of commit d201433 (the layouts'
+The figures are from the release 1.7.1 run, `make signoff
+SIGNOFF_FLAGS=--record` on a clean clone of commit ac30749 (the layouts'
 last input; later commits change documents, pictures and generated
 tables), at the slow, typical and fast corners in func, shift and mbist,
-and from the own checks of the same run (`runs/release_1_7.rst`). Setup is
-at the slow corner; hold is the worst over the three corners.
+and from the own checks of the same run (`runs/release_1_7_1.rst`). The
+layouts of `humahuaca`, `humahuaca_rev2` and `humahuaca_256` are release
+1.7's, digest for digest. Setup is at the slow corner; hold is the worst
+over the three corners.
 
 | target | specification | `humahuaca` | `humahuaca_rev2` | `humahuaca_134` | `humahuaca_256` | `humahuaca_lp` | source |
 |---|---|---|---|---|---|---|---|
-| core clock, all modes | 8.6806 ns (grade 7.4405 ns), 1.08 V, 125 C, 5% OCV, 0.3 ns setup uncertainty; the project's aim +0.1 ns | +0.234 ns (func, mbist), +1.455 ns (shift) | +0.519 ns (func, mbist), +0.827 ns (shift) | +0.253 ns (func, mbist), +1.243 ns (shift) | +0.371 ns (func, mbist), +1.921 ns (shift) | +0.187 ns (func, mbist), +1.939 ns (shift) | sign-off slack |
-| hold | every corner, 50 ps uncertainty, at least +0.05 ns | +0.080 ns | +0.071 ns | +0.064 ns | +0.067 ns | +0.077 ns | sign-off slack |
-| virus power | the low-power level at most 40.8 mW | 45.61 mW | 45.81 mW | 53.95 mW | 46.12 mW | 36.22 mW | sign-off power |
-| static IR drop | 1.6% per rail at the virus power | 0.26% (VDD), 0.32% (VSS) | 0.28% (VDD), 0.33% (VSS) | 0.29% (VDD), 0.37% (VSS) | 0.31% (VDD), 0.36% (VSS) | 0.23% (VDD), 0.26% (VSS) | sign-off ir |
+| core clock, all modes | 8.6806 ns (grade 7.4405 ns), 1.08 V, 125 C, 5% OCV, 0.3 ns setup uncertainty; the project's aim +0.1 ns | +0.234 ns (func, mbist), +1.455 ns (shift) | +0.519 ns (func, mbist), +0.827 ns (shift) | +0.277 ns (func, mbist), +2.454 ns (shift) | +0.371 ns (func, mbist), +1.921 ns (shift) | +0.648 ns (func, mbist), +1.931 ns (shift) | sign-off slack |
+| hold | every corner, 50 ps uncertainty, at least +0.05 ns | +0.080 ns | +0.071 ns | +0.069 ns | +0.067 ns | +0.079 ns | sign-off slack |
+| virus power | the low-power level at most 40.8 mW | 45.61 mW | 45.81 mW | 53.94 mW | 46.12 mW | 35.52 mW | sign-off power |
+| static IR drop | 1.6% per rail at the virus power | 0.26% (VDD), 0.32% (VSS) | 0.28% (VDD), 0.33% (VSS) | 0.29% (VDD), 0.37% (VSS) | 0.31% (VDD), 0.36% (VSS) | 0.24% (VDD), 0.28% (VSS) | sign-off ir |
 | die | release 1.1's 2,324.70 um square; the derivative 2,521.26 um | 5,404,230 um2 | 5,404,230 um2 | 5,404,230 um2 | 6,356,752 um2 | 5,404,230 um2 | sign-off goals |
 | throughput | fill at most 160 cycles, 3 to 5 lanes | 4 lanes, 6,216 cycles, fill 72 | 4 lanes, 6,216 cycles, fill 72 | 4 lanes, 6,218 cycles, fill 74 | 4 lanes, 12,361 cycles, fill 73 | 4 lanes, 6,216 cycles, fill 72 | sign-off goals |
-| utilization | 53% of the free area within one point, spares as cells, decap as fill | 53.6% (750,245 um2) | 53.7% (751,579 um2) | 54.2% (758,323 um2), listed miss | 53.4% (751,866 um2) | 55.0% (770,639 um2), listed miss | own target check |
-| spares | 1 to 2% of the cells, every named cell within 200 um | 648 cells in 36 groups, within 193.4 um | 828 cells in 46 groups, within 191.7 um | 648 cells in 36 groups, within 198.9 um | 738 cells in 41 groups, within 194.4 um | 648 cells in 36 groups, within 193.3 um | own spare check |
+| utilization | 53% of the free area within one point, spares as cells, decap as fill | 53.6% (750,245 um2) | 53.7% (751,579 um2) | 53.7% (751,356 um2) | 53.4% (751,866 um2) | 53.6% (751,087 um2) | own target check |
+| spares | 1 to 2% of the cells, every named cell within 200 um | 648 cells in 36 groups, within 193.4 um | 828 cells in 46 groups, within 191.7 um | 648 cells in 36 groups, within 198.9 um | 738 cells in 41 groups, within 194.4 um | 648 cells in 36 groups, within 196.2 um | own spare check |
 | decap | derived for the virus power | 1,025.1 pF (target 1025 pF) | 1,025.1 pF (target 1025 pF) | 994.1 pF (target 994 pF) | 1,168.1 pF (target 1168 pF) | 415.0 pF (target 415 pF) | own decap check |
 | scan chains | eight, balanced within one flop | 8 of 807 to 808 | 8 of 807 to 808 | 8 of 807 to 808 | 8 of 821 to 822 | 8 of 810 to 811 | own target check |
 | DRC, LVS, antenna | clean, with fill | clean | clean | clean | clean | clean | sign-off |
@@ -61,13 +63,11 @@ at the slow corner; hold is the worst over the three corners.
 | board load of `tdo` | 10 pF | 10.25 pF seen, open | 10.25 pF seen, open | 10.25 pF seen, open | 10.25 pF seen, open | 10.25 pF seen, open | sign-off electrical |
 | layers | signals on Metal1 to Metal5 | ports are bond pads on TopMetal2, open (tool) | ports are bond pads on TopMetal2, open (tool) | ports are bond pads on TopMetal2, open (tool) | ports are bond pads on TopMetal2, open (tool) | ports are bond pads on TopMetal2, open (tool) | sign-off routing; own `signal_layers` |
 
-Status: met everywhere but the open rows below and utilization, which
-the grade and the low-power level miss on release 1.1's fixed die and list
-as a miss (their target checks run with utilization as the one failing
-item allowed). The hand-off views, the idle power of the low-power level
-and the state banks' lead of the derivative and the grade were not
-measured again in release 1.7; the figures of releases 1.3.1 to 1.5 in
-the records stand for layouts that no longer exist.
+Status: met everywhere but the open rows below. The hand-off views, the
+idle power of the low-power level and the state banks' lead of the
+derivative and the grade were not measured again in release 1.7 or 1.7.1;
+the figures of releases 1.3.1 to 1.5 in the records stand for layouts that
+no longer exist.
 
 Open rows of each level's sign-off (`signoff/pending`), release 1.1's two:
 
@@ -77,7 +77,7 @@ Open rows of each level's sign-off (`signoff/pending`), release 1.1's two:
   in the release run: every failing item is `tdo`'s pad.
 - `routing:top_layer`, a fault of the command listed with `tool:`: it
   judges the top layer on the chip's ports, which are the kit's bond pads
-  on TopMetal2. It was run again with version 1.6d in the release 1.7 run,
+  on TopMetal2. It was run again with version 1.6d in the release 1.7.1 run,
   for all five levels, and is unchanged. The own target check
   (`signal_layers` in each level's target check) stands in and finds no
   signal or clock wire above Metal5.
@@ -89,21 +89,22 @@ pads' core-side pins, counted uncollapsed; the SRAM arrays (March C-), the
 process monitor (black box) and the pad drivers (continuity and
 parametric tests) are outside the list. Fault coverage is detected over
 all faults, test coverage detected over all faults less those proven
-untestable. The figures are from `make patterns` on release 1.7's final
-netlists (the layouts of commit d201433, 8 threads, seed 1,
-`runs/release_1_7.rst`); every level's program passed its replay from the
-STIL file, and the four bad cases of each level failed as they must. The
-scan patterns' column counts 7 to 22 faults a level that only the program
-run from its start shows (marked `program` in the fault list). The aim is
+untestable. The figures are from `make patterns` on release 1.7.1's final
+netlists (the layouts of commit ac30749, 8 threads, seed 1; the grade's and
+the low-power level's programs were generated again in release 1.7.1,
+`runs/release_1_7_1.rst`, the others are release 1.7's); every level's
+program passed its replay from the STIL file, and the four bad cases of
+each level failed as they must. The scan patterns' column counts 6 to 20
+faults a level that only the program run from its start shows (marked `program` in the fault list). The aim is
 a test coverage of at least 95% at every level.
 
 | level | faults | scan patterns | chain test | tied | unused | redundant | not detected | fault coverage | test coverage | patterns | scan program at 20 MHz | sort program |
 |---|---|---|---|---|---|---|---|---|---|---|---|---|
 | `humahuaca` | 289,362 | 201,130 | 65,108 | 7,734 | 2,506 | 2,489 | 10,395 | 92.01% | 96.24% | 654 | 26.560 ms | 28.989 ms |
 | `humahuaca_rev2` | 288,020 | 200,296 | 64,122 | 7,974 | 3,056 | 2,513 | 10,059 | 91.81% | 96.34% | 644 | 26.155 ms | 28.583 ms |
-| `humahuaca_134` | 291,884 | 206,366 | 64,027 | 7,620 | 2,800 | 2,460 | 8,611 | 92.64% | 96.91% | 674 | 27.371 ms | 29.476 ms |
+| `humahuaca_134` | 289,328 | 205,465 | 62,467 | 7,620 | 2,800 | 2,455 | 8,521 | 92.60% | 96.92% | 674 | 27.371 ms | 29.476 ms |
 | `humahuaca_256` | 289,102 | 203,305 | 63,731 | 7,601 | 2,471 | 2,796 | 9,198 | 92.37% | 96.67% | 596 | 24.626 ms | 27.101 ms |
-| `humahuaca_lp` | 297,328 | 207,383 | 66,613 | 7,502 | 2,508 | 3,190 | 10,132 | 92.15% | 96.43% | 750 | 30.566 ms | 32.995 ms |
+| `humahuaca_lp` | 286,880 | 198,560 | 65,480 | 7,630 | 2,494 | 2,994 | 9,722 | 92.04% | 96.45% | 702 | 28.612 ms | 31.041 ms |
 
 The aim is met at every level. The faults not detected are mostly the
 logic seen only at the SRAMs' inputs (1.5 to 2.0% of all faults) and fed
@@ -125,7 +126,7 @@ What stays open for test:
   (none in release 1.6); they were not traced.
 - The faults detected from the program's start need the patterns in the
   program's order after its chain test; a tester that reorders or splits
-  the program may miss them (at most 22 faults a level).
+  the program may miss them (at most 20 faults a level).
 - No SRAM bypass or observe point in test mode; a later revision could
   recover most of the SRAM-bound faults with one.
 - A shift fault whose simulated unload differs from the good one only in
@@ -135,7 +136,8 @@ What stays open for test:
 - The sort program's continuity and parametric steps, and the TAP rate of
   10 MHz, are the tester's; their time is not counted.
 
-Releases: 1.7 is commit d201433 (the layouts' last input, `runs/release_1_7.rst`), 1.6 commit
+Releases: 1.7.1 is commit ac30749 (the layouts' last input, `runs/release_1_7_1.rst`), 1.7
+commit d201433 (`runs/release_1_7.rst`), 1.6 commit
 aa91745 (`runs/release_1_6.rst`), 1.5 commit 04b4133 (`runs/release_1_5.rst`), 1.4 commit
 b0c88d7 (`runs/release_1_4.rst`), 1.3.1 commit 54cf5d0
 (`runs/release_1_3_1.rst`), 1.3 commit 9fdc859 (`runs/release_1_3.rst`),
@@ -149,16 +151,14 @@ function bit for bit and cycle for cycle at 115.2 MHz with 44 clock gates
 on the data registers, on release 1.1's die with the same pads, so a board
 and its package take it in place of revision 2. It reads revision 2's
 `IDCODE` 32'h24855001, `ID` 16'h4855 and `REVISION` 16'h0002, and is told
-apart by its package marking and test program. In release 1.7 the
-sign-off's virus power is 36.22 mW against revision 2's 45.81 mW. The
+apart by its package marking and test program. In release 1.7.1 the
+sign-off's virus power is 35.52 mW against revision 2's 45.81 mW. The
 idle power, 11.31 mW against 24.70 mW in release 1.5, and the power table
 `doc/power_table.rst` by unit and class are of release 1.5's layouts and
 were not measured again. The specification's section Low-power version
 lists every gate.
 
-Known weaknesses of the low-power version: utilization is 2.0 points
-above 53% on the fixed die (the gates' subtrees and enables), a listed
-miss; the
+Known weaknesses of the low-power version: the
 equivalence tool could not prove the gated units, so the comparison of
 the RTL rests on the project's own per-unit proofs, which assume a
 drained pipeline in BIST and alike FIFO storage at power-up and leave the
@@ -234,8 +234,7 @@ Release 1.3.1 closed the grade's other open items (`runs/release_1_3_1.rst`):
   removed the 7.1 ps read-back miss (G3); the shortest spacing of 3,341
   `rx_clk` cycles is tested (F5).
 
-Known weaknesses of the grade: utilization is 54.2% on the fixed die, a
-listed miss (53.6% in release 1.3.1); its ECO edits delay the clock of the
+Known weaknesses of the grade: its ECO edits delay the clock of the
 unwrapper's two slip decision flops, which take the state banks' read
 data, by a delay cell where those ends are short; the banks' skew is aimed
 on placement parasitics (0.91 to 0.96 ns after routing in release 1.3.1;
@@ -257,13 +256,13 @@ Known weaknesses of every level:
 - The equivalence of the RTL compares with `scan_en` and `test_mode` at 0,
   and a few hundred compare points rest on 20,000 random cycles.
 - The hand-off views, the power table and the bond pad tables were not
-  built again for release 1.7's layouts.
+  built again for release 1.7's or 1.7.1's layouts.
 - Revision 2's spares take 828 cells in 46 groups, 2.0% of its cells, at
   the top of the 1 to 2% range, since its groups are placed for 190 um;
   the grade's farthest named cell stands 198.9 um from a group, against
   the spare check's 200 um.
 
-The sign-off maps of the static drop of release 1.7 are
+The sign-off maps of the static drop of release 1.7.1 are
 `doc/figures/signoff_ir_vdd.png` and `signoff_ir_vss.png` (release 1.1's
 function) and `signoff_ir_g134_*.png`, `signoff_ir_d256_*.png` and
 `signoff_ir_lp_*.png`; the power grid notes keep the maps of the grid's
@@ -276,7 +275,7 @@ only through patches that make applies to copies. Release 1.7 changes
 `rtl/` itself (commit 836514d) to mend five faults that every level
 shares, and lays every level out again from it, so releases 1.1 to 1.6 are
 rebuilt only at their own commits. The areas of `humahuaca`, from the
-release 1.7 run and the target check on its final DEF:
+release 1.7.1 run and the target check on its final DEF:
 
 | item | area (um2) |
 |---|---|
@@ -335,7 +334,7 @@ of the low-power version on their patched copies.
 | `make pinout-d256` | the derivative's bond pad table `doc/pinout_d256.rst` from its final DEF |
 | `make antenna-strict` | the kit's antenna deck without credit for a diode that only a higher metal joins (`ANTENNA_GDS=...`) |
 | `make lp-backend` | the low-power version from its patched copy to GDS in `build/lp` (`make lp-place`, `lp-groute` stop earlier) |
-| `make signoff-lp` | the low-power version's own checks with their bad cases (outline, targets with utilization as a listed miss, spares, decap, clock trees by level, netlist checks with the open-gate capture, the synchronizer check, its twelve gate mutants, the comparison with revision 2's RTL), then its sign-off |
+| `make signoff-lp` | the low-power version's own checks with their bad cases (outline, targets, spares, decap, clock trees by level, netlist checks with the open-gate capture, the synchronizer check, its twelve gate mutants, the comparison with revision 2's RTL), then its sign-off |
 | `make power-table` | the power by unit and class of revision 2 and the low-power version at the virus and at idle, `doc/power_table.rst` (`make power-report-case` shows the report failing) |
 | `make views-lp` | the low-power version's hand-off views and their read-back |
 | `make patterns` | the stuck-at pattern program of every level in STIL, with its fault classes and coverage by unit, in `build/<level>/patterns` (`patterns-release`, `-rev2`, `-g134`, `-d256`, `-lp` one level; `make patterns-model-case` shows the model refusing a latch) |
