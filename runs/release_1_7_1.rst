@@ -241,3 +241,6 @@ Not run in release 1.7.1: the hand-off views and their read-back, the
 power table and the low-power level's idle power, the bond pad tables, the
 stricter antenna deck and the pattern cross-check. The other three levels
 keep their hold padding; the recovery was not tried on them.
+
+CI (``.ci/run`` on a clean clone of commit ebb00de with an empty ``HOME``)
+passed in 9 min 11 s.
