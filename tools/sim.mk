@@ -332,3 +332,63 @@ bench-random-rev2-bad: $(REV2_SRC)/design.json $(REV2_RANDOM_DIR)/bad/regs.sv
 	$(call random_runs,bad,$(subst $(REV2_SRC)/rtl/regs.sv,$(REV2_RANDOM_DIR)/bad/regs.sv,$(REV2_RANDOM_RTL)),\
 	  $(REV2_BENCH_FILES),$(REV2_SRC)/tb,$(REV2_RANDOM_DIR))
 	$(call random_failed,$(REV2_RANDOM_DIR)/bad)
+
+# SPI MISO MUTANT
+# A copy of the SPI slave whose transmit window opens one bit early
+# (data_phase from bit count 7) must fail the spi run in both simulators on
+# spi_miso at bit 16, the last address bit, of the read that follows a read
+# cut short. spi-mutant-bad runs the same check on an unchanged copy, which
+# the check must reject.
+SPI_MUTANT_DIR := $(BUILD)/spi_mutant
+SPI_MUTANT_FINDING := spi_miso 1 at bit 16 of a *read
+SPI_MUTANT_SED := s/assign data_phase = !write \&\& (bit_count >= 5'd8)/assign data_phase = !write \&\& (bit_count >= 5'd7)/
+
+$(SPI_MUTANT_DIR)/early/spi_slave.sv: rtl/spi_slave.sv
+	@mkdir -p $(@D)
+	sed "$(SPI_MUTANT_SED)" $< > $@
+	grep -q "bit_count >= 5'd7" $@
+
+$(SPI_MUTANT_DIR)/unchanged/spi_slave.sv: rtl/spi_slave.sv
+	@mkdir -p $(@D)
+	cp $< $@
+
+# spi_mutant_runs,NAME: the spi run on the copy in NAME/ in both simulators;
+# NAME/caught.txt holds the runs that failed on spi_miso at bit 16 and all runs.
+define spi_mutant_runs
+$(call random_runs_build,$(1),$(subst rtl/spi_slave.sv,$(SPI_MUTANT_DIR)/$(1)/spi_slave.sv,$(RANDOM_RTL)),\
+  $(BENCH_FILES),tb,$(SPI_MUTANT_DIR))
+@caught=0; runs=0; \
+for simulator in verilator poppy; do \
+  log=$(SPI_MUTANT_DIR)/$(1)/$$simulator.spi.log; status=0; runs=$$((runs + 1)); \
+  if [ $$simulator = verilator ]; then \
+    $(PIN) $(SPI_MUTANT_DIR)/$(1)/obj/bench +verilator+seed+1 +test=spi > $$log 2>&1 || status=$$?; \
+  else \
+    $(PIN) poppy sim -f $(SPI_MUTANT_DIR)/$(1)/files.f --top $(BENCH_TOP) --threads $(THREADS) \
+      +test=spi > $$log 2>&1 || status=$$?; \
+  fi; \
+  if grep -q '$(SPI_MUTANT_FINDING)' $$log; then \
+    result="caught: $$(grep -m1 '$(SPI_MUTANT_FINDING)' $$log)"; caught=$$((caught + 1)); \
+  elif [ $$status -eq 0 ] && grep -qx 'BENCH PASS' $$log && ! grep -qE '$(RANDOM_ERRORS)' $$log; then \
+    result=passed; \
+  else \
+    result="failed otherwise: $$(grep -m1 -E '$(RANDOM_ERRORS)' $$log || echo exit $$status)"; \
+  fi; \
+  echo "$(1) $$simulator spi: $$result"; \
+done; \
+echo "$$caught $$runs" > $(SPI_MUTANT_DIR)/$(1)/caught.txt
+endef
+
+define spi_mutant_verdict
+read caught runs < $(SPI_MUTANT_DIR)/$(1)/caught.txt; \
+  echo "spi mutant $(1): $$caught of $$runs runs caught on spi_miso at bit 16"; test $$caught -eq $$runs
+endef
+
+.PHONY: spi-mutant spi-mutant-bad
+spi-mutant: $(SPI_MUTANT_DIR)/early/spi_slave.sv
+	$(call spi_mutant_runs,early)
+	@$(call spi_mutant_verdict,early)
+
+spi-mutant-bad: $(SPI_MUTANT_DIR)/unchanged/spi_slave.sv
+	$(call spi_mutant_runs,unchanged)
+	@if ( $(call spi_mutant_verdict,unchanged) ); then echo "$@: the check passed the unchanged SPI slave"; exit 1; fi
+	@echo "$@: failed as it must"
