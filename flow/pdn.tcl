@@ -266,6 +266,27 @@ proc free_span {low high blocked} {
   return $best
 }
 
+# Cuts the span from low to high into as few strips as keep each at most
+# feed_strip_width wide, feed_strip_gap apart, on the manufacturing grid.
+set feed_strip_width 28.0              ;# below the 30 um of Slt.c
+set feed_strip_gap 5.0                 ;# TM2.bR: lines over 5 um wide, runs over 50 um
+set grid_step [expr {round([$tech getManufacturingGrid])}]
+set feed_gap [expr {round($feed_strip_gap * $dbu)}]
+proc feed_strips {low high} {
+  global feed_strip_width feed_gap grid_step dbu
+  set limit [expr {round($feed_strip_width * $dbu)}]
+  set span [expr {$high - $low}]
+  set count [expr {int(ceil(double($span + $feed_gap) / ($limit + $feed_gap)))}]
+  set width [expr {(($span - ($count - 1) * $feed_gap) / $count) / $grid_step * $grid_step}]
+  set strips {}
+  for {set i 0} {$i < $count} {incr i} {
+    set strip_low [expr {$low + $i * ($width + $feed_gap)}]
+    set strip_high [expr {$i == $count - 1 ? $high : $strip_low + $width}]
+    lappend strips [list $strip_low $strip_high]
+  }
+  return $strips
+}
+
 set clearance [expr {round($feed_clearance * $dbu)}]
 set feed_report {}
 foreach inst [lsort -command {apply {{a b} {string compare [$a getName] [$b getName]}}} [$block getInsts]] {
@@ -392,44 +413,56 @@ foreach inst [lsort -command {apply {{a b} {string compare [$a getName] [$b getN
   }
   lassign $across across_low across_high
 
+  # A stub wider than the kit's limit for metal without slits (Slt.c, 30 um)
+  # is drawn as strips at most feed_strip_width wide, feed_strip_gap apart,
+  # and its patch on the pin as well.
+  set strips [feed_strips $across_low $across_high]
   set swire [odb::dbSWire_create $net ROUTED]
-  if {$vertical} {
-    set stub [list $across_low $run_low $across_high $run_high]
-  } else {
-    set stub [list $run_low $across_low $run_high $across_high]
-  }
-  odb::dbSBox_create $swire [$tech findLayer $stub_layer] {*}$stub STRIPE
-  if {$stub_layer ne $pin_layer} {
+  foreach strip $strips {
+    lassign $strip strip_low strip_high
     if {$vertical} {
-      set patch [list $across_low $pin_y1 $across_high $pin_y2]
+      set stub [list $strip_low $run_low $strip_high $run_high]
     } else {
-      set patch [list $pin_x1 $across_low $pin_x2 $across_high]
+      set stub [list $run_low $strip_low $run_high $strip_high]
     }
-    odb::dbSBox_create $swire [$tech findLayer $pin_layer] {*}$patch STRIPE
+    odb::dbSBox_create $swire [$tech findLayer $stub_layer] {*}$stub STRIPE
+    if {$stub_layer ne $pin_layer} {
+      if {$vertical} {
+        set patch [list $strip_low $pin_y1 $strip_high $pin_y2]
+      } else {
+        set patch [list $pin_x1 $strip_low $pin_x2 $strip_high]
+      }
+      odb::dbSBox_create $swire [$tech findLayer $pin_layer] {*}$patch STRIPE
+    }
   }
 
-  # The feed point for the drop analysis is the middle of the stub's end on
-  # the pin.
-  set middle [expr {($across_low + $across_high) / 2.0 / $dbu}]
+  # The feed point for the drop analysis is the middle of the end on the
+  # pin of the strip nearest the stub's middle (the middle strip, or the
+  # first of the two middle ones).
+  lassign [lindex $strips [expr {([llength $strips] - 1) / 2}]] strip_low strip_high
+  set middle [expr {($strip_low + $strip_high) / 2.0 / $dbu}]
   switch $side {
     south { set point [list $middle [expr {double($pin_y1 + $pin_y2) / 2 / $dbu}]] }
     north { set point [list $middle [expr {double($pin_y1 + $pin_y2) / 2 / $dbu}]] }
     default { set point [list [expr {double($pin_x1 + $pin_x2) / 2 / $dbu}] $middle] }
   }
-  lappend feed_report [format "%-4s %-18s %-6s %-10s %8.2f %8.2f %7.2f" $net_name [$inst getName] $side \
-    $pin_layer {*}$point [expr {double($across_high - $across_low) / $dbu}]]
+  lappend feed_report [format "%-4s %-18s %-6s %-10s %8.2f %8.2f %7.2f %6d" $net_name [$inst getName] $side \
+    $pin_layer {*}$point [expr {double($across_high - $across_low - ([llength $strips] - 1) * $feed_gap) / $dbu}] \
+    [llength $strips]]
 }
 
 # The stubs' vias come from a second pass that takes the wires as they
-# stand. Until then pdngen reports the pad ring cut off from the grid. It would also put vias from a VDD stub down onto the pad's own
-# TopMetal1 bus, where the pad has TopVia2 cuts of its own, so the VDD pads
-# leave the net while it runs.
+# stand. Until then pdngen reports the pad ring cut off from the grid. It
+# would also put vias from a VDD stub down onto the pad's own TopMetal1 bus,
+# and a TopVia2 array over each supply pad's bond pad, where the kit's cells
+# have TopVia2 cuts of their own (two arrays out of step break TV2.a and
+# TV2.b), so the VDD pads and the bond pads leave the net while it runs.
 set parked {}
 foreach inst [$block getInsts] {
-  if {[[$inst getMaster] getName] eq [dict get $supply_pad_cells VDD]} {
+  if {[[$inst getMaster] getName] in [list [dict get $supply_pad_cells VDD] $bondpad_cell]} {
     foreach iterm [$inst getITerms] {
-      if {[$iterm getNet] ne "NULL" && [[$iterm getNet] getName] eq "VDD"} {
-        lappend parked $iterm
+      if {[$iterm getNet] ne "NULL" && [[$iterm getNet] getName] in {VDD VSS}} {
+        lappend parked [list $iterm [[$iterm getNet] getName]]
         $iterm disconnect
       }
     }
@@ -440,12 +473,13 @@ set_voltage_domain -name CORE -power VDD -ground VSS
 define_pdn_grid -name pad_feeds -existing
 add_pdn_connect -grid pad_feeds -layers {TopMetal1 TopMetal2}
 pdngen
-foreach iterm $parked {
-  $iterm connect [$block findNet VDD]
+foreach entry $parked {
+  lassign $entry iterm net_name
+  $iterm connect [$block findNet $net_name]
 }
 
 set report [open $layout_dir/pdn_feeds.rpt w]
-puts $report [format "%-4s %-18s %-6s %-10s %8s %8s %7s" net pad side layer x_um y_um width]
+puts $report [format "%-4s %-18s %-6s %-10s %8s %8s %7s %6s" net pad side layer x_um y_um width strips]
 foreach line $feed_report {
   puts $report $line
 }

@@ -230,18 +230,18 @@ workload = "test=workload"
 from_ns = "pass_start_ns"
 to_ns = "pass_end_ns"
 sources.VDD = [
-  ["TopMetal2", 2232.00, 1086.41],
+  ["TopMetal2", 2232.00, 1086.40],
   ["TopMetal2", 2232.00, 1983.91],
-  ["TopMetal2", 1036.00, 2232.00],
-  ["TopMetal2", 1674.89, 2232.00],
-  ["TopMetal2", 1135.39, 289.00],
+  ["TopMetal2", 1035.99, 2232.00],
+  ["TopMetal2", 1661.94, 2232.00],
+  ["TopMetal2", 1125.59, 289.00],
 ]
 sources.VSS = [
-  ["TopMetal1", 2212.00, 1195.32],
-  ["TopMetal1", 2212.00, 2097.66],
-  ["TopMetal1", 1138.28, 2212.00],
-  ["TopMetal1", 1798.28, 2212.00],
-  ["TopMetal1", 1678.28, 309.00],
+  ["TopMetal1", 2212.00, 1184.07],
+  ["TopMetal1", 2212.00, 2087.58],
+  ["TopMetal1", 1127.03, 2212.00],
+  ["TopMetal1", 1787.03, 2212.00],
+  ["TopMetal1", 1667.03, 309.00],
 ]
 
 # COVERAGE

@@ -228,17 +228,17 @@ from_ns = "pass_start_ns"
 to_ns = "pass_end_ns"
 sources.VDD = [
   ["TopMetal2", 2035.00, 1001.00],
-  ["TopMetal2", 2035.00, 1825.00],
-  ["TopMetal2", 955.89, 2035.00],
-  ["TopMetal2", 1549.89, 2035.00],
-  ["TopMetal2", 1036.00, 289.00],
+  ["TopMetal2", 2035.00, 1824.99],
+  ["TopMetal2", 943.45, 2035.00],
+  ["TopMetal2", 1534.44, 2035.00],
+  ["TopMetal2", 1035.99, 289.00],
 ]
 sources.VSS = [
-  ["TopMetal1", 2015.00, 1079.66],
-  ["TopMetal1", 2015.00, 1915.32],
-  ["TopMetal1", 1078.28, 2015.00],
-  ["TopMetal1", 1675.14, 2015.00],
-  ["TopMetal1", 1558.28, 309.00],
+  ["TopMetal1", 2015.00, 1070.58],
+  ["TopMetal1", 2015.00, 1904.07],
+  ["TopMetal1", 1067.03, 2015.00],
+  ["TopMetal1", 1665.46, 2015.00],
+  ["TopMetal1", 1547.03, 309.00],
 ]
 
 # COVERAGE
