@@ -222,7 +222,10 @@ class Filler:
         # cut into tiles along grid lines, since the fill is far slower on a
         # few large polygons with many holes than on many small ones. A cut
         # 5 nm wide just below and left of a grid line takes no fill position.
-        # The region left for the next pass holds the unfilled polygons too.
+        # The region left for the next pass holds the unfilled polygons too,
+        # less the margin around this pass's shapes: a tile that took no
+        # fill comes back whole, and its edge may lie 5 nm from a shape in
+        # the tile beside it (MFil.b, the space between fill shapes).
         layout = self.layout
         dbu = self.dbu
         cell = layout.create_cell(name)
@@ -248,10 +251,17 @@ class Filler:
         counted = layout.layer(*shapes[0][0])
         per_tile = cell.shapes(counted).size()
         before = self.top.shapes(counted).size()
+        placed = pya.Region()
+        for index in layout.layer_indexes():
+            if not cell.bbox(index).empty():
+                placed_shapes = pya.RecursiveShapeIterator(layout, self.top, index)
+                placed_shapes.unselect_all_cells()
+                placed_shapes.select_cells([cell.cell_index()])
+                placed.insert(placed_shapes)
         flatten_cells(layout, self.top, [cell.cell_index()],
                       [index for index in layout.layer_indexes() if not cell.bbox(index).empty()])
         count = (self.top.shapes(counted).size() - before) // per_tile
-        return count, remaining + unfilled
+        return count, (remaining + unfilled) - placed.merged().sized(margin)
 
     def metals(self):
         dbu = self.dbu
