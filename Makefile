@@ -183,6 +183,7 @@ signoff-rev2: $(REV2_NETLIST) $(REV2_BACKEND)/eco.def $(REV2_BACKEND)/final.gds
 	$(MAKE) check-targets-rev2 check-targets-case
 	$(MAKE) spares-rev2 spares-rev2-case decap-rev2 decap-rev2-case
 	$(MAKE) netsim-rev2 netsim-rev2-bad
+	$(MAKE) drc-kit-rev2
 	$(if $(SIGNOFF_RUN),$(MAKE) signoff-run-rev2)
 
 # DERIVATIVE WITH 256 RANGE BINS
@@ -221,6 +222,7 @@ signoff-d256: $(D256_NETLIST) $(D256_BACKEND)/eco.def $(D256_BACKEND)/final.gds
 	$(MAKE) d256-miso-case
 	$(MAKE) d256-mutants d256-mutants-bad
 	$(MAKE) d256-clocks
+	$(MAKE) drc-kit-d256
 	$(if $(SIGNOFF_RUN),$(MAKE) signoff-run-d256)
 
 # LOW-POWER VERSION
@@ -270,6 +272,7 @@ signoff-lp: $(LP_NETLIST) $(LP_BACKEND)/eco.def $(LP_BACKEND)/final.gds
 	$(MAKE) sync-gates-lp sync-gates-lp-bad
 	$(MAKE) lp-mutants lp-mutants-bad
 	$(MAKE) lp-equiv lp-equiv-case
+	$(MAKE) drc-kit-lp
 	$(if $(SIGNOFF_RUN),$(MAKE) signoff-run-lp)
 
 # STRICTER ANTENNA CHECK
@@ -294,6 +297,44 @@ antenna-strict: $(ANTENNA_GDS)
 	python3 -c 'import re, sys; text = open(sys.argv[1]).read(); items = len(re.findall("<item>", text)); \
 	  print(f"antenna-strict: {items} markers"); sys.exit(1 if items else 0)' $(ANTENNA_DIR)/antenna.lyrdb
 
+# THE KIT'S MAIN DECK WITH THE KIT'S CELLS
+# The sign-off's DRC takes the kit's cells as black boxes, so a design shape
+# that meets a shape inside one (a TopVia2 array over a bond pad with cuts of
+# its own) is out of its sight. drc-kit runs every table of the kit's main
+# deck on a level's final GDS as streamed, with the kit's cell layouts in it,
+# DRC_KIT_JOBS tables at a time; density and the extra rules are the
+# sign-off's. drc-kit-bad must see it fail on the kit's bond pad under a
+# TopVia2 array out of step with its cuts.
+DRC_KIT_JOBS ?= 12
+DRC_KIT_DIR := $(BUILD)/drc_kit
+drc_kit = $(PIN) $(PYTHON_EXE) scripts/drc_kit.py $(1) $(DRC_KIT_DIR)/$(2) --jobs $(DRC_KIT_JOBS)
+
+.PHONY: drc-kit drc-kit-rev2 drc-kit-g134 drc-kit-d256 drc-kit-lp drc-kit-bad
+drc-kit: $(FINAL_GDS)
+	$(call drc_kit,$<,$(TOP))
+
+drc-kit-rev2: $(REV2_BACKEND)/final.gds
+	$(call drc_kit,$<,$(TOP)_rev2)
+
+drc-kit-g134: $(G134_BACKEND)/final.gds
+	$(call drc_kit,$<,$(TOP)_134)
+
+drc-kit-d256: $(D256_BACKEND)/final.gds
+	$(call drc_kit,$<,$(TOP)_256)
+
+drc-kit-lp: $(LP_BACKEND)/final.gds
+	$(call drc_kit,$<,$(TOP)_lp)
+
+drc-kit-bad:
+	mkdir -p $(DRC_KIT_DIR)/bad
+	$(PYTHON_EXE) tests/cases/drc_bad_case.py $(DRC_KIT_DIR)/bad/drc_bad_case.gds
+	if $(PYTHON_EXE) scripts/drc_kit.py $(DRC_KIT_DIR)/bad/drc_bad_case.gds $(DRC_KIT_DIR)/bad/run \
+	  --jobs $(DRC_KIT_JOBS) > $(DRC_KIT_DIR)/bad/drc_kit.log 2>&1; \
+	  then echo "drc-kit passed a TopVia2 array over a bond pad"; exit 1; fi
+	grep "^marker TV2.a" $(DRC_KIT_DIR)/bad/run/drc_kit.rpt
+	grep "^marker TV2.b" $(DRC_KIT_DIR)/bad/run/drc_kit.rpt
+	@echo "drc-kit-bad: failed as it must"
+
 # SPEED GRADE 134.4 MHz
 # The grade's lock, design and bench at its clock, and its own checks with
 # their bad cases before its sign-off: the netlist checks on its layout,
@@ -310,6 +351,7 @@ signoff-g134: $(G134_NETLIST) $(G134_BACKEND)/eco.def $(G134_BACKEND)/final.gds
 	$(MAKE) spares-g134 spares-g134-case decap-g134 decap-g134-case
 	$(MAKE) g134-miso-case
 	$(MAKE) fifo-mutants fifo-mutants-bad
+	$(MAKE) drc-kit-g134
 	$(if $(SIGNOFF_RUN),$(MAKE) signoff-run-g134)
 
 ci:
@@ -324,6 +366,8 @@ ci:
 	$(MAKE) bench-g134
 	$(MAKE) bench-d256
 	$(MAKE) bench-lp
+	$(MAKE) spi-mutant spi-mutant-bad
+	$(MAKE) drc-kit-bad
 
 # The own checks run on the final netlist and DEF first, then the sign-off.
 # SIGNOFF_FLAGS=--record writes the run's figures to runs/signoff.csv.
@@ -346,6 +390,7 @@ signoff-release: $(SYNTH_NETLIST) $(FINAL_DEF) $(FINAL_GDS)
 	$(MAKE) netsim netsim-bad NETSIM_DEF=$(FINAL_DEF) NETSIM_DIR=$(BUILD)/netsim_final
 	$(MAKE) check-targets CHECK_DEF=$(FINAL_DEF) CHECK_STAGE=final
 	$(MAKE) spares spares-case decap decap-case
+	$(MAKE) drc-kit drc-kit-bad
 	$(if $(SIGNOFF_RUN),$(MAKE) signoff-run-release)
 
 signoff-run-release:
