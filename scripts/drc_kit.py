@@ -10,10 +10,17 @@ runs the kit's runner (run_drc.py) on the final GDS as written, with every
 table of the main deck, JOBS tables at a time. Density and the kit's extra
 rules are left to the sign-off, which runs both on the same die.
 
-Markers of the recommended exit length rules (Pad.fR_*) that lie in the 10 um
-between a bond pad and the I/O cell that it sits on are noted and not
-counted: the kit's bond pad and I/O cell give them wherever they meet, and
-the sign-off notes them the same way. Every other marker counts.
+Two kinds of marker are noted and not counted, each with its count:
+- a marker that lies within one of the kit's cells, among its own shapes
+  (the deck reports it in that cell): the kit's layouts are taken as they
+  are, as the sign-off takes them (its SRAMs hold pin shapes off the 5 nm
+  grid, for one);
+- a marker of the recommended exit length rules (Pad.fR_*) in the 10 um
+  between a bond pad and the I/O cell that it sits on: the kit's bond pad
+  and I/O cell give them wherever they meet, and the sign-off notes them
+  the same way.
+Every other marker counts: those in the top cell, where the design's
+shapes meet the kit's cells, and those in the cells of the design's vias.
 
 Writes OUT/drc_kit.rpt: one line per rule with its markers and first places,
 the noted markers, and 'DRC PASS' or 'DRC FAIL'. Exits 1 on any counted
@@ -23,14 +30,32 @@ marker, and on a run that did not finish, crashed or left no report.
 import argparse
 import glob
 import os
+import re
 import subprocess
 import sys
 
 import pya
 
-KIT_DRC = os.path.join(os.environ.get("PDK_ROOT", "/opt/pdk"), "ihp-sg13g2", "libs.tech", "klayout", "tech", "drc")
+KIT = os.path.join(os.environ.get("PDK_ROOT", "/opt/pdk"), "ihp-sg13g2")
+KIT_DRC = os.path.join(KIT, "libs.tech", "klayout", "tech", "drc")
+PLATFORM = os.path.join(os.environ.get("FLOW_HOME", "/opt/orfs/flow"), "platforms", "ihp-sg13g2")
+KIT_LAYOUTS = [os.path.join(KIT, "libs.ref", "sg13g2_stdcell", "gds", "sg13g2_stdcell.gds"),
+               os.path.join(KIT, "libs.ref", "sg13g2_io", "gds", "sg13g2_io.gds"),
+               os.path.join(PLATFORM, "gds", "bondpad_70x70.gds")] \
+    + sorted(glob.glob(os.path.join(KIT, "libs.ref", "sg13g2_sram", "gds", "*.gds")))
 BOND_PAD = "bondpad_70x70"
 EXIT_REACH = 10.0
+
+
+def kit_cells():
+    names = set()
+    for path in KIT_LAYOUTS:
+        if not os.path.exists(path):
+            raise RuntimeError(f"no kit layout {path}")
+        layout = pya.Layout()
+        layout.read(path)
+        names.update(cell.name for cell in layout.each_cell())
+    return names
 
 
 def bond_pad_exits(gds):
@@ -116,14 +141,20 @@ def main():
     if tables == 0:
         problems.append("no table completed")
 
+    kit = kit_cells()
     counted = {}
     noted = {}
+    in_kit = {}
     for report in reports:
         database = pya.ReportDatabase("")
         database.load(report)
         for category in database.each_category():
             for item in database.each_item_per_category(category.rdb_id()):
                 rule = category.name()
+                cell = database.cell_by_id(item.cell_id()).name
+                if cell != top and re.sub(r"\$\d+$", "", cell) in kit:
+                    in_kit[(rule, cell)] = in_kit.get((rule, cell), 0) + 1
+                    continue
                 for box in item_boxes(database, item):
                     if rule.startswith("Pad.fR") and any(exit_band.contains(box.center()) for exit_band in exits):
                         noted[rule] = noted.get(rule, 0) + 1
@@ -136,12 +167,14 @@ def main():
         lines.append(f"marker {rule}: {len(counted[rule])} at {'; '.join(counted[rule][:5])}")
     for rule in sorted(noted):
         lines.append(f"noted {rule}: {noted[rule]} between a bond pad and its I/O cell")
+    for rule, cell in sorted(in_kit):
+        lines.append(f"noted {rule}: {in_kit[(rule, cell)]} within the kit's cell {cell}")
     for problem in problems:
         lines.append(f"not run: {problem}")
     markers = sum(len(places) for places in counted.values())
     verdict = "DRC PASS" if not counted and not problems else "DRC FAIL"
     lines.append(f"{verdict}: {markers} markers in {len(counted)} rules, "
-                 f"{sum(noted.values())} noted, {len(problems)} problems")
+                 f"{sum(noted.values()) + sum(in_kit.values())} noted, {len(problems)} problems")
     with open(os.path.join(out, "drc_kit.rpt"), "w") as report:
         report.write("\n".join(lines) + "\n")
     print("\n".join(lines))
