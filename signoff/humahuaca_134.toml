@@ -257,8 +257,9 @@ text = ["assign amplitude = (|final_result.x[22:21])"]
 reason = "a beam is at most 12 x 46,341 in magnitude, so x stays below 2^20 after the CORDIC gain of 1.65 and the amplitude never saturates"
 
 # DECKS
-# The kit's extra rules take over an hour on a die of this size; the
-# command leaves them out of a release above 10,000 cells as well.
+# The kit's extra rules run too: among them the slit rule for metal wider
+# than 30 um and the spacing between fill shapes (Slt.c, MFil.b), which the
+# main deck lacks. They add about 20 minutes of six processes on this die.
 
 [decks]
-extra_rules = false
+extra_rules = true
