@@ -8,13 +8,15 @@ inside such a cell, such as a TopVia2 array drawn over a bond pad that has
 cuts of its own, is out of its sight. This check streams nothing itself: it
 runs the kit's runner (run_drc.py) on the final GDS as written, with every
 table of the main deck, JOBS tables at a time. Density and the kit's extra
-rules are left to the sign-off, which runs both on the same die.
+rules are left to the sign-off, which runs both on the same die, and so are
+the off-grid rules: the kit's SRAM layouts hold Metal1 pin shapes off the
+5 nm grid, which the deck reports in the top cell, and the sign-off holds
+every shape of the design itself to the grid.
 
 Two kinds of marker are noted and not counted, each with its count:
 - a marker that lies within one of the kit's cells, among its own shapes
   (the deck reports it in that cell): the kit's layouts are taken as they
-  are, as the sign-off takes them (its SRAMs hold pin shapes off the 5 nm
-  grid, for one);
+  are, as the sign-off takes them;
 - a marker of the recommended exit length rules (Pad.fR_*) in the 10 um
   between a bond pad and the I/O cell that it sits on: the kit's bond pad
   and I/O cell give them wherever they meet, and the sign-off notes them
@@ -112,7 +114,7 @@ def main():
     top, exits = bond_pad_exits(gds)
     command = [sys.executable, os.path.join(KIT_DRC, "run_drc.py"), f"--path={gds}", f"--topcell={top}",
                f"--run_dir={out}", f"--mp={arguments.jobs}", "--density_thr=1", "--no_density",
-               "--disable_extra_rules"]
+               "--disable_extra_rules", "--no_offgrid"]
     output_path = os.path.join(out, "run_drc.out")
     problems = []
     with open(output_path, "w") as output:
@@ -151,7 +153,7 @@ def main():
         for category in database.each_category():
             for item in database.each_item_per_category(category.rdb_id()):
                 rule = category.name()
-                cell = database.cell_by_id(item.cell_id()).name
+                cell = database.cell_by_id(item.cell_id()).name()
                 if cell != top and re.sub(r"\$\d+$", "", cell) in kit:
                     in_kit[(rule, cell)] = in_kit.get((rule, cell), 0) + 1
                     continue
