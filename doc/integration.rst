@@ -828,9 +828,13 @@ Known weaknesses of the verification and of what the sign-off covers:
 * The crossings of ``rst_n`` and ``trst_n`` are listed with a reason and
   not verified by the crossing check.
 * The DRC does not count 733 markers inside the kit's pad cells where a
-  bond pad meets its I/O cell (rules ``Pad.fR_*``), and the kit's extra
-  rules were not run. The antenna check has no gate area for the inputs of
-  the bond pads and the output pads.
+  bond pad meets its I/O cell (rules ``Pad.fR_*``). It runs the kit's
+  extra rules since release 1.7.2, and takes the kit's cells as black
+  boxes; the project's own check (``make drc-kit``) runs every table of
+  the kit's main deck on the GDS with the kit's cell layouts in it,
+  except the off-grid rules, which the kit's SRAM pin shapes break. The
+  antenna check has no gate area for the inputs of the bond pads and the
+  output pads.
 * The kit's SRAM layouts contain a few empty cells at the edges of their
   bit-cell arrays (``RM_IHPSG13_1P_BITKIT_16x2_*``), which the GDS merge
   accepts as the kit delivers them.

@@ -116,8 +116,9 @@ behind it, while on TopMetal2 only the VDD pad has a bus, and it is vdd.
 So a VDD pad is fed on TopMetal2 and a VSS pad on TopMetal1, and the ring
 keeps VDD outside:
 
-* VDD, north and south: a TopMetal2 stub, as wide as the bus pin (65 um),
-  runs from the pin into the outer ring wire, on the same layer.
+* VDD, north and south: a TopMetal2 stub, as wide as the bus pin (65 um)
+  where nothing is in the way, runs from the pin into the outer ring wire,
+  on the same layer.
 * VSS, north and south: a TopMetal1 stub crosses the outer wire and meets
   the inner one through a TopVia2 array.
 * VDD, east: a TopMetal2 stub crosses the vss bus and meets the outer
@@ -128,17 +129,27 @@ keeps VDD outside:
 
 A stub keeps 5 um clear of the other net's shapes on its layer and of the
 ends of its own net's straps, whose vias onto the ring would overlap its
-own, so some stubs are narrower than their pin. pdngen adds the stubs'
-vias in a second pass over the wires as they stand. For that pass the VDD
-pads leave the net, since the pass would otherwise put TopVia2 cuts on the
-pad's own TopMetal1 bus under the stub, where the pad has cuts of its own.
-pdngen's ``-connect_to_pads`` reached the pads only through the I/O fillers
-beside them and is not used.
+own, so some stubs are narrower than their pin. The kit allows no metal
+wider than 30 um without slits (Slt.c), so a stub is drawn as the fewest
+strips that keep each at most 28 um wide, 5 um apart (the TopMetal2 space
+for wide lines over 50 um of run, TM2.bR), and its patch on the pin is cut
+the same way: a 65 um stub becomes three strips of 18.33 um, a 40 um stub
+two of 17.5 um. The strips meet again in the ring wire and on the pad's
+bus. pdngen adds the stubs' vias in a second pass over the wires as they
+stand. For that pass the VDD pads and the bond pads of all ten supply pads
+leave their nets: the pass would otherwise put TopVia2 cuts on a VDD pad's
+own TopMetal1 bus under the stub, and a 35 by 35 TopVia2 array over each
+bond pad, whose TopMetal1 and TopMetal2 plates both carry the net. The
+kit's bond pad has cuts of its own, and two arrays out of step break TV2.a
+and TV2.b; the sign-off takes the bond pad as a black box and did not see
+it (release 1.7.2, ``runs/release_1_7_2.rst``). pdngen's
+``-connect_to_pads`` reached the pads only through the I/O fillers beside
+them and is not used.
 
 The feed points are written to ``pdn_feeds.rpt`` in the layout folder.
 They are the sign-off's ``power.sources`` for this floorplan:
 
-.. list-table:: Feed points (middle of each stub on its pad's bus pin)
+.. list-table:: Feed points (middle of the middle strip, or of the first of the two middle ones, on its pad's bus pin; width is the strips' sum)
    :header-rows: 1
 
    * - net
@@ -147,66 +158,77 @@ They are the sign-off's ``power.sources`` for this floorplan:
      - x (um)
      - y (um)
      - stub width (um)
+     - strips
    * - VDD
      - ``u_pad_east_vdd_0``
      - TopMetal2
      - 2035.00
      - 1001.00
-     - 65.00
+     - 55.00
+     - 3
    * - VDD
      - ``u_pad_east_vdd_1``
      - TopMetal2
      - 2035.00
-     - 1825.00
-     - 65.00
+     - 1824.99
+     - 55.00
+     - 3
    * - VSS
      - ``u_pad_east_vss_0``
      - TopMetal1
      - 2015.00
-     - 1079.66
-     - 31.32
+     - 1070.58
+     - 26.32
+     - 2
    * - VSS
      - ``u_pad_east_vss_1``
      - TopMetal1
      - 2015.00
-     - 1915.32
-     - 40.00
+     - 1904.07
+     - 35.00
+     - 2
    * - VDD
      - ``u_pad_north_vdd_0``
      - TopMetal2
-     - 955.89
+     - 943.45
      - 2035.00
-     - 44.78
+     - 39.78
+     - 2
    * - VDD
      - ``u_pad_north_vdd_1``
      - TopMetal2
-     - 1549.89
+     - 1534.44
      - 2035.00
-     - 56.78
+     - 51.78
+     - 2
    * - VSS
      - ``u_pad_north_vss_0``
      - TopMetal1
-     - 1078.28
+     - 1067.03
      - 2015.00
-     - 40.00
+     - 35.00
+     - 2
    * - VSS
      - ``u_pad_north_vss_1``
      - TopMetal1
-     - 1675.14
+     - 1665.46
      - 2015.00
-     - 33.72
+     - 28.72
+     - 2
    * - VDD
      - ``u_pad_south_vdd_0``
      - TopMetal2
-     - 1036.00
+     - 1035.99
      - 289.00
-     - 65.00
+     - 55.00
+     - 3
    * - VSS
      - ``u_pad_south_vss_0``
      - TopMetal1
-     - 1558.28
+     - 1547.03
      - 309.00
-     - 40.00
+     - 35.00
+     - 2
 
 The points move with the floorplan and must be taken again from the report
 when the core or the pads move.
@@ -420,7 +442,9 @@ reach 13.4 mV on VSS, under the limit.
 
 .. figure:: figures/signoff_ir_vss.png
 
-   VSS drop with the edge straps at sign-off (seventh whole sign-off).
+   VSS drop at sign-off of release 1.7.2's layout (``humahuaca``, release
+   1.7.2 run); the map of the seventh whole sign-off, whose figures the
+   table gives, was drawn over in later releases.
 
 .. figure:: figures/signoff_ir_first_vdd.png
 
@@ -428,7 +452,7 @@ reach 13.4 mV on VSS, under the limit.
 
 .. figure:: figures/signoff_ir_vdd.png
 
-   VDD drop with the edge straps at sign-off (seventh whole sign-off).
+   VDD drop at sign-off of release 1.7.2's layout (same run).
 
 Decoupling
 ----------
@@ -560,8 +584,8 @@ DEF by region and draws the map below (``scripts/decap_report.py``).
 
 .. figure:: figures/decap_map.png
 
-   Decap capacitance per 40 um bin of row area in the release 1.1 layout
-   (``make decap``); the grey boxes are the SRAMs and the monitor.
+   Decap capacitance per 40 um bin of row area (``make decap``), drawn on
+   release 1.7.2's layout; the grey boxes are the SRAMs and the monitor.
 
 The kit's DRC deck found no marker on this layout in the release 1.1
 sign-off, rule M1.b included, and LVS was clean. The logic cells at rest
@@ -728,66 +752,77 @@ The larger die moves every feed point. They are the sign-off's
      - x (um)
      - y (um)
      - stub width (um)
+     - strips
    * - VDD
      - ``u_pad_east_vdd_0``
      - TopMetal2
      - 2232.00
-     - 1086.41
-     - 62.18
+     - 1086.40
+     - 52.18
+     - 3
    * - VDD
      - ``u_pad_east_vdd_1``
      - TopMetal2
      - 2232.00
      - 1983.91
      - 22.82
+     - 1
    * - VSS
      - ``u_pad_east_vss_0``
      - TopMetal1
      - 2212.00
-     - 1195.32
-     - 40.00
+     - 1184.07
+     - 35.00
+     - 2
    * - VSS
      - ``u_pad_east_vss_1``
      - TopMetal1
      - 2212.00
-     - 2097.66
-     - 35.32
+     - 2087.58
+     - 30.32
+     - 2
    * - VDD
      - ``u_pad_north_vdd_0``
      - TopMetal2
-     - 1036.00
+     - 1035.99
      - 2232.00
-     - 65.00
+     - 55.00
+     - 3
    * - VDD
      - ``u_pad_north_vdd_1``
      - TopMetal2
-     - 1674.89
+     - 1661.94
      - 2232.00
-     - 46.78
+     - 41.78
+     - 2
    * - VSS
      - ``u_pad_north_vss_0``
      - TopMetal1
-     - 1138.28
+     - 1127.03
      - 2212.00
-     - 40.00
+     - 35.00
+     - 2
    * - VSS
      - ``u_pad_north_vss_1``
      - TopMetal1
-     - 1798.28
+     - 1787.03
      - 2212.00
-     - 40.00
+     - 35.00
+     - 2
    * - VDD
      - ``u_pad_south_vdd_0``
      - TopMetal2
-     - 1135.39
+     - 1125.59
      - 289.00
-     - 34.22
+     - 29.22
+     - 2
    * - VSS
      - ``u_pad_south_vss_0``
      - TopMetal1
-     - 1678.28
+     - 1667.03
      - 309.00
-     - 40.00
+     - 35.00
+     - 2
 
 The stubs of ``u_pad_east_vdd_1`` and ``u_pad_south_vdd_0`` are narrower
 than their pins because a strap end or the other net's shapes lie in the
@@ -1105,6 +1140,40 @@ figures ask, inside the 5% of the decap check. The clock gates cut the
 charge at each edge by 28% against release 1.0's, and the die holds less
 than half of release 1.1's 1,025 pF.
 
+Pad feed strips (release 1.7.2)
+-------------------------------
+
+Release 1.7.2 draws each stub wider than 28 um as strips (section Pad
+feeds) and feeds the drop analysis at the middle strip's end on the pin
+instead of the stub's middle. The other strips reach the current only
+through the pad's bus and the ring. The sign-off's drop of the release
+1.7.2 run, against release 1.7.1's run on the layouts that had one plate
+for each stub:
+
+.. list-table:: Worst static drop at sign-off, release 1.7.2 against 1.7.1 (limit 1.6%)
+   :header-rows: 1
+
+   * - level
+     - VDD 1.7.2
+     - VSS 1.7.2
+     - VDD 1.7.1
+     - VSS 1.7.1
+   * - ``humahuaca``
+     - 3.22 mV (0.27%)
+     - 3.96 mV (0.33%)
+     - 0.26%
+     - 0.32%
+   * - ``humahuaca_134``
+     - 4.00 mV (0.33%)
+     - 4.66 mV (0.39%)
+     - 0.29%
+     - 0.37%
+
+The layouts are new as a whole (placement and routing moved with the
+grid), so the change is not the strips' alone. The other three levels'
+sign-off runs did not finish in the release 1.7.2 run and their drop was
+not measured on the new layouts.
+
 Not yet covered
 ---------------
 
@@ -1116,7 +1185,10 @@ Not yet covered
   takes as none.
 * The TopMetal1 straps stop 20 um short of the monitor's pins, so the
   corner has TopMetal1 only on the pins themselves.
-* The sign-off's DRC passes on the final GDS, grid and stubs included.
+* The sign-off's DRC, with the kit's extra rules since release 1.7.2,
+  passes on the final GDS, grid and stubs included; it takes the kit's
+  pad cells and bond pads as black boxes, and the own check with the
+  kit's main deck (``make drc-kit``) reads them with their layouts.
 * Current density is not judged.
 * The derivative's decap is sized by the same charge model as the
   release's, from its first routed layout's figures, not by a simulated

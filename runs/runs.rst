@@ -398,3 +398,13 @@ standard-cell area.
      - 0
      - 751,866 (derivative)
      - release_1_7_1
+   * - release 1.7.2, clean clone, five layouts; two sign-offs finished
+     - abab5c3 (layouts), c7e3789 (checks)
+     - GDS of each level with strips and refill; sign-off with the kit's extra rules of humahuaca and humahuaca_134 (OPEN on the two rows); the other three runs stopped or killed for memory
+     - +0.382 (humahuaca), +0.406 (humahuaca_rev2), +0.276 (humahuaca_134), +0.366 (humahuaca_256), +0.666 (humahuaca_lp)
+     - 0
+     - +0.082 (humahuaca), +0.068 (humahuaca_rev2), +0.071 (humahuaca_134), +0.072 (humahuaca_256), +0.079 (humahuaca_lp)
+     - none
+     - 0 (humahuaca, humahuaca_134, extra rules included)
+     - 752,094 (low-power level)
+     - release_1_7_2

@@ -3,42 +3,42 @@ humahuaca,bench_frame_cycles,6216
 humahuaca,bench_lanes,4
 humahuaca,bench_pass_end_ns,508470
 humahuaca,bench_pass_start_ns,455414
-humahuaca,cell_area_um2,750245
+humahuaca,cell_area_um2,751229
 humahuaca,core_area_um2,2.59928e+06
 humahuaca,die_area_um2,5.40423e+06
 humahuaca,die_squareness_um,0
 humahuaca,excepted_endpoints,1279
 humahuaca,exceptions,19
 humahuaca,frame_fill_cycles,72
-humahuaca,hold_slack_ns,0.080356
+humahuaca,hold_slack_ns,0.082406
 humahuaca,max_delays_ns,58.68
 humahuaca,multicycles,5
 humahuaca,period_ns,8.68055
-humahuaca,power_mw,45.6084
-humahuaca,setup_slack_ns,0.233688
+humahuaca,power_mw,45.6436
+humahuaca,setup_slack_ns,0.381562
 humahuaca,synth_cells,31522
 humahuaca,timed_endpoints,58872
-humahuaca,wire_length_um,2.48295e+06
+humahuaca,wire_length_um,2.47888e+06
 humahuaca_134,bench_frame_cycles,6218
 humahuaca_134,bench_lanes,4
 humahuaca_134,bench_pass_end_ns,500798
 humahuaca_134,bench_pass_start_ns,455322
-humahuaca_134,cell_area_um2,751356
+humahuaca_134,cell_area_um2,751515
 humahuaca_134,core_area_um2,2.59928e+06
 humahuaca_134,die_area_um2,5.40423e+06
 humahuaca_134,die_squareness_um,0
 humahuaca_134,excepted_endpoints,1251
 humahuaca_134,exceptions,21
 humahuaca_134,frame_fill_cycles,74
-humahuaca_134,hold_slack_ns,0.068538
+humahuaca_134,hold_slack_ns,0.070615
 humahuaca_134,max_delays_ns,57.44
 humahuaca_134,multicycles,6
 humahuaca_134,period_ns,7.4405
-humahuaca_134,power_mw,53.9357
-humahuaca_134,setup_slack_ns,0.276813
+humahuaca_134,power_mw,53.8642
+humahuaca_134,setup_slack_ns,0.276119
 humahuaca_134,synth_cells,32440
 humahuaca_134,timed_endpoints,58872
-humahuaca_134,wire_length_um,2.49195e+06
+humahuaca_134,wire_length_um,2.49506e+06
 humahuaca_256,bench_frame_cycles,12361
 humahuaca_256,bench_lanes,4
 humahuaca_256,bench_pass_end_ns,881807

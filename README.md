@@ -11,63 +11,76 @@ one flat level with 59 pads, ten SRAM macros and a black-box process monitor
 in the southwest corner, configured over SPI and tested through eight scan
 chains and a JTAG TAP that starts a March C- memory BIST.
 
-This is **release 1.7.1**: release 1.7's RTL at every level, with the
-grade and the low-power level laid out again to the utilization target of
-53% within one point. The low-power level synthesizes by area, and the ECO
-round of both levels takes out the hold buffers that their extracted
-layouts no longer need. Release 1.7 mended five faults that the pins
-showed, in the RTL that every level shares: a BIST result or monitor count
-reached with TCK stopped is read, a word lost at the receive port inside a
-frame is a header error at once, a commit written in the cycle of a slot-0
-acceptance stays pending for the next frame, a restart caused by a frame's
-gap is not carried past an abandoned frame, and a TAP reset moves no BIST
-or monitor request. Revision 2 is a full layout of its patched copy on
-release 1.1's die with the same pads. `make signoff` on a clean clone
-builds and signs off all five levels: `humahuaca` (release 1.1's
-function), `humahuaca_rev2` (revision 2), `humahuaca_134` (the 134.4 MHz
-grade), `humahuaca_256` (the derivative) and `humahuaca_lp` (the
-low-power version). Each ends in SIGNOFF OPEN on release 1.1's two rows
-alone (below), so none is signed off while those rows stand. Release 1.7's
-faults, tests and layout round are recorded in `runs/release_1_7.rst`, the
-utilization round and the release 1.7.1 run in `runs/release_1_7_1.rst`.
+This is **release 1.7.2**: release 1.7's RTL at every level, laid out
+again with the pad feed stubs drawn as strips of at most 28 um, no TopVia2
+array over the supply pads' bond pads, and fill that keeps its spacing
+across its tiles. Release 1.7.1's GDS broke the kit's rules on TopMetal
+wider than 30 um without slits (Slt.c), on TopVia2 arrays out of step
+(TV2.a, TV2.b) and on the space between fill shapes (MFil.b), which the
+sign-off did not show: it ran without the kit's extra rules and takes the
+kit's cells as black boxes. The sign-off now runs the extra rules at every
+level, `make drc-kit` runs the kit's main deck on each final GDS with the
+kit's cell layouts in it, and the bench checks `spi_miso` after a read cut
+short. `make signoff` on a clean clone builds and signs off all five
+levels: `humahuaca` (release 1.1's function), `humahuaca_rev2` (revision
+2), `humahuaca_134` (the 134.4 MHz grade), `humahuaca_256` (the
+derivative) and `humahuaca_lp` (the low-power version). Each ends in
+SIGNOFF OPEN on release 1.1's two rows alone (below), so none is signed off
+while those rows stand. Release 1.7's faults, tests and layout round are
+recorded in `runs/release_1_7.rst`, the utilization round in
+`runs/release_1_7_1.rst`, and the rule faults, their mends and the release
+1.7.2 run in `runs/release_1_7_2.rst`.
 
-<img src="doc/figures/layout.png" width="400" alt="routed layout of humahuaca, release 1.7.1">
+<img src="doc/figures/layout.png" width="400" alt="routed layout of humahuaca, release 1.7.2">
 
-## Release 1.7.1: targets and results of the five levels
+## Release 1.7.2: targets and results of the five levels
 
-The figures are from the release 1.7.1 run, `make signoff
-SIGNOFF_FLAGS=--record` on a clean clone of commit ac30749 (the layouts'
-last input; later commits change documents, pictures and generated
-tables), at the slow, typical and fast corners in func, shift and mbist,
-and from the own checks of the same run (`runs/release_1_7_1.rst`). The
-layouts of `humahuaca`, `humahuaca_rev2` and `humahuaca_256` are release
-1.7's, digest for digest. Setup is at the slow corner; hold is the worst
-over the three corners.
+The layouts of all five levels are new in release 1.7.2 (the grid stage
+and the fill changed). `make signoff`'s first step built them on a clean
+clone of commit abab5c3 (the layouts' last input); its own checks and
+its sign-off runs were then started by hand side by side on that clone,
+pulled to c7e3789 (a fix of the own DRC check's script) before the own
+checks. The machine ran out of memory with the kit's extra rules running
+in several sign-offs at once: the derivative's run was killed by the
+kernel, the low-power level's and revision 2's runs were stopped, and
+only `humahuaca` and `humahuaca_134` finished their sign-off
+(`runs/release_1_7_2.rst` has what each level ran). The own target,
+spare and decap checks ran on all five final DEFs; the own netlist checks
+and the own check with the kit's main DRC deck on `humahuaca` only. A
+cell marked "not run" was not measured on release 1.7.2's layout. Setup
+is at the slow corner; hold is the worst over the three corners.
 
 | target | specification | `humahuaca` | `humahuaca_rev2` | `humahuaca_134` | `humahuaca_256` | `humahuaca_lp` | source |
 |---|---|---|---|---|---|---|---|
-| core clock, all modes | 8.6806 ns (grade 7.4405 ns), 1.08 V, 125 C, 5% OCV, 0.3 ns setup uncertainty; the project's aim +0.1 ns | +0.234 ns (func, mbist), +1.455 ns (shift) | +0.519 ns (func, mbist), +0.827 ns (shift) | +0.277 ns (func, mbist), +2.454 ns (shift) | +0.371 ns (func, mbist), +1.921 ns (shift) | +0.648 ns (func, mbist), +1.931 ns (shift) | sign-off slack |
-| hold | every corner, 50 ps uncertainty, at least +0.05 ns | +0.080 ns | +0.071 ns | +0.069 ns | +0.067 ns | +0.079 ns | sign-off slack |
-| virus power | the low-power level at most 40.8 mW | 45.61 mW | 45.81 mW | 53.94 mW | 46.12 mW | 35.52 mW | sign-off power |
-| static IR drop | 1.6% per rail at the virus power | 0.26% (VDD), 0.32% (VSS) | 0.28% (VDD), 0.33% (VSS) | 0.29% (VDD), 0.37% (VSS) | 0.31% (VDD), 0.36% (VSS) | 0.24% (VDD), 0.28% (VSS) | sign-off ir |
-| die | release 1.1's 2,324.70 um square; the derivative 2,521.26 um | 5,404,230 um2 | 5,404,230 um2 | 5,404,230 um2 | 6,356,752 um2 | 5,404,230 um2 | sign-off goals |
-| throughput | fill at most 160 cycles, 3 to 5 lanes | 4 lanes, 6,216 cycles, fill 72 | 4 lanes, 6,216 cycles, fill 72 | 4 lanes, 6,218 cycles, fill 74 | 4 lanes, 12,361 cycles, fill 73 | 4 lanes, 6,216 cycles, fill 72 | sign-off goals |
-| utilization | 53% of the free area within one point, spares as cells, decap as fill | 53.6% (750,245 um2) | 53.7% (751,579 um2) | 53.7% (751,356 um2) | 53.4% (751,866 um2) | 53.6% (751,087 um2) | own target check |
+| core clock, all modes | 8.6806 ns (grade 7.4405 ns), 1.08 V, 125 C, 5% OCV, 0.3 ns setup uncertainty; the project's aim +0.1 ns | +0.382 ns (func, mbist), +0.852 ns (shift) | +0.406 ns (func, mbist), +0.836 ns (shift) | +0.276 ns (func, mbist), +2.569 ns (shift) | +0.366 ns (func, mbist), +1.915 ns (shift) | +0.666 ns (func, mbist), +1.903 ns (shift) | sign-off slack (63 of 63 items at every level) |
+| hold | every corner, 50 ps uncertainty, at least +0.05 ns | +0.082 ns | +0.068 ns | +0.071 ns | +0.072 ns | +0.079 ns | sign-off slack |
+| virus power | the low-power level at most 40.8 mW | 45.64 mW | 45.53 mW | 53.86 mW | not run | 35.50 mW | sign-off power |
+| static IR drop | 1.6% per rail at the virus power | 0.27% (VDD), 0.33% (VSS) | 0.29% (VDD), VSS not run | 0.33% (VDD), 0.39% (VSS) | not run | 0.25% (VDD), VSS not run | sign-off ir |
+| die | release 1.1's 2,324.70 um square; the derivative 2,521.26 um | 5,404,230 um2 | 5,404,230 um2 | 5,404,230 um2 | 6,356,752 um2 | 5,404,230 um2 | floorplan; sign-off goals where run |
+| throughput | fill at most 160 cycles, 3 to 5 lanes | 4 lanes, 6,216 cycles, fill 72 | bench passed; figures not read | 4 lanes, 6,218 cycles, fill 74 | bench passed; figures not read | bench passed; figures not read | sign-off goals |
+| utilization | 53% of the free area within one point, spares as cells, decap as fill | 53.7% (751,229 um2) | 53.5% (749,004 um2) | 53.7% (751,515 um2) | 53.4% (751,733 um2) | 53.7% (752,094 um2) | own target check |
 | spares | 1 to 2% of the cells, every named cell within 200 um | 648 cells in 36 groups, within 193.4 um | 828 cells in 46 groups, within 191.7 um | 648 cells in 36 groups, within 198.9 um | 738 cells in 41 groups, within 194.4 um | 648 cells in 36 groups, within 196.2 um | own spare check |
 | decap | derived for the virus power | 1,025.1 pF (target 1025 pF) | 1,025.1 pF (target 1025 pF) | 994.1 pF (target 994 pF) | 1,168.1 pF (target 1168 pF) | 415.0 pF (target 415 pF) | own decap check |
 | scan chains | eight, balanced within one flop | 8 of 807 to 808 | 8 of 807 to 808 | 8 of 807 to 808 | 8 of 821 to 822 | 8 of 810 to 811 | own target check |
-| DRC, LVS, antenna | clean, with fill | clean | clean | clean | clean | clean | sign-off |
+| DRC | clean, with fill, the kit's extra rules included | clean (863 rules, density) | not run (clean in a trial sign-off DRC of the same layout) | clean (863 rules, density) | not run | not run (stopped during the extra rules) | sign-off drc |
+| DRC with the kit's cells | no marker of the kit's main deck outside the kit's own cells | clean: 36 tables, 733 Pad.fR markers at the bond pads noted | TopVia2 table only: clean | TopVia2 table only: clean | TopVia2 table only: clean | TopVia2 table only: clean | own `drc-kit`; the kit's `topvia2` table |
+| LVS, antenna | clean | clean | antenna clean; LVS not run | clean | antenna clean; LVS not run | antenna clean; LVS not run | sign-off lvs, antenna |
 | bench | every run passes | 12 runs pass | 12 runs pass | 12 runs pass | 12 runs pass | 12 runs pass | sign-off bench |
-| coverage, mutants | 90% lines and branches; mutants caught | 100.0% / 100.0%; 30 of 30, 18 of 20 | 100.0% / 100.0%; 30 of 30, 18 of 20 | 100.0% / 100.0%; 30 of 30, 18 of 20 | 100.0% / 100.0%; 30 of 30, 18 of 20 | 100.0% / 99.8%; 30 of 30, 18 of 20 | sign-off coverage, mutants |
-| gate simulation, equivalence | netlists equal the RTL | 24 of 24; equiv and rtl pass | 24 of 24; equiv and rtl pass | 24 of 24; equiv and rtl pass | 24 of 24; equiv and rtl pass | 24 of 24; equiv and rtl pass | sign-off gatesim, equiv, rtl |
+| coverage, mutants | 90% lines and branches; mutants caught | 100.0% / 100.0%; 30 of 30, 18 of 20 | coverage passed; mutants not run | 100.0% / 100.0%; 30 of 30, 18 of 20 | coverage passed; mutants not run | coverage passed; mutants not run | sign-off coverage, mutants |
+| gate simulation, equivalence | netlists equal the RTL | 24 of 24; equiv and rtl pass | 24 of 24; equiv and rtl pass | 24 of 24; equiv and rtl pass | equiv passed; gatesim and rtl not run | equiv passed; gatesim and rtl not run | sign-off gatesim, equiv, rtl |
 | board load of `tdo` | 10 pF | 10.25 pF seen, open | 10.25 pF seen, open | 10.25 pF seen, open | 10.25 pF seen, open | 10.25 pF seen, open | sign-off electrical |
-| layers | signals on Metal1 to Metal5 | ports are bond pads on TopMetal2, open (tool) | ports are bond pads on TopMetal2, open (tool) | ports are bond pads on TopMetal2, open (tool) | ports are bond pads on TopMetal2, open (tool) | ports are bond pads on TopMetal2, open (tool) | sign-off routing; own `signal_layers` |
+| layers | signals on Metal1 to Metal5 | ports are bond pads on TopMetal2, open (tool) | not run | ports are bond pads on TopMetal2, open (tool) | not run | not run | sign-off routing; own `signal_layers` |
 
-Status: met everywhere but the open rows below. The hand-off views, the
-idle power of the low-power level and the state banks' lead of the
-derivative and the grade were not measured again in release 1.7 or 1.7.1;
-the figures of releases 1.3.1 to 1.5 in the records stand for layouts that
-no longer exist.
+Status: `humahuaca` and `humahuaca_134` end SIGNOFF OPEN on the two rows
+below alone, with the kit's extra rules in their DRC. Revision 2, the
+derivative and the low-power level passed every sign-off check that ran
+on their new layouts (slack, electrical but for `tdo`, bench, coverage,
+equivalence, antenna and others, `runs/release_1_7_2.rst`), but their runs
+did not finish, so they are not judged on DRC, LVS and the rest in
+release 1.7.2. The hand-off views, the idle power of the low-power level
+and the state banks' lead of the derivative and the grade were not
+measured again in releases 1.7 to 1.7.2; the figures of releases 1.3.1 to
+1.5 in the records stand for layouts that no longer exist.
 
 Open rows of each level's sign-off (`signoff/pending`), release 1.1's two:
 
@@ -77,8 +90,8 @@ Open rows of each level's sign-off (`signoff/pending`), release 1.1's two:
   in the release run: every failing item is `tdo`'s pad.
 - `routing:top_layer`, a fault of the command listed with `tool:`: it
   judges the top layer on the chip's ports, which are the kit's bond pads
-  on TopMetal2. It was run again with version 1.6d in the release 1.7.1 run,
-  for all five levels, and is unchanged. The own target check
+  on TopMetal2. It was run again with version 1.6d in the release 1.7.2 run,
+  for `humahuaca` and `humahuaca_134`, and is unchanged. The own target check
   (`signal_layers` in each level's target check) stands in and finds no
   signal or clock wire above Metal5.
 
@@ -92,7 +105,10 @@ all faults, test coverage detected over all faults less those proven
 untestable. The figures are from `make patterns` on release 1.7.1's final
 netlists (the layouts of commit ac30749, 8 threads, seed 1; the grade's and
 the low-power level's programs were generated again in release 1.7.1,
-`runs/release_1_7_1.rst`, the others are release 1.7's); every level's
+`runs/release_1_7_1.rst`, the others are release 1.7's). Release 1.7.2's
+layouts are new at every level (the grid stage changed, and the routed
+netlists with it), and the programs were not generated again for them,
+so these figures describe release 1.7.1's netlists; every level's
 program passed its replay from the STIL file, and the four bad cases of
 each level failed as they must. The scan patterns' column counts 6 to 20
 faults a level that only the program run from its start shows (marked `program` in the fault list). The aim is
@@ -136,7 +152,7 @@ What stays open for test:
 - The sort program's continuity and parametric steps, and the TAP rate of
   10 MHz, are the tester's; their time is not counted.
 
-Releases: 1.7.1 is commit ac30749 (the layouts' last input, `runs/release_1_7_1.rst`), 1.7
+Releases: 1.7.2 is commit c7e3789 (the layouts' last input is abab5c3, `runs/release_1_7_2.rst`), 1.7.1 commit ac30749 (the layouts' last input, `runs/release_1_7_1.rst`), 1.7
 commit d201433 (`runs/release_1_7.rst`), 1.6 commit
 aa91745 (`runs/release_1_6.rst`), 1.5 commit 04b4133 (`runs/release_1_5.rst`), 1.4 commit
 b0c88d7 (`runs/release_1_4.rst`), 1.3.1 commit 54cf5d0
@@ -151,8 +167,9 @@ function bit for bit and cycle for cycle at 115.2 MHz with 44 clock gates
 on the data registers, on release 1.1's die with the same pads, so a board
 and its package take it in place of revision 2. It reads revision 2's
 `IDCODE` 32'h24855001, `ID` 16'h4855 and `REVISION` 16'h0002, and is told
-apart by its package marking and test program. In release 1.7.1 the
-sign-off's virus power is 35.52 mW against revision 2's 45.81 mW. The
+apart by its package marking and test program. In release 1.7.2's run its
+sign-off power check gave 35.50 mW against revision 2's 45.53 mW (both
+runs stopped later). The
 idle power, 11.31 mW against 24.70 mW in release 1.5, and the power table
 `doc/power_table.rst` by unit and class are of release 1.5's layouts and
 were not measured again. The specification's section Low-power version
@@ -256,16 +273,24 @@ Known weaknesses of every level:
 - The equivalence of the RTL compares with `scan_en` and `test_mode` at 0,
   and a few hundred compare points rest on 20,000 random cycles.
 - The hand-off views, the power table and the bond pad tables were not
-  built again for release 1.7's or 1.7.1's layouts.
+  built again for the layouts of releases 1.7 to 1.7.2, nor the test
+  programs for release 1.7.2's.
+- The own check with the kit's main deck (`make drc-kit`) leaves out the
+  kit's off-grid rules, since the kit's SRAM layouts hold Metal1 pin
+  shapes off the 5 nm grid; the sign-off holds the design's own shapes to
+  the grid but not the kit's cells, which it takes as black boxes. The
+  kit's maximal deck runs only in the sign-off (flat, in six parts); in
+  the kit's own deep mode it took 27 minutes on a 700 um square cut, and
+  was not made an own check.
 - Revision 2's spares take 828 cells in 46 groups, 2.0% of its cells, at
   the top of the 1 to 2% range, since its groups are placed for 190 um;
   the grade's farthest named cell stands 198.9 um from a group, against
   the spare check's 200 um.
 
-The sign-off maps of the static drop of release 1.7.1 are
+The sign-off maps of the static drop of release 1.7.2 are
 `doc/figures/signoff_ir_vdd.png` and `signoff_ir_vss.png` (release 1.1's
-function) and `signoff_ir_g134_*.png`, `signoff_ir_d256_*.png` and
-`signoff_ir_lp_*.png`; the power grid notes keep the maps of the grid's
+function) and `signoff_ir_g134_*.png`; `signoff_ir_d256_*.png` and
+`signoff_ir_lp_*.png` are release 1.7.1's layouts; the power grid notes keep the maps of the grid's
 design.
 
 ## RTL freeze
@@ -275,11 +300,11 @@ only through patches that make applies to copies. Release 1.7 changes
 `rtl/` itself (commit 836514d) to mend five faults that every level
 shares, and lays every level out again from it, so releases 1.1 to 1.6 are
 rebuilt only at their own commits. The areas of `humahuaca`, from the
-release 1.7.1 run and the target check on its final DEF:
+release 1.7.2 run and the target check on its final DEF:
 
 | item | area (um2) |
 |---|---|
-| standard cells after the clock trees, repair and the ECO round, spares included (fill and decap excluded) | 750,245 |
+| standard cells after the clock trees, repair and the ECO round, spares included (fill and decap excluded) | 751,229 |
 | ten SRAM macros | 897,341 |
 | their 20 um halos inside the core | 234,382 |
 | process monitor corner with its 10 um margin | 67,361 |
@@ -288,7 +313,7 @@ release 1.7.1 run and the target check on its final DEF:
 | die, 2,324.70 um square | 5,404,230 |
 
 The floorplan sizes the core so that the routed cells take 53% of the free
-area. The routed layout reaches 53.6% with the spares.
+area. The routed layout reaches 53.7% with the spares.
 
 The specification, interface, design review, budgets, power grid and
 integration notes are in `doc/`.
@@ -299,9 +324,11 @@ The test command is `.ci/run`, which calls `make ci`: the testbench with
 coverage and mutants through the sign-off command, synthesis, the layout
 through global placement, the equivalence proof of the placed netlist
 against the RTL, the early sign-off of the placed design, the floorplan
-and scan target check (with its bad-input case), and the lock, design and
+and scan target check (with its bad-input case), the lock, design and
 bench checks of revision 2, of the 134.4 MHz grade, of the derivative and
-of the low-power version on their patched copies.
+of the low-power version on their patched copies, the SPI MISO mutant with
+its bad case, and the bad case of the own check with the kit's main DRC
+deck.
 
 | command | does |
 |---|---|
@@ -333,6 +360,8 @@ of the low-power version on their patched copies.
 | `make views-d256` | the derivative's hand-off views and their read-back |
 | `make pinout-d256` | the derivative's bond pad table `doc/pinout_d256.rst` from its final DEF |
 | `make antenna-strict` | the kit's antenna deck without credit for a diode that only a higher metal joins (`ANTENNA_GDS=...`) |
+| `make drc-kit` | every table of the kit's main DRC deck on release 1.1's final GDS with the kit's cell layouts in it, markers within the kit's cells and at the bond pads' exits noted (`drc-kit-rev2`, `-g134`, `-d256`, `-lp` the other levels; `make drc-kit-bad` shows it failing on a TopVia2 array over the kit's bond pad) |
+| `make spi-mutant` | the `spi` run in both simulators on a copy of the SPI slave whose transmit window opens one bit early, caught on `spi_miso` at bit 16 (`make spi-mutant-bad` shows the check failing on the unchanged copy) |
 | `make lp-backend` | the low-power version from its patched copy to GDS in `build/lp` (`make lp-place`, `lp-groute` stop earlier) |
 | `make signoff-lp` | the low-power version's own checks with their bad cases (outline, targets, spares, decap, clock trees by level, netlist checks with the open-gate capture, the synchronizer check, its twelve gate mutants, the comparison with revision 2's RTL), then its sign-off |
 | `make power-table` | the power by unit and class of revision 2 and the low-power version at the virus and at idle, `doc/power_table.rst` (`make power-report-case` shows the report failing) |
