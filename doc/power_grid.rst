@@ -1171,8 +1171,10 @@ for each stub:
 
 The layouts are new as a whole (placement and routing moved with the
 grid), so the change is not the strips' alone. The other three levels'
-sign-off runs did not finish in the release 1.7.2 run and their drop was
-not measured on the new layouts.
+sign-off runs did not finish in the release 1.7.2 run: revision 2 read
+0.29% and the low-power level 0.25% on VDD before they were stopped, and
+their VSS drop and the derivative's drop were not measured on the new
+layouts.
 
 Not yet covered
 ---------------
