@@ -166,6 +166,8 @@ result. On the second start:
   marker.
 * CI (``.ci/run`` on a clean clone of c7e3789 with an empty ``HOME``)
   passed in 26 min 56 s, beside the runs above (load average near 60).
+  On a clean clone of d556c96 (documents changed since), with the machine
+  otherwise idle, it passed in 16 min 43 s.
 
 .. list-table:: Release 1.7.2 run
    :header-rows: 1
