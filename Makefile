@@ -372,18 +372,29 @@ ci:
 # The own checks run on the final netlist and DEF first, then the sign-off.
 # SIGNOFF_FLAGS=--record writes the run's figures to runs/signoff.csv.
 SIGNOFF_FLAGS ?=
-# The five layouts are built first, SIGNOFF_JOBS at a time, then every
-# level's own checks one level after another, and then the five sign-off
-# runs, SIGNOFF_JOBS at a time, even where an own check failed; the target
-# fails at the end if anything did. Each run writes its own folder, and
-# with --record its own row of runs/signoff.csv.
+# `make signoff` builds the five layouts first, SIGNOFF_LAYOUT_JOBS at a
+# time. Then two lanes run side by side: every level's own checks, one
+# level after another (drc-kit at SIGNOFF_DRC_KIT_JOBS tables at a time),
+# and the five sign-off runs, SIGNOFF_JOBS at a time. Both lanes go on
+# where a check fails; the target fails at the end if anything did. Each
+# run writes its own folder, and with --record its own row of
+# runs/signoff.csv.
+# Memory sets the defaults on a 48 GB machine: a sign-off run with the
+# kit's extra rules peaks near 17 GB (about 5 GB in the command itself and
+# up to five DRC parts of 1 to 4 GB each), and drc-kit near 1.5 GB a table
+# (4 GB for the angle table), so two runs and a drc-kit of six tables are
+# estimated at under 45 GB; five runs at once ran out of memory.
 SIGNOFF_RUN ?= 1
 SIGNOFF_JOBS ?= 2
+SIGNOFF_LAYOUT_JOBS ?= 3
+SIGNOFF_DRC_KIT_JOBS ?= 6
 SIGNOFF_LAYOUTS = $(SYNTH_NETLIST) $(FINAL_DEF) $(FINAL_GDS) $(REV2_BACKEND)/final.gds $(G134_BACKEND)/final.gds \
   $(D256_BACKEND)/final.gds $(LP_BACKEND)/final.gds
+# The order of the levels in both lanes.
+SIGNOFF_LEVELS = d256 rev2 lp release g134
 
 .PHONY: signoff-layouts signoff-release signoff-runs signoff-run-release signoff-run-rev2 signoff-run-g134 \
-  signoff-run-d256 signoff-run-lp
+  signoff-run-d256 signoff-run-lp signoff-checks
 signoff-layouts: $(SIGNOFF_LAYOUTS)
 
 signoff-release: $(SYNTH_NETLIST) $(FINAL_DEF) $(FINAL_GDS)
@@ -408,10 +419,14 @@ signoff-run-d256:
 signoff-run-lp:
 	signoff run $(LP_SIGNOFF_CONFIG) $(SIGNOFF_FLAGS) --out $(LP_SIGNOFF_DIR)
 
-signoff-runs: signoff-run-release signoff-run-rev2 signoff-run-g134 signoff-run-d256 signoff-run-lp
+signoff-runs: $(addprefix signoff-run-,$(SIGNOFF_LEVELS))
+
+signoff-checks:
+	$(MAKE) -k -j1 $(addprefix signoff-,$(SIGNOFF_LEVELS)) SIGNOFF_RUN= DRC_KIT_JOBS=$(SIGNOFF_DRC_KIT_JOBS)
 
 signoff:
-	$(MAKE) -j$(SIGNOFF_JOBS) signoff-layouts
-	checks=0; $(MAKE) -k -j1 signoff-release signoff-rev2 signoff-g134 signoff-d256 signoff-lp SIGNOFF_RUN= || checks=$$?; \
+	$(MAKE) -j$(SIGNOFF_LAYOUT_JOBS) signoff-layouts
+	$(MAKE) signoff-checks > $(BUILD)/signoff_checks.log 2>&1 & checks_pid=$$!; \
 	  runs=0; $(MAKE) -k -j$(SIGNOFF_JOBS) signoff-runs || runs=$$?; \
+	  checks=0; wait $$checks_pid || checks=$$?; cat $(BUILD)/signoff_checks.log; \
 	  if [ $$checks != 0 ] || [ $$runs != 0 ]; then echo "signoff: own checks exit $$checks, sign-off runs exit $$runs"; exit 1; fi
