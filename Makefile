@@ -20,11 +20,13 @@ BENCH_TOP := $(call design_list,[d["bench"]["top"]])
 # A stage is redone when the content of its inputs changes, not their dates.
 # The stamp holds the sha256 of every input and the tool's version, and is
 # rewritten only when that changes, so make sees a new date on it only then.
+# The new stamp is written to a file of the shell's own, so that makes that
+# run side by side on one build folder (the lanes of `make signoff`) never
+# read each other's half-written stamp.
 define content_stamp
 @mkdir -p $(@D)
-@sha256sum $(1) > $@.new
-@$(2) >> $@.new
-@if cmp -s $@.new $@; then rm -f $@.new; else mv $@.new $@; fi
+@t=$@.new.$$$$; { sha256sum $(1) && $(2); } > $$t || { rm -f $$t; exit 1; }; \
+  if cmp -s $$t $@; then rm -f $$t; else mv $$t $@; fi
 endef
 
 .PHONY: FORCE
@@ -183,7 +185,7 @@ signoff-rev2: $(REV2_NETLIST) $(REV2_BACKEND)/eco.def $(REV2_BACKEND)/final.gds
 	$(MAKE) check-targets-rev2 check-targets-case
 	$(MAKE) spares-rev2 spares-rev2-case decap-rev2 decap-rev2-case
 	$(MAKE) netsim-rev2 netsim-rev2-bad
-	$(MAKE) drc-kit-rev2
+	$(if $(SIGNOFF_DRC_KIT),$(MAKE) drc-kit-rev2)
 	$(if $(SIGNOFF_RUN),$(MAKE) signoff-run-rev2)
 
 # DERIVATIVE WITH 256 RANGE BINS
@@ -222,7 +224,7 @@ signoff-d256: $(D256_NETLIST) $(D256_BACKEND)/eco.def $(D256_BACKEND)/final.gds
 	$(MAKE) d256-miso-case
 	$(MAKE) d256-mutants d256-mutants-bad
 	$(MAKE) d256-clocks
-	$(MAKE) drc-kit-d256
+	$(if $(SIGNOFF_DRC_KIT),$(MAKE) drc-kit-d256)
 	$(if $(SIGNOFF_RUN),$(MAKE) signoff-run-d256)
 
 # LOW-POWER VERSION
@@ -272,7 +274,7 @@ signoff-lp: $(LP_NETLIST) $(LP_BACKEND)/eco.def $(LP_BACKEND)/final.gds
 	$(MAKE) sync-gates-lp sync-gates-lp-bad
 	$(MAKE) lp-mutants lp-mutants-bad
 	$(MAKE) lp-equiv lp-equiv-case
-	$(MAKE) drc-kit-lp
+	$(if $(SIGNOFF_DRC_KIT),$(MAKE) drc-kit-lp)
 	$(if $(SIGNOFF_RUN),$(MAKE) signoff-run-lp)
 
 # STRICTER ANTENNA CHECK
@@ -351,7 +353,7 @@ signoff-g134: $(G134_NETLIST) $(G134_BACKEND)/eco.def $(G134_BACKEND)/final.gds
 	$(MAKE) spares-g134 spares-g134-case decap-g134 decap-g134-case
 	$(MAKE) g134-miso-case
 	$(MAKE) fifo-mutants fifo-mutants-bad
-	$(MAKE) drc-kit-g134
+	$(if $(SIGNOFF_DRC_KIT),$(MAKE) drc-kit-g134)
 	$(if $(SIGNOFF_RUN),$(MAKE) signoff-run-g134)
 
 ci:
@@ -373,18 +375,19 @@ ci:
 # SIGNOFF_FLAGS=--record writes the run's figures to runs/signoff.csv.
 SIGNOFF_FLAGS ?=
 # `make signoff` builds the five layouts first, SIGNOFF_LAYOUT_JOBS at a
-# time. Then two lanes run side by side: every level's own checks, one
-# level after another (drc-kit at SIGNOFF_DRC_KIT_JOBS tables at a time),
-# and the five sign-off runs, SIGNOFF_JOBS at a time. Both lanes go on
-# where a check fails; the target fails at the end if anything did. Each
-# run writes its own folder, and with --record its own row of
-# runs/signoff.csv.
+# time. Then three lanes run side by side: every level's own checks but
+# drc-kit, one level after another; drc-kit of every level, one after
+# another at SIGNOFF_DRC_KIT_JOBS tables at a time; and the five sign-off
+# runs, SIGNOFF_JOBS at a time. Each lane goes on where a check fails; the
+# target fails at the end if anything did. Each run writes its own folder,
+# and with --record its own row of runs/signoff.csv.
 # Memory sets the defaults on a 48 GB machine: a sign-off run with the
-# kit's extra rules peaks near 17 GB (about 5 GB in the command itself and
-# up to five DRC parts of 1 to 4 GB each), and drc-kit near 1.5 GB a table
-# (4 GB for the angle table), so two runs and a drc-kit of six tables are
-# estimated at under 45 GB; five runs at once ran out of memory.
+# kit's extra rules holds 6 to 7.5 GB in the command itself and up to five
+# DRC parts of 1 to 4 GB each, and drc-kit 1 to 2 GB a table (4 GB for the
+# angle table). Two runs in their DRC beside a drc-kit of six tables took
+# 40 GB of 47; five runs at once ran out of memory.
 SIGNOFF_RUN ?= 1
+SIGNOFF_DRC_KIT ?= 1
 SIGNOFF_JOBS ?= 2
 SIGNOFF_LAYOUT_JOBS ?= 3
 SIGNOFF_DRC_KIT_JOBS ?= 6
@@ -394,14 +397,14 @@ SIGNOFF_LAYOUTS = $(SYNTH_NETLIST) $(FINAL_DEF) $(FINAL_GDS) $(REV2_BACKEND)/fin
 SIGNOFF_LEVELS = d256 rev2 lp release g134
 
 .PHONY: signoff-layouts signoff-release signoff-runs signoff-run-release signoff-run-rev2 signoff-run-g134 \
-  signoff-run-d256 signoff-run-lp signoff-checks
+  signoff-run-d256 signoff-run-lp signoff-checks signoff-drc-kits
 signoff-layouts: $(SIGNOFF_LAYOUTS)
 
 signoff-release: $(SYNTH_NETLIST) $(FINAL_DEF) $(FINAL_GDS)
 	$(MAKE) netsim netsim-bad NETSIM_DEF=$(FINAL_DEF) NETSIM_DIR=$(BUILD)/netsim_final
 	$(MAKE) check-targets CHECK_DEF=$(FINAL_DEF) CHECK_STAGE=final
 	$(MAKE) spares spares-case decap decap-case
-	$(MAKE) drc-kit drc-kit-bad
+	$(if $(SIGNOFF_DRC_KIT),$(MAKE) drc-kit drc-kit-bad)
 	$(if $(SIGNOFF_RUN),$(MAKE) signoff-run-release)
 
 signoff-run-release:
@@ -422,11 +425,18 @@ signoff-run-lp:
 signoff-runs: $(addprefix signoff-run-,$(SIGNOFF_LEVELS))
 
 signoff-checks:
-	$(MAKE) -k -j1 $(addprefix signoff-,$(SIGNOFF_LEVELS)) SIGNOFF_RUN= DRC_KIT_JOBS=$(SIGNOFF_DRC_KIT_JOBS)
+	$(MAKE) -k -j1 $(addprefix signoff-,$(SIGNOFF_LEVELS)) SIGNOFF_RUN= SIGNOFF_DRC_KIT=
+
+signoff-drc-kits:
+	$(MAKE) -k -j1 drc-kit-d256 drc-kit-rev2 drc-kit-lp drc-kit drc-kit-g134 drc-kit-bad \
+	  DRC_KIT_JOBS=$(SIGNOFF_DRC_KIT_JOBS)
 
 signoff:
 	$(MAKE) -j$(SIGNOFF_LAYOUT_JOBS) signoff-layouts
 	$(MAKE) signoff-checks > $(BUILD)/signoff_checks.log 2>&1 & checks_pid=$$!; \
+	  $(MAKE) signoff-drc-kits > $(BUILD)/signoff_drc_kits.log 2>&1 & kits_pid=$$!; \
 	  runs=0; $(MAKE) -k -j$(SIGNOFF_JOBS) signoff-runs || runs=$$?; \
-	  checks=0; wait $$checks_pid || checks=$$?; cat $(BUILD)/signoff_checks.log; \
-	  if [ $$checks != 0 ] || [ $$runs != 0 ]; then echo "signoff: own checks exit $$checks, sign-off runs exit $$runs"; exit 1; fi
+	  checks=0; wait $$checks_pid || checks=$$?; kits=0; wait $$kits_pid || kits=$$?; \
+	  cat $(BUILD)/signoff_checks.log $(BUILD)/signoff_drc_kits.log; \
+	  if [ $$checks != 0 ] || [ $$kits != 0 ] || [ $$runs != 0 ]; then \
+	    echo "signoff: own checks exit $$checks, drc-kit exit $$kits, sign-off runs exit $$runs"; exit 1; fi
