@@ -442,9 +442,10 @@ reach 13.4 mV on VSS, under the limit.
 
 .. figure:: figures/signoff_ir_vss.png
 
-   VSS drop at sign-off of release 1.7.2's layout (``humahuaca``, release
-   1.7.2 run); the map of the seventh whole sign-off, whose figures the
-   table gives, was drawn over in later releases.
+   VSS drop at sign-off of release 1.7.2's layout (``humahuaca``, second
+   release 1.7.2 run, commit 1dac21c); the map of the seventh whole
+   sign-off, whose figures the table gives, was drawn over in later
+   releases.
 
 .. figure:: figures/signoff_ir_first_vdd.png
 
@@ -995,8 +996,9 @@ the cube channel and the upper state channel, and it read 27 to 37% high.
 
 .. figure:: figures/signoff_ir_d256_vss.png
 
-   VSS drop of the final layout at 46.55 mW with spares and decap
-   (``make ir-maps-d256``, sign-off run 2 of the release 1.4 record).
+   VSS drop of release 1.7.2's final layout at 46.11 mW with spares and
+   decap (``make ir-maps-d256`` on the second release 1.7.2 run, commit
+   1dac21c; the release 1.4 record's run read 46.55 mW).
 
 .. figure:: figures/signoff_ir_d256_vdd.png
 
@@ -1082,8 +1084,10 @@ The placed estimate at the level's power estimate of 36.3 mW reads 3.13 mV
 on VDD and 4.28 mV on VSS (0.26% and 0.36%, ``make lp-ir``,
 ``power_grid_lp_placed_*.png``). The sign-off of the final layout at its
 36.36 mW reads 3.10 mV on VDD and 3.36 mV on VSS (0.26% and 0.28%) against
-1.6% (``make ir-maps-lp``, ``signoff_ir_lp_*.png``). The first grid is the
-final grid, and nothing had to be changed.
+1.6%. The first grid is the final grid, and nothing had to be changed.
+The maps ``signoff_ir_lp_*.png`` (``make ir-maps-lp``) are of release
+1.7.2's layout in the second release 1.7.2 run (commit 1dac21c): 35.50 mW,
+3.00 mV on VDD and 3.43 mV on VSS (0.25% and 0.29%).
 
 Decoupling
 ~~~~~~~~~~
@@ -1146,9 +1150,10 @@ Pad feed strips (release 1.7.2)
 Release 1.7.2 draws each stub wider than 28 um as strips (section Pad
 feeds) and feeds the drop analysis at the middle strip's end on the pin
 instead of the stub's middle. The other strips reach the current only
-through the pad's bus and the ring. The sign-off's drop of the release
-1.7.2 run, against release 1.7.1's run on the layouts that had one plate
-for each stub:
+through the pad's bus and the ring. The sign-off's drop in the second
+release 1.7.2 run (``make signoff`` on a clean clone of commit 1dac21c),
+against release 1.7.1's run on the layouts that had one plate for each
+stub:
 
 .. list-table:: Worst static drop at sign-off, release 1.7.2 against 1.7.1 (limit 1.6%)
    :header-rows: 1
@@ -1163,18 +1168,31 @@ for each stub:
      - 3.96 mV (0.33%)
      - 0.26%
      - 0.32%
+   * - ``humahuaca_rev2``
+     - 3.45 mV (0.29%)
+     - 4.12 mV (0.34%)
+     - 0.28%
+     - 0.33%
    * - ``humahuaca_134``
      - 4.00 mV (0.33%)
      - 4.66 mV (0.39%)
      - 0.29%
      - 0.37%
+   * - ``humahuaca_256``
+     - 3.82 mV (0.32%)
+     - 4.50 mV (0.37%)
+     - 0.31%
+     - 0.36%
+   * - ``humahuaca_lp``
+     - 3.00 mV (0.25%)
+     - 3.43 mV (0.29%)
+     - 0.24%
+     - 0.28%
 
 The layouts are new as a whole (placement and routing moved with the
-grid), so the change is not the strips' alone. The other three levels'
-sign-off runs did not finish in the release 1.7.2 run: revision 2 read
-0.29% and the low-power level 0.25% on VDD before they were stopped, and
-their VSS drop and the derivative's drop were not measured on the new
-layouts.
+grid), so the change is not the strips' alone. The drop rose by 0.01 to
+0.04 points at every level and rail, far inside the limit; it was not
+mended.
 
 Not yet covered
 ---------------

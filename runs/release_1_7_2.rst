@@ -4,8 +4,8 @@ Release 1.7.2: the kit's full rules on the final GDS, and a SPI test
 The final GDS of every level broke three groups of the kit's rules that
 the sign-off did not show, and one change of the SPI slave's RTL passed
 every test in CI. This record covers the causes, the mends, the checks
-that now show each fault, and the release 1.7.2 run. The RTL is release
-1.7's, unchanged.
+that now show each fault, and the two release 1.7.2 runs. The RTL is
+release 1.7's, unchanged.
 
 Faults in the GDS
 -----------------
@@ -117,8 +117,8 @@ On the working build's new layouts (the same grid and fill scripts):
   still in: 7,168 off-grid markers on the SRAMs' pin shapes and 733 Pad.fR
   markers, all between bond pads and their I/O cells; no other marker.
 
-Release run
------------
+First release run
+-----------------
 
 ``make signoff SIGNOFF_FLAGS=--record SIGNOFF_JOBS=3`` on a clean clone of
 commit abab5c3 with an empty build folder built the five layouts (its
@@ -217,6 +217,107 @@ the drop maps of ``humahuaca`` and ``humahuaca_134`` were drawn again
 from these layouts; the derivative's and the low-power level's drop maps
 are release 1.7.1's.
 
+Second release run
+------------------
+
+The first run's own checks and sign-off runs were started by hand after
+its layouts, and three sign-offs never finished. ``make signoff`` itself
+then ran the own checks of all five levels before any sign-off run, and
+the runs two at a time: about nine hours by the first run's times.
+Commit 1dac21c made it two lanes side by side after the layouts: every
+level's own checks, one level after another (``drc-kit`` at six tables
+at a time), and the five sign-off runs, two at a time.
+
+``make signoff SIGNOFF_FLAGS=--record`` on a clean clone of 1dac21c with
+an empty build folder, started at 03:17 (UTC) on an otherwise idle
+machine (15 cores, 47 GB), memory sampled every 30 s:
+
+* Layouts: 03:17 to 03:43, all five, three at a time. The final DEFs
+  equal the first run's digest for digest (``humahuaca`` 0b8c8a72...,
+  ``humahuaca_rev2`` 7ebf7d16..., ``humahuaca_134`` 5b21f8ed...,
+  ``humahuaca_256`` c2c900ca..., ``humahuaca_lp`` 9b543ee8...); the GDS
+  files' digests differ, as each holds the date it was written.
+* Sign-off runs, two at a time: the derivative 03:43 to 05:07, revision 2
+  03:43 to 05:04, the low-power level 05:04 to 06:33, ``humahuaca`` 05:07
+  to 06:31, the grade 06:31 to 07:41. Each run took 80 to 89 minutes, about
+  an hour of it in the DRC's first extra part, which runs on one core.
+  Every level: SIGNOFF OPEN, 26 checks passed, open only on release 1.1's
+  two rows (``routing:top_layer``, a ``tool:`` row, and ``electrical``,
+  whose 9 failing items of 28 are each ``tdo``'s pad at 10.25 pF). DRC
+  passed with the kit's extra rules (863 rules with density; 733 Pad.fR
+  markers inside the bond pads' black boxes noted, as the sign-off does),
+  LVS 26 of 26 items, antenna, mutants (30 of 30, control 18 of 20) and
+  gate simulation (24 of 24) passed at every level. Each run wrote its
+  rows of ``runs/signoff.csv``.
+* Own checks, one level after another: the derivative 03:43 to 05:11
+  (``drc-kit`` 58 minutes of it), revision 2 05:11 to 06:18 (``drc-kit``
+  61 minutes), the low-power level from 06:18 to 07:53 (``drc-kit`` 07:08 to 07:53). Every check that
+  ran passed, and every bad case failed as it must: the netlist checks
+  (scan shift through all eight chains, BIST, X check, the derivative's
+  and the low-power level's capture runs), the target, spare and decap
+  checks, the derivative's MISO case, mutants and clock reports, the
+  low-power level's outline, tree levels, open-gate capture, synchronizer
+  gates, gate mutants and RTL comparison, and ``drc-kit`` (36 tables of
+  the main deck, no marker, 733 Pad.fR markers at the bond pads noted).
+  Release 1.1's function followed from 07:53 (netlist, target, spare and
+  decap checks by 07:55, ``drc-kit`` 07:55 to 08:41), then
+  the bad case of ``drc-kit``, and the grade's own checks from 08:42
+  (netlist checks, target, spare and decap checks, MISO case and receive
+  FIFO mutants, all passed, by 08:52). The make was stopped at 08:53,
+  5 h 36 min after its start, as the grade's ``drc-kit`` began, to close
+  this record; it did not finish as a whole.
+* Memory: at most 39.9 GB of 47 in use (04:26), with both first runs in
+  their DRC and the derivative's ``drc-kit`` running; 8.4 GB stayed
+  available.
+* Outside ``make``, so that the grade's GDS is checked once in this
+  release: ``scripts/drc_kit.py`` on the grade's final GDS of this run,
+  four tables at a time, 06:51 to 07:47: 36 tables, no marker, 733
+  Pad.fR markers at the bond pads noted. A second such run, on release
+  1.1's function's GDS, was started at 07:48 and stopped at 07:57, when
+  the lane had reached that level's own ``drc-kit``.
+
+.. list-table:: Release 1.7.2, second run (commit 1dac21c)
+   :header-rows: 1
+
+   * - level
+     - setup (slow), hold
+     - virus power, static drop
+     - utilization, spares, decap (own checks)
+   * - ``humahuaca``
+     - +0.382 ns (func, mbist), +0.852 ns (shift); hold +0.082 ns
+     - 45.64 mW; 0.27% (VDD), 0.33% (VSS)
+     - 53.7% (751,229 um2); 648 cells in 36 groups, within 193.4 um; 1,025.1 pF
+   * - ``humahuaca_rev2``
+     - +0.406 ns (func, mbist), +0.836 ns (shift); hold +0.068 ns
+     - 45.53 mW; 0.29% (VDD), 0.34% (VSS)
+     - 53.5% (749,004 um2); 828 cells in 46 groups, within 191.7 um; 1,025.1 pF
+   * - ``humahuaca_134``
+     - +0.276 ns (func, mbist), +2.569 ns (shift); hold +0.071 ns
+     - 53.86 mW; 0.33% (VDD), 0.39% (VSS)
+     - 53.7% (751,515 um2); 648 cells in 36 groups, within 198.9 um; 994.1 pF
+   * - ``humahuaca_256``
+     - +0.366 ns (func, mbist), +1.915 ns (shift); hold +0.072 ns
+     - 46.11 mW; 0.32% (VDD), 0.37% (VSS)
+     - 53.4% (751,733 um2); 738 cells in 41 groups, within 194.4 um; 1,168.1 pF
+   * - ``humahuaca_lp``
+     - +0.666 ns (func, mbist), +1.903 ns (shift); hold +0.079 ns
+     - 35.50 mW; 0.25% (VDD), 0.29% (VSS)
+     - 53.7% (752,094 um2); 648 cells in 36 groups, within 196.2 um; 415.0 pF
+
+Against the first run on the same layouts: every slack, hold and power
+figure of ``humahuaca`` and of the three levels whose runs did not finish
+there is the same; the derivative's virus power (46.11 mW) and every VSS
+drop are new. Against release 1.7.1 the static drop rose by 0.01 to 0.04
+points at every level and rail (the power grid notes have the table);
+not mended.
+
+The second run's lane of own checks took 58 to 61 minutes a level in
+``drc-kit`` alone, so the lane would end about three hours after the
+sign-off runs. Commit dd69a4f puts ``drc-kit`` in a lane of its own and
+writes each content stamp through a file of its own shell, so that the
+lanes' makes can check the same stamps side by side; it has not yet run
+as a whole.
+
 Not run
 -------
 
@@ -225,6 +326,7 @@ netlists, so the manufacturing test figures of the README are release
 1.7.1's; the hand-off views and their read-back; the power table and the
 low-power level's idle power; the bond pad tables (the pads did not move);
 the stricter antenna deck; the pattern cross-check. The kit's maximal deck
-as an own check, for the time it takes (above). The sign-off's DRC, LVS,
-routing and mutants checks at revision 2, the derivative and the
-low-power level, and their own netlist checks and ``drc-kit``.
+as an own check, for the time it takes (above). ``make signoff`` as a
+whole has not finished in one run: the grade's ``drc-kit`` did not run
+inside it (it ran once outside ``make``, above), and the three-lane
+schedule of dd69a4f has not run as a whole.

@@ -408,3 +408,13 @@ standard-cell area.
      - 0 (humahuaca, humahuaca_134, extra rules included)
      - 752,094 (low-power level)
      - release_1_7_2
+   * - release 1.7.2, second run, make signoff on a clean clone
+     - 1dac21c
+     - the same five layouts; all five sign-offs with the kit's extra rules (OPEN on the two rows); own checks of all five but the grade's drc-kit (drc-kit clean at four; the grade's clean once outside make); make stopped after 5 h 36 min
+     - +0.382 (humahuaca), +0.406 (humahuaca_rev2), +0.276 (humahuaca_134), +0.366 (humahuaca_256), +0.666 (humahuaca_lp)
+     - 0
+     - +0.082 (humahuaca), +0.068 (humahuaca_rev2), +0.071 (humahuaca_134), +0.072 (humahuaca_256), +0.079 (humahuaca_lp)
+     - none
+     - 0 at all five, extra rules included
+     - 752,094 (low-power level)
+     - release_1_7_2

@@ -43,59 +43,59 @@ humahuaca_256,bench_frame_cycles,12361
 humahuaca_256,bench_lanes,4
 humahuaca_256,bench_pass_end_ns,881807
 humahuaca_256,bench_pass_start_ns,775418
-humahuaca_256,cell_area_um2,751866
+humahuaca_256,cell_area_um2,751733
 humahuaca_256,core_area_um2,3.2765e+06
 humahuaca_256,die_area_um2,6.35675e+06
 humahuaca_256,die_squareness_um,0
 humahuaca_256,excepted_endpoints,1319
 humahuaca_256,exceptions,21
 humahuaca_256,frame_fill_cycles,73
-humahuaca_256,hold_slack_ns,0.067169
+humahuaca_256,hold_slack_ns,0.072358
 humahuaca_256,max_delays_ns,58.68
 humahuaca_256,multicycles,6
 humahuaca_256,period_ns,8.68055
-humahuaca_256,power_mw,46.1196
-humahuaca_256,setup_slack_ns,0.371214
+humahuaca_256,power_mw,46.1143
+humahuaca_256,setup_slack_ns,0.365788
 humahuaca_256,synth_cells,32536
 humahuaca_256,timed_endpoints,59942
-humahuaca_256,wire_length_um,2.55995e+06
+humahuaca_256,wire_length_um,2.55746e+06
 humahuaca_lp,bench_frame_cycles,6216
 humahuaca_lp,bench_lanes,4
 humahuaca_lp,bench_pass_end_ns,508470
 humahuaca_lp,bench_pass_start_ns,455414
-humahuaca_lp,cell_area_um2,751087
+humahuaca_lp,cell_area_um2,752094
 humahuaca_lp,core_area_um2,2.59928e+06
 humahuaca_lp,die_area_um2,5.40423e+06
 humahuaca_lp,die_squareness_um,0
 humahuaca_lp,excepted_endpoints,1351
 humahuaca_lp,exceptions,19
 humahuaca_lp,frame_fill_cycles,72
-humahuaca_lp,hold_slack_ns,0.078892
+humahuaca_lp,hold_slack_ns,0.079069
 humahuaca_lp,max_delays_ns,58.68
 humahuaca_lp,multicycles,5
 humahuaca_lp,period_ns,8.68055
-humahuaca_lp,power_mw,35.521
-humahuaca_lp,setup_slack_ns,0.648046
+humahuaca_lp,power_mw,35.5028
+humahuaca_lp,setup_slack_ns,0.666367
 humahuaca_lp,synth_cells,31564
 humahuaca_lp,timed_endpoints,59198
-humahuaca_lp,wire_length_um,2.49124e+06
+humahuaca_lp,wire_length_um,2.49181e+06
 humahuaca_rev2,bench_frame_cycles,6216
 humahuaca_rev2,bench_lanes,4
 humahuaca_rev2,bench_pass_end_ns,508470
 humahuaca_rev2,bench_pass_start_ns,455414
-humahuaca_rev2,cell_area_um2,751579
+humahuaca_rev2,cell_area_um2,749004
 humahuaca_rev2,core_area_um2,2.59928e+06
 humahuaca_rev2,die_area_um2,5.40423e+06
 humahuaca_rev2,die_squareness_um,0
 humahuaca_rev2,excepted_endpoints,1211
 humahuaca_rev2,exceptions,19
 humahuaca_rev2,frame_fill_cycles,72
-humahuaca_rev2,hold_slack_ns,0.070862
+humahuaca_rev2,hold_slack_ns,0.068457
 humahuaca_rev2,max_delays_ns,58.68
 humahuaca_rev2,multicycles,5
 humahuaca_rev2,period_ns,8.68055
-humahuaca_rev2,power_mw,45.8147
-humahuaca_rev2,setup_slack_ns,0.518976
+humahuaca_rev2,power_mw,45.5309
+humahuaca_rev2,setup_slack_ns,0.405765
 humahuaca_rev2,synth_cells,31553
 humahuaca_rev2,timed_endpoints,58870
-humahuaca_rev2,wire_length_um,2.4403e+06
+humahuaca_rev2,wire_length_um,2.44569e+06

@@ -21,66 +21,73 @@ sign-off did not show: it ran without the kit's extra rules and takes the
 kit's cells as black boxes. The sign-off now runs the extra rules at every
 level, `make drc-kit` runs the kit's main deck on each final GDS with the
 kit's cell layouts in it, and the bench checks `spi_miso` after a read cut
-short. `make signoff` on a clean clone builds and signs off all five
-levels: `humahuaca` (release 1.1's function), `humahuaca_rev2` (revision
-2), `humahuaca_134` (the 134.4 MHz grade), `humahuaca_256` (the
-derivative) and `humahuaca_lp` (the low-power version). Each ends in
-SIGNOFF OPEN on release 1.1's two rows alone (below), so none is signed off
-while those rows stand. Release 1.7's faults, tests and layout round are
+short. `make signoff` builds and signs off all five levels: `humahuaca`
+(release 1.1's function), `humahuaca_rev2` (revision 2), `humahuaca_134`
+(the 134.4 MHz grade), `humahuaca_256` (the derivative) and `humahuaca_lp`
+(the low-power version). In the release run, `make signoff` on a clean
+clone of commit 1dac21c, every level's sign-off ended in SIGNOFF OPEN on
+release 1.1's two rows alone (below), with the kit's extra rules in its
+DRC, so none is signed off while those rows stand. That run's own checks
+finished at four levels and at the grade but for its
+`drc-kit`, during which the make was stopped, so `make signoff` has not
+yet finished as a whole on release 1.7.2 (status below). Release 1.7's faults, tests and layout round are
 recorded in `runs/release_1_7.rst`, the utilization round in
 `runs/release_1_7_1.rst`, and the rule faults, their mends and the release
-1.7.2 run in `runs/release_1_7_2.rst`.
+1.7.2 runs in `runs/release_1_7_2.rst`.
 
 <img src="doc/figures/layout.png" width="400" alt="routed layout of humahuaca, release 1.7.2">
 
 ## Release 1.7.2: targets and results of the five levels
 
 The layouts of all five levels are new in release 1.7.2 (the grid stage
-and the fill changed). `make signoff`'s first step built them on a clean
-clone of commit abab5c3 (the layouts' last input); its own checks and
-its sign-off runs were then started by hand side by side on that clone,
-pulled to c7e3789 (a fix of the own DRC check's script) before the own
-checks. The machine ran out of memory with the kit's extra rules running
-in several sign-offs at once: the derivative's run was killed by the
-kernel, the low-power level's and revision 2's runs were stopped, and
-only `humahuaca` and `humahuaca_134` finished their sign-off
-(`runs/release_1_7_2.rst` has what each level ran). The own target,
-spare and decap checks ran on all five final DEFs; the own netlist checks
-and the own check with the kit's main DRC deck on `humahuaca` only. A
-cell marked "not run" was not measured on release 1.7.2's layout. Setup
+and the fill changed). The figures are from the release run: `make
+signoff SIGNOFF_FLAGS=--record` on a clean clone of commit 1dac21c with
+an empty build folder. Its first step built the five layouts (the same
+DEFs, digest for digest, as the first release 1.7.2 run's); then the
+sign-off runs, two at a time, and the own checks, one level after
+another, ran side by side. All five sign-off runs finished. The
+lane of own checks finished the derivative, revision 2, the low-power
+level and release 1.1's function (`drc-kit` clean at each) and the
+grade's other own checks; the make was stopped 5 h 36 min after its
+start, as the grade's `drc-kit` began. That `drc-kit` ran once outside
+`make` on the release run's GDS.
+A cell marked "not run" was not measured in that run. Setup
 is at the slow corner; hold is the worst over the three corners.
 
 | target | specification | `humahuaca` | `humahuaca_rev2` | `humahuaca_134` | `humahuaca_256` | `humahuaca_lp` | source |
 |---|---|---|---|---|---|---|---|
 | core clock, all modes | 8.6806 ns (grade 7.4405 ns), 1.08 V, 125 C, 5% OCV, 0.3 ns setup uncertainty; the project's aim +0.1 ns | +0.382 ns (func, mbist), +0.852 ns (shift) | +0.406 ns (func, mbist), +0.836 ns (shift) | +0.276 ns (func, mbist), +2.569 ns (shift) | +0.366 ns (func, mbist), +1.915 ns (shift) | +0.666 ns (func, mbist), +1.903 ns (shift) | sign-off slack (63 of 63 items at every level) |
 | hold | every corner, 50 ps uncertainty, at least +0.05 ns | +0.082 ns | +0.068 ns | +0.071 ns | +0.072 ns | +0.079 ns | sign-off slack |
-| virus power | the low-power level at most 40.8 mW | 45.64 mW | 45.53 mW | 53.86 mW | not run | 35.50 mW | sign-off power |
-| static IR drop | 1.6% per rail at the virus power | 0.27% (VDD), 0.33% (VSS) | 0.29% (VDD), VSS not run | 0.33% (VDD), 0.39% (VSS) | not run | 0.25% (VDD), VSS not run | sign-off ir |
-| die | release 1.1's 2,324.70 um square; the derivative 2,521.26 um | 5,404,230 um2 | 5,404,230 um2 | 5,404,230 um2 | 6,356,752 um2 | 5,404,230 um2 | floorplan; sign-off goals where run |
-| throughput | fill at most 160 cycles, 3 to 5 lanes | 4 lanes, 6,216 cycles, fill 72 | bench passed; figures not read | 4 lanes, 6,218 cycles, fill 74 | bench passed; figures not read | bench passed; figures not read | sign-off goals |
+| virus power | the low-power level at most 40.8 mW | 45.64 mW | 45.53 mW | 53.86 mW | 46.11 mW | 35.50 mW | sign-off power |
+| static IR drop | 1.6% per rail at the virus power | 0.27% (VDD), 0.33% (VSS) | 0.29% (VDD), 0.34% (VSS) | 0.33% (VDD), 0.39% (VSS) | 0.32% (VDD), 0.37% (VSS) | 0.25% (VDD), 0.29% (VSS) | sign-off ir |
+| die | release 1.1's 2,324.70 um square; the derivative 2,521.26 um | 5,404,230 um2 | 5,404,230 um2 | 5,404,230 um2 | 6,356,752 um2 | 5,404,230 um2 | sign-off size |
+| throughput | fill at most 160 cycles, 3 to 5 lanes | 4 lanes, 6,216 cycles, fill 72 | 4 lanes, 6,216 cycles, fill 72 | 4 lanes, 6,218 cycles, fill 74 | 4 lanes, 12,361 cycles, fill 73 | 4 lanes, 6,216 cycles, fill 72 | sign-off bench and goals |
 | utilization | 53% of the free area within one point, spares as cells, decap as fill | 53.7% (751,229 um2) | 53.5% (749,004 um2) | 53.7% (751,515 um2) | 53.4% (751,733 um2) | 53.7% (752,094 um2) | own target check |
 | spares | 1 to 2% of the cells, every named cell within 200 um | 648 cells in 36 groups, within 193.4 um | 828 cells in 46 groups, within 191.7 um | 648 cells in 36 groups, within 198.9 um | 738 cells in 41 groups, within 194.4 um | 648 cells in 36 groups, within 196.2 um | own spare check |
 | decap | derived for the virus power | 1,025.1 pF (target 1025 pF) | 1,025.1 pF (target 1025 pF) | 994.1 pF (target 994 pF) | 1,168.1 pF (target 1168 pF) | 415.0 pF (target 415 pF) | own decap check |
-| scan chains | eight, balanced within one flop | 8 of 807 to 808 | 8 of 807 to 808 | 8 of 807 to 808 | 8 of 821 to 822 | 8 of 810 to 811 | own target check |
-| DRC | clean, with fill, the kit's extra rules included | clean (863 rules, density) | not run (clean in a trial sign-off DRC of the same layout) | clean (863 rules, density) | not run | not run (stopped during the extra rules) | sign-off drc |
-| DRC with the kit's cells | no marker of the kit's main deck outside the kit's own cells | clean: 36 tables, 733 Pad.fR markers at the bond pads noted | TopVia2 table only: clean | TopVia2 table only: clean | TopVia2 table only: clean | TopVia2 table only: clean | own `drc-kit`; the kit's `topvia2` table |
-| LVS, antenna | clean | clean | antenna clean; LVS not run | clean | antenna clean; LVS not run | antenna clean; LVS not run | sign-off lvs, antenna |
+| scan chains | eight, balanced within one flop | 8 of 807 to 808; shift passes | 8 of 807 to 808; shift passes | 8 of 807 to 808; shift passes | 8 of 821 to 822; shift passes | 8 of 810 to 811; shift passes | own target check, own netlist checks |
+| DRC | clean, with fill, the kit's extra rules included | clean (863 rules, density) | clean (863 rules, density) | clean (863 rules, density) | clean (863 rules, density) | clean (863 rules, density) | sign-off drc |
+| DRC with the kit's cells | no marker of the kit's main deck outside the kit's own cells | clean: 36 tables, 733 Pad.fR markers at the bond pads noted | clean: 36 tables, 733 Pad.fR markers at the bond pads noted | stopped in `make signoff`; run once outside it on the release run's GDS: clean, 733 Pad.fR markers noted | clean: 36 tables, 733 Pad.fR markers noted | clean: 36 tables, 733 Pad.fR markers noted | own `drc-kit` |
+| LVS, antenna | clean | clean | clean | clean | clean | clean | sign-off lvs, antenna |
 | bench | every run passes | 12 runs pass | 12 runs pass | 12 runs pass | 12 runs pass | 12 runs pass | sign-off bench |
-| coverage, mutants | 90% lines and branches; mutants caught | 100.0% / 100.0%; 30 of 30, 18 of 20 | coverage passed; mutants not run | 100.0% / 100.0%; 30 of 30, 18 of 20 | coverage passed; mutants not run | coverage passed; mutants not run | sign-off coverage, mutants |
-| gate simulation, equivalence | netlists equal the RTL | 24 of 24; equiv and rtl pass | 24 of 24; equiv and rtl pass | 24 of 24; equiv and rtl pass | equiv passed; gatesim and rtl not run | equiv passed; gatesim and rtl not run | sign-off gatesim, equiv, rtl |
+| coverage, mutants | 90% lines and branches; mutants caught | 100.0% / 100.0%; 30 of 30, 18 of 20 | 100.0% / 100.0%; 30 of 30, 18 of 20 | 100.0% / 100.0%; 30 of 30, 18 of 20 | 100.0% / 100.0%; 30 of 30, 18 of 20 | 100.0% / 99.8%; 30 of 30, 18 of 20 | sign-off coverage, mutants |
+| gate simulation, equivalence | netlists equal the RTL | 24 of 24; equiv and rtl pass | 24 of 24; equiv and rtl pass | 24 of 24; equiv and rtl pass | 24 of 24; equiv and rtl pass | 24 of 24; equiv and rtl pass | sign-off gatesim, equiv, rtl |
 | board load of `tdo` | 10 pF | 10.25 pF seen, open | 10.25 pF seen, open | 10.25 pF seen, open | 10.25 pF seen, open | 10.25 pF seen, open | sign-off electrical |
-| layers | signals on Metal1 to Metal5 | ports are bond pads on TopMetal2, open (tool) | not run | ports are bond pads on TopMetal2, open (tool) | not run | not run | sign-off routing; own `signal_layers` |
+| layers | signals on Metal1 to Metal5 | ports are bond pads on TopMetal2, open (tool) | ports are bond pads on TopMetal2, open (tool) | ports are bond pads on TopMetal2, open (tool) | ports are bond pads on TopMetal2, open (tool) | ports are bond pads on TopMetal2, open (tool) | sign-off routing; own `signal_layers` |
 
-Status: `humahuaca` and `humahuaca_134` end SIGNOFF OPEN on the two rows
-below alone, with the kit's extra rules in their DRC. Revision 2, the
-derivative and the low-power level passed every sign-off check that ran
-on their new layouts (slack, electrical but for `tdo`, bench, coverage,
-equivalence, antenna and others, `runs/release_1_7_2.rst`), but their runs
-did not finish, so they are not judged on DRC, LVS and the rest in
-release 1.7.2. The hand-off views, the idle power of the low-power level
-and the state banks' lead of the derivative and the grade were not
-measured again in releases 1.7 to 1.7.2; the figures of releases 1.3.1 to
-1.5 in the records stand for layouts that no longer exist.
+Status: in the release run every level's sign-off ends SIGNOFF OPEN on
+the two rows below alone, with the kit's extra rules in its DRC, and DRC
+and LVS are clean at all five. `make signoff` has not
+finished as a whole in one run on release 1.7.2: the grade's `drc-kit`
+did not run inside it (it ran once outside `make` on the release run's
+GDS and found no marker). Since commit dd69a4f `drc-kit` runs in a lane of
+its own beside the other own checks and the sign-off runs, estimated from
+the release run's times at about five hours for the whole command; that
+schedule has not yet run as a whole. The hand-off views, the idle
+power of the low-power level and the state banks' lead of the derivative
+and the grade were not measured again in releases 1.7 to 1.7.2; the
+figures of releases 1.3.1 to 1.5 in the records stand for layouts that no
+longer exist.
 
 Open rows of each level's sign-off (`signoff/pending`), release 1.1's two:
 
@@ -90,8 +97,8 @@ Open rows of each level's sign-off (`signoff/pending`), release 1.1's two:
   in the release run: every failing item is `tdo`'s pad.
 - `routing:top_layer`, a fault of the command listed with `tool:`: it
   judges the top layer on the chip's ports, which are the kit's bond pads
-  on TopMetal2. It was run again with version 1.6d in the release 1.7.2 run,
-  for `humahuaca` and `humahuaca_134`, and is unchanged. The own target check
+  on TopMetal2. It was run again with version 1.6d in the release 1.7.2 run
+  at all five levels, and is unchanged. The own target check
   (`signal_layers` in each level's target check) stands in and finds no
   signal or clock wire above Metal5.
 
@@ -168,8 +175,7 @@ on the data registers, on release 1.1's die with the same pads, so a board
 and its package take it in place of revision 2. It reads revision 2's
 `IDCODE` 32'h24855001, `ID` 16'h4855 and `REVISION` 16'h0002, and is told
 apart by its package marking and test program. In release 1.7.2's run its
-sign-off power check gave 35.50 mW against revision 2's 45.53 mW (both
-runs stopped later). The
+sign-off power check gave 35.50 mW against revision 2's 45.53 mW. The
 idle power, 11.31 mW against 24.70 mW in release 1.5, and the power table
 `doc/power_table.rst` by unit and class are of release 1.5's layouts and
 were not measured again. The specification's section Low-power version
@@ -289,8 +295,9 @@ Known weaknesses of every level:
 
 The sign-off maps of the static drop of release 1.7.2 are
 `doc/figures/signoff_ir_vdd.png` and `signoff_ir_vss.png` (release 1.1's
-function) and `signoff_ir_g134_*.png`; `signoff_ir_d256_*.png` and
-`signoff_ir_lp_*.png` are release 1.7.1's layouts; the power grid notes keep the maps of the grid's
+function), `signoff_ir_g134_*.png`, `signoff_ir_d256_*.png` and
+`signoff_ir_lp_*.png`, all drawn by `scripts/ir_map.py` from the release
+run's voltage files; the power grid notes keep the maps of the grid's
 design.
 
 ## RTL freeze
@@ -372,7 +379,7 @@ deck.
 | `make patterns-crosscheck-all` | the generator's classes checked on fixed-seed samples, one pin tied per fault (`patterns-crosscheck-LEVEL`) |
 | `make test-table` | the five levels' pattern figures, `doc/test_patterns.rst` |
 | `make ci` | the whole CI sequence, with the benches of revision 2, the grade, the derivative and the low-power version |
-| `make signoff` | the layouts where they are missing or out of date, the own checks, then the full sign-off of release 1.1, revision 2, the grade, the derivative and the low-power version, two runs at a time (`SIGNOFF_JOBS`; `SIGNOFF_FLAGS=--record` writes `runs/signoff.csv`) |
+| `make signoff` | the layouts where they are missing or out of date (three at a time, `SIGNOFF_LAYOUT_JOBS`), then three lanes side by side: every level's own checks but `drc-kit`, one level after another; `drc-kit` of every level, one after another at six tables at a time (`SIGNOFF_DRC_KIT_JOBS`); and the full sign-off of release 1.1, revision 2, the grade, the derivative and the low-power version, two runs at a time (`SIGNOFF_JOBS`). The defaults are set by the machine's memory (the Makefile has the figures); `SIGNOFF_FLAGS=--record` writes `runs/signoff.csv` |
 
 A stage is redone when the content of its inputs changes. The project needs
 the installed sign-off command `signoff` (only its SIGNOFF PASS is a
